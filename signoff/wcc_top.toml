@@ -1,0 +1,54 @@
+# Top-level sign-off
+include = "signoff/wcc_top.limits.toml"
+design = "designs/wcc_top.json"
+
+[files]
+synth = "build/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v"
+odb = "build/wcc_top/results/asap7/wcc_top/base/6_final.odb"
+gds = "build/wcc_top/results/asap7/wcc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/wcc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/wcc_top_shift.sdc"]
+
+# top SRAMs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram/fakeram7_64x256.v"]
+
+# bank SRAMs, inside the hardened partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram/fakeram_256x64.v"]
+
+# hardened bank partition
+[[macro]]
+name = "wcc_bank"
+lef = "build/views/wcc_bank.lef"
+gds = "build/wcc_bank/results/asap7/wcc_bank/base/6_final.gds"
+lib = { slow = "build/views/wcc_bank_SS.lib", typical = "build/views/wcc_bank_TT.lib", fast = "build/views/wcc_bank_FF.lib" }
+
+# power-fail sensor, a black box
+[[macro]]
+name = "power_fail_sensor"
+lef = "macros/power_fail_sensor/power_fail_sensor.lef"
+lib = { slow = "macros/power_fail_sensor/power_fail_sensor_SS.lib", typical = "macros/power_fail_sensor/power_fail_sensor_TT.lib", fast = "macros/power_fail_sensor/power_fail_sensor_FF.lib" }
+model = ["macros/power_fail_sensor/power_fail_sensor.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after floorplan and placement"
