@@ -114,7 +114,7 @@ The bank issues one request every two cycles. Each single-port array is read on 
      - Work
    * - 0
      - Issue
-     - Head of the queue leaves, tag SRAM read
+     - Head of the queue enters the pipeline and the tag SRAM reads its set. The head leaves the queue at the end of its tag cycle unless it is replayed
    * - 1
      - Tag
      - 4-way compare, slot and staged-list match, victim score, way chosen and sent to the data and mask SRAM addresses, tag row written at the end of the cycle, slot reserved on a miss
@@ -123,16 +123,16 @@ The bank issues one request every two cycles. Each single-port array is read on 
      - Data and mask SRAMs read, the merged line of the request ahead forwarded when it has the same row
    * - 3
      - Merge
-     - Byte merge, atomic ALU, merged line and mask registered, response entry written
+     - Byte merge, atomic ALU, merged line and mask registered, response entry written. A slot fill or a merge into a held slot lands at the end of this cycle
    * - 4
      - Write
-     - Data and mask SRAMs written (three cycles after their read), or the line merged into its slot
+     - Data and mask SRAMs written (three cycles after their read)
 
-A read or an atomic that matches an occupied slot (held or offered) or a staged-list entry does not proceed. It is replayed from the queue head until the media port has accepted that line, and it then misses. A write that matches a held slot merges into the slot. A write that matches an offered slot or a staged entry allocates a new line in the array. A write that misses with no free slot, when the victim is valid, is replayed.
+A read or an atomic that matches an occupied slot (held or offered) or a staged-list entry does not proceed. It is replayed from the queue head until the media port has accepted that line. It then proceeds, and hits the array if a later write allocated a new copy there. A write that matches a held slot merges into the slot. A write that matches an offered slot or a staged entry allocates a new line in the array. A write that misses with no free slot, when the victim is valid, is replayed.
 
 The response of a request is written into a four-entry response queue in the merge cycle. The bank issues a request only when the response queue has room for every request in the pipeline and this one, so the pipeline never stalls on the host.
 
 Halt and sweep
 --------------
 
-With ``ctrl_halt`` set, the bank issues no request into the pipeline, and answers every queued request ``HALTED``, in order, as the response queue has room. With ``ctrl_sweep`` set, once the pipeline is empty, the bank issues sweep operations for every (set, way) in turn. Each one moves a valid way into a free slot and invalidates it, through the same stages as a request. ``ctrl_swept`` rises after the last one. The top sets ``ctrl_sweep`` only after ``ctrl_halt``.
+With ``ctrl_halt`` set, the bank issues no request into the pipeline, and answers every queued request ``HALTED``, in order, as the response queue has room. With ``ctrl_sweep`` set, once the pipeline is empty, the bank issues sweep operations for every (set, way) in turn. Each one moves a valid way into a free slot and invalidates it, through the same stages as a request. ``ctrl_swept`` rises after the last one. A sweep operation on an invalid way does nothing, and one that finds no free slot is replayed. A request replayed after ``ctrl_halt`` rises is answered ``HALTED`` like a queued one. The top sets ``ctrl_sweep`` only after ``ctrl_halt``.

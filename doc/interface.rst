@@ -204,7 +204,7 @@ where ``age`` counts the accesses to the set since the way was last accessed (sa
 Halt and flush
 --------------
 
-Intake halts when the power-fail sensor's warning rises, and when software writes ``CTRL.FLUSH``. While intake is halted, every request accepted at the host port is answered ``HALTED``, as is every request still queued in a bank. Requests already issued into a bank's pipeline complete.
+Intake halts when the power-fail sensor's warning rises, and when software writes ``CTRL.FLUSH``. While intake is halted, every request accepted at the host port is answered ``HALTED``, as is every request still queued in a bank. Requests that have passed a bank's tag stage complete. A request that the bank replays after the halt is answered ``HALTED``.
 
 The warning passes a two-flop synchronizer and one register. Every request accepted at the fourth rising edge of ``clk`` after the warning rises, or later, is answered ``HALTED``, and no bank issues a request into its pipeline later than the fifth rising edge. A request accepted earlier may complete or be answered ``HALTED``. One that completes with ``OK`` is in the flush.
 

@@ -67,7 +67,7 @@ The request behind a writer reads the same row before the write lands, so it tak
 
 On a miss that evicts a valid victim, the tag cycle reserves a free slot, loads the victim's address and writes the new tag into the row. A request right behind therefore misses the array and matches the slot. The victim's data and mask follow into the slot in the merge cycle. A miss with no free slot is replayed from the queue.
 
-A slot is held from its reservation until it is offered on the eviction port. Writes merge only into a held slot. A slot is offered only on an even edge, once it is filled, when no request in the data or merge stage targets it, and oldest reservation first, so that two copies of one address leave in order. Reads and atomics wait on any occupied slot, held or offered, and on any staged-list entry of their address, until the media port has accepted that line. A write to an offered or staged line allocates a new line in the array. These rules keep the newest copy of every byte visible to reads and are model-checked (see the Protocol models page).
+A slot is held from its reservation until it is offered on the eviction port. Writes merge only into a held slot. A slot is offered only on an even edge, once it is filled, and oldest reservation first. Slot fills and merges land at the end of the merge cycle, an odd edge, so at the even edge of an offer only the request in the data stage can still owe the slot a write, and the offer waits while that request targets it. Reads and atomics wait on any occupied slot, held or offered, and on any staged-list entry of their address, until the media port has accepted that line. A write to an offered or staged line allocates a new line in the array. These rules keep the newest copy of every byte visible to reads and are model-checked (see the Protocol models page).
 
 The bank writes each response into a response queue in the merge cycle, and issues a request only when the queue has room for every request in flight. The pipeline therefore never stalls on the host, which lets a flush finish while the host takes no responses.
 
@@ -78,7 +78,7 @@ The request router registers every host request next to the north pins and, in t
 
 Every link between a bank and the top is driven from a flip-flop on one side and captured in a flip-flop on the other. The far bank's link is about 300 um long, which a buffered wire covers in well under a cycle, so the channel retiming stages of the first plan are not used. The 12-cycle write acknowledgement then has several cycles to spare, and the two-beat fallback is not needed.
 
-The eviction scheduler takes one eviction per cycle from the four banks. A line whose partition is idle and has nothing queued goes straight to the media output register. A staged line counts as queued until it is in the media output register, so the bypass never overtakes an older copy. Other lines go into the staging buffer, which keeps a FIFO per partition. Each accepted media write releases its staged-list entry in the owner bank and increments its region's wear count.
+The eviction scheduler takes one eviction per cycle from the four banks. A line whose partition is idle, has nothing queued, and finds the media output register empty goes straight to it. A staged line counts as queued until it is in the media output register, so the bypass never overtakes an older copy. Other lines go into the staging buffer, which keeps a FIFO per partition. Each accepted media write releases its staged-list entry in the owner bank and increments its region's wear count.
 
 Wear lookups have priority over increments, which wait in a small coalescing queue. When that queue is full, increments take the SRAM ports and host intake pauses, so that media dispatch resumes within a bounded number of cycles however the host addresses its requests.
 
