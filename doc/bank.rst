@@ -1,7 +1,7 @@
 Bank partition
 ==============
 
-A bank (``wcc_bank``) holds 64 sets of four ways, 256 lines, for the line addresses whose ``addr[1:0]`` equals its index. It is hardened once and placed four times. Every port is registered inside the bank, on both sides of the link, so no combinational path crosses the partition edge.
+A bank (``wcc_bank``) holds 64 sets of four ways, 256 lines, for the line addresses whose ``addr[1:0]`` equals its index. It is hardened once and placed four times. Every port is registered inside the bank, on both sides of the link, so no combinational path crosses the partition edge. The ``ctrl_*`` inputs are registered on entry, so the bank acts on them one cycle after the top drives them.
 
 Ports
 -----
@@ -82,7 +82,7 @@ Line addresses on the bank's ports are ``addr[45:2]`` (44 bits). The top adds th
    * - ``ctrl_swept``
      - out
      - 1
-     - The sweep has passed every way since ``ctrl_sweep`` rose. Falls with ``ctrl_sweep``
+     - The sweep has passed every way since ``ctrl_sweep`` rose. Falls in the cycle after ``ctrl_sweep`` is seen low
    * - ``ctrl_empty``
      - out
      - 1

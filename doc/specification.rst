@@ -65,6 +65,8 @@ A bank issues one request every two cycles. The tag SRAM is read on even edges a
 
 The request behind a writer reads the same row before the write lands, so it takes the merged line from the merged-line register in place of the SRAM data. The request after that reads once the write is done, so forwarding is one deep. The forwarding match is computed in the tag cycle and registered, and its select fans out over 576 multiplexers in the data cycle, which is the bank's critical path.
 
+The victim score has one adder per way and compares the six pairs of ways side by side, so that the choice takes one compare level after the adders. A two-level compare tree, as in Area-Efficient Reconfigurable Pooling Hardware, section II, cost 157 ps more in the tag cycle, which rides the SRAM read.
+
 On a miss that evicts a valid victim, the tag cycle reserves a free slot, loads the victim's address and writes the new tag into the row. A request right behind therefore misses the array and matches the slot. The victim's data and mask follow into the slot in the merge cycle. A miss with no free slot is replayed from the queue.
 
 A slot is held from its reservation until it is offered on the eviction port. Writes merge only into a held slot. A slot is offered only on an even edge, once it is filled, and oldest reservation first. Slot fills and merges land at the end of the merge cycle, an odd edge, so at the even edge of an offer only the request in the data stage can still owe the slot a write, and the offer waits while that request targets it. Reads and atomics wait on any occupied slot, held or offered, and on any staged-list entry of their address, until the media port has accepted that line. A write to an offered or staged line allocates a new line in the array. These rules keep the newest copy of every byte visible to reads and are model-checked (see the Protocol models page).
@@ -105,18 +107,18 @@ A write to an idle bank, with the host taking responses, is acknowledged within 
      - Link register to the bank
    * - 2
      - Bank queue entry
+   * - 3 or 4
+     - Issue and tag read, at the edge that stores the wear estimate or at the next read phase
    * - 4 or 5
-     - Issue and tag read (the wear estimate arrives at edge 3, and the bank waits for its read phase)
-   * - 5 or 6
      - Tag compare done, data read
-   * - 6 or 7
+   * - 5 or 6
      - Data registered
-   * - 7 or 8
+   * - 6 or 7
      - Merge, response registered
-   * - 8 or 9
+   * - 7 or 8
      - Response transferred to the top
-   * - 9 or 10
-     - Host response transferred
+   * - 8 or 9
+     - Host response register loaded, transferred at the next edge with ``host_rsp_ready`` high
 
 The testbench's latency run measures the figure (``write_ack_cycles``).
 

@@ -1,0 +1,83 @@
+// Victim way choice
+
+module wcc_bank_victim
+  import wcc_pkg::*;
+(
+  input  logic [WAYS*WAY_ROW_W-1:0] row,
+  input  logic [PARTITIONS-1:0]     busy,
+  input  logic [1:0]                age_shift,
+  input  logic [1:0]                wear_shift,
+  input  logic [7:0]                busy_penalty,
+  output logic [1:0]                way
+);
+
+  localparam int KEY_W = SCORE_W + 1;
+
+  logic [WAYS-1:0][KEY_W-1:0] key;
+  logic [WAYS-1:0][WAYS-1:0]  beats;
+  logic [WAYS-1:0]            winner;
+
+  // Score every way
+  // An invalid way gets the top key bit and a zero score, so it wins over every valid way and the lowest invalid way wins.
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      logic [AGE_W-1:0]      age;
+      logic [WEAR_W-1:0]     wear_inverse;
+      logic [3:0]            partition;
+      logic [SCORE_W-1:0]    age_term;
+      logic [SCORE_W-1:0]    wear_term;
+      logic [SCORE_W-1:0]    busy_term;
+
+      age = row[w*WAY_ROW_W+AGE_LSB +: AGE_W];
+      wear_inverse = ~row[w*WAY_ROW_W+WEAR_LSB +: WEAR_W];
+      partition = row[w*WAY_ROW_W+TAG_LSB +: 4];
+      age_term = SCORE_W'(age) << age_shift;
+      wear_term = SCORE_W'(wear_inverse) << wear_shift;
+      busy_term = busy[partition] ? '0 : SCORE_W'(busy_penalty);
+      if (row[w*WAY_ROW_W+VALID_BIT]) begin
+        key[w] = {1'b0, age_term + wear_term + busy_term};
+      end else begin
+        key[w] = {1'b1, {SCORE_W{1'b0}}};
+      end
+    end
+  end
+
+  // Compare every pair of ways at once
+  // The six comparisons run side by side, which saves a compare and a key mux on the path from the tag SRAM to the array address.
+  for (genvar w = 0; w < WAYS; w++) begin : g_beats
+    for (genvar j = 0; j < WAYS; j++) begin : g_other
+      if (j < w) begin : g_lower
+        assign beats[w][j] = key[w] > key[j];
+      end else begin : g_none
+        assign beats[w][j] = 1'b0;
+      end
+    end
+  end
+
+  // Keep the way that no other way beats
+  for (genvar w = 0; w < WAYS; w++) begin : g_winner
+    logic [WAYS-1:0] holds;
+
+    for (genvar j = 0; j < WAYS; j++) begin : g_other
+      if (j < w) begin : g_lower
+        assign holds[j] = beats[w][j];
+      end else if (j > w) begin : g_upper
+        assign holds[j] = ~beats[j][w];
+      end else begin : g_self
+        assign holds[j] = 1'b1;
+      end
+    end
+    assign winner[w] = &holds;
+  end
+
+  // Encode the winner, lower way wins ties
+  always_comb begin
+    way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (winner[w]) begin
+        way = 2'(w);
+      end
+    end
+  end
+
+endmodule
