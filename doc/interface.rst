@@ -142,7 +142,7 @@ A request is answered ``ERROR`` and has no effect when its opcode is not in the 
 Responses
 ---------
 
-Every accepted request gets exactly one response, with its tag. Responses of requests to one bank come in the order in which the requests were accepted. Responses of different banks can overtake each other.
+Every accepted request gets exactly one response, with its tag. Responses with status ``OK`` or ``ABSENT`` of requests to one bank come in the order in which the requests were accepted, and so do a bank's ``HALTED`` answers among them. A ``HALTED`` or ``ERROR`` answer given at the host port, and responses of different banks, can overtake each other. Such an answer has no effect, so its order carries no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ Media writes
 
 A line leaves the cache when it is evicted to make room for a new line, and when a flush sweeps it. ``media_wr_mask`` gives the held bytes, and only those bytes of ``media_wr_data`` are defined. Writes of one address are presented at ``media_wr`` in the order in which their lines left the cache, so the newest copy is always written last. The time at which a line leaves is free, except during a flush.
 
-A line is loaded into the media output register only while its partition's ``media_busy`` bit is 0. A line already presented waits for ``media_wr_ready`` whatever ``media_busy`` does. Lines whose partition is busy wait in the 64-line staging buffer.
+``media_busy`` is registered on entry. A line is loaded into the media output register only at an edge where its partition's ``media_busy`` bit was 0 at the edge before. A line already presented waits for ``media_wr_ready`` whatever ``media_busy`` does. Lines whose partition is busy wait in the 64-line staging buffer.
 
 A write that allocates a line in a full set evicts a victim way. Invalid ways are used first, the lowest first. Otherwise the victim has the largest score
 

@@ -4,8 +4,9 @@ const
   -- Fault switches, all false for the real rules. Each one breaks a single
   -- rule, and "run.sh broken" expects the checker to catch it.
   NO_FORWARDING : false;            -- the data stage never takes the merged line
-  OFFER_IGNORES_WRITE_STAGE : false; -- the offer checks the data and merge stages
+  OFFER_IGNORES_DATA_STAGE : false; -- the offer checks no stage
   ISSUE_WHILE_SWEEPING : false;     -- queued requests issue during and after the sweep
+  SLOT_WRITE_AT_WRITE_EDGE : false; -- a merge into a held slot lands one edge late
 
   -- Sizes. Two addresses fit in two ways and never force an eviction, so
   -- three are needed. run.sh also runs the model with one slot. Cut down
@@ -23,6 +24,7 @@ type
   Way : 0..WAY_COUNT-1;
   SweepWay : 0..WAY_COUNT;
   SlotIndex : 0..SLOT_COUNT-1;
+  SlotCount : 0..SLOT_COUNT;
   Entry : 0..ENTRY_COUNT-1;
   FifoIndex : 0..ENTRY_COUNT-1;
   FifoCount : 0..ENTRY_COUNT;
@@ -123,6 +125,8 @@ var
   tags : array [Way] of TagEntry;
   rows : array [Way] of Line;
   slots : array [SlotIndex] of Slot;
+  order : array [SlotIndex] of SlotIndex;
+  order_count : SlotCount;
   staged : array [Entry] of StagedEntry;
   port : EvictPort;
 
@@ -313,15 +317,20 @@ begin
        & stage.slot = s;
 end;
 
--- The write stage merges into its slot at the even edge itself, after the
--- eviction port has copied the slot, so the offer checks the data and write
--- stages. The merge stage is empty at an even edge.
-function may_offer(s : SlotIndex) : boolean;
+-- Offer the oldest reservation at an even edge, unless the data stage still
+-- owes it a fill or a merge. Slot writes land at odd edges and the merge
+-- stage is empty at an even edge, so no other stage can owe the slot. The
+-- reserving request is in the data stage at the first even edge, so this
+-- also holds back an unfilled slot, which offer_slot checks.
+function offer_ready() : boolean;
 begin
-  if OFFER_IGNORES_WRITE_STAGE then
-    return slot_filled(s) & !targets(data_stage, s) & !targets(merge_stage, s);
+  if port.valid | order_count = 0 | !free_entry_exists() then
+    return false;
   end;
-  return slot_filled(s) & !targets(data_stage, s) & !targets(write_stage, s);
+  if OFFER_IGNORES_DATA_STAGE then
+    return true;
+  end;
+  return !targets(data_stage, order[0]);
 end;
 
 function may_sweep() : boolean;
@@ -436,6 +445,15 @@ begin
   undefine stage.line;
 end;
 
+-- Reserve a slot, which joins the offer order behind the older ones.
+procedure reserve_slot(s : SlotIndex; address : Address);
+begin
+  slots[s].state := HELD;
+  slots[s].address := address;
+  order[order_count] := s;
+  order_count := order_count + 1;
+end;
+
 -- Tag cycle: compare, slot and staged match, tag row write, slot reservation.
 -- The tag row is taken from the state before the odd edge, which equals the
 -- SRAM read at the even edge before, because rows change at odd edges only.
@@ -466,8 +484,7 @@ begin
       result.action := REPLAY;
     else
       s := lowest_free_slot();
-      slots[s].state := HELD;
-      slots[s].address := tags[w].address;
+      reserve_slot(s, tags[w].address);
       tags[w].valid := false;
       undefine tags[w].address;
       result.action := MOVE;
@@ -508,8 +525,7 @@ begin
     result.action := REPLAY;
   else
     s := lowest_free_slot();
-    slots[s].state := HELD;
-    slots[s].address := tags[victim].address;
+    reserve_slot(s, tags[victim].address);
     tags[victim].address := address;
     result.action := ALLOCATE;
     result.way := victim;
@@ -548,7 +564,23 @@ begin
   clear_stage(data_stage);
 end;
 
--- Merge cycle: byte merge, acknowledge, slot fill, read response.
+-- Merge the enabled bytes of a write into its held slot.
+procedure merge_into_slot(stage : Stage);
+var s : SlotIndex;
+begin
+  s := stage.slot;
+  assert slots[s].state = HELD "write merges into an offered slot";
+  assert slot_filled(s) "write merges into a slot before its fill";
+  for b : ByteIndex do
+    if stage.request.enable[b] then
+      slots[s].copy.line.held[b] := true;
+      slots[s].copy.line.value[b] := NEW;
+    end;
+  end;
+end;
+
+-- Merge cycle: byte merge, acknowledge, slot fill or merge, read response.
+-- Slot writes land at the odd edge that ends this cycle.
 procedure merge_to_write();
 var
   stage : Stage;
@@ -577,6 +609,14 @@ begin
 
   -- write, acknowledged here
   supersede(stage.request.address, stage.request.enable);
+  if stage.action = MERGE_SLOT then
+    if SLOT_WRITE_AT_WRITE_EDGE then
+      write_stage := stage;
+    else
+      merge_into_slot(stage);
+    end;
+    return;
+  end;
   if stage.action = HIT then
     line := stage.line;
   else
@@ -597,21 +637,14 @@ begin
   write_stage.line := line;
 end;
 
--- Write cycle: row write, or merge into the slot with byte enables.
+-- Write cycle: row write. A slot merge waits here only with the late
+-- timing switched on, and then lands after the offer at the same edge.
 procedure write_back();
-var s : SlotIndex;
 begin
   if writes_array(write_stage) then
     rows[write_stage.way] := write_stage.line;
   elsif write_stage.valid & write_stage.action = MERGE_SLOT then
-    s := write_stage.slot;
-    assert slots[s].state = HELD "write merges into an offered slot";
-    for b : ByteIndex do
-      if write_stage.request.enable[b] then
-        slots[s].copy.line.held[b] := true;
-        slots[s].copy.line.value[b] := NEW;
-      end;
-    end;
+    merge_into_slot(write_stage);
   end;
   clear_stage(write_stage);
 end;
@@ -671,9 +704,20 @@ begin
   undefine staged[line.entry].address;
 end;
 
-procedure offer_slot(s : SlotIndex);
-var e : Entry;
+procedure offer_slot();
+var
+  s : SlotIndex;
+  e : Entry;
 begin
+  s := order[0];
+  for i : SlotIndex do
+    if i + 1 < order_count then
+      order[i] := order[i + 1];
+    end;
+  end;
+  order_count := order_count - 1;
+  undefine order[order_count];
+
   assert slot_filled(s) "offer of a slot before its fill";
   e := lowest_free_entry();
   slots[s].state := OFFERED;
@@ -706,14 +750,14 @@ end;
 -- Clock edges
 
 -- The even edge ends an even cycle: offer, data to merge, write back, host.
-procedure even_edge(offer : boolean; offer_index : SlotIndex; host : HostInput; request : Request);
+procedure even_edge(host : HostInput; request : Request);
 begin
   if flush_done() then
     finish_flush();
   end;
 
-  if offer then
-    offer_slot(offer_index);
+  if offer_ready() then
+    offer_slot();
   end;
   if data_stage.valid then
     data_to_merge();
@@ -792,20 +836,15 @@ end;
 
 -- Rules
 
--- The victim is chosen by score, which the model leaves free, and so is the
--- time of an offer. The host acts at even edges, and the top and the media
--- at odd edges, so each acts once between two tag cycles. Inputs that
--- cannot matter are fixed to one value.
-function even_inputs_useful(offer : boolean; s : SlotIndex) : boolean;
-begin
-  return !odd_cycle & (offer | s = 0)
-       & (!offer | (!port.valid & may_offer(s) & free_entry_exists()));
-end;
+-- The victim is chosen by score, which the model leaves free. An offer is
+-- made at the first even edge that allows it, as in the bank. The host acts
+-- at even edges, and the top and the media at odd edges, so each acts once
+-- between two tag cycles. Inputs that cannot matter are fixed to one value.
 
 -- Each write enables one byte, which halves the state count.
-ruleset offer : boolean; s : SlotIndex; a : Address; e0 : boolean; e1 : boolean do
+ruleset a : Address; e0 : boolean; e1 : boolean do
   rule "even edge, host sends write"
-    even_inputs_useful(offer, s) & phase = RUNNING & queue_count < QUEUE_DEPTH & e0 != e1
+    !odd_cycle & phase = RUNNING & queue_count < QUEUE_DEPTH & e0 != e1
   ==>
   var request : Request;
   begin
@@ -813,33 +852,33 @@ ruleset offer : boolean; s : SlotIndex; a : Address; e0 : boolean; e1 : boolean 
     request.address := a;
     request.enable[0] := e0;
     request.enable[1] := e1;
-    even_edge(offer, s, SEND, request);
+    even_edge(SEND, request);
   end;
 end;
 
-ruleset offer : boolean; s : SlotIndex; a : Address do
+ruleset a : Address do
   rule "even edge, host sends read"
-    even_inputs_useful(offer, s) & phase = RUNNING & queue_count < QUEUE_DEPTH
+    !odd_cycle & phase = RUNNING & queue_count < QUEUE_DEPTH
   ==>
   var request : Request;
   begin
     request.kind := READ;
     request.address := a;
     undefine request.enable;
-    even_edge(offer, s, SEND, request);
+    even_edge(SEND, request);
   end;
 end;
 
-ruleset offer : boolean; s : SlotIndex; host : HostInput do
+ruleset host : HostInput do
   rule "even edge, no request"
-    even_inputs_useful(offer, s) & host != SEND
+    !odd_cycle & host != SEND
     & (host != FLUSH | phase = RUNNING)
     & (host != RESUME | phase = DONE)
   ==>
   var request : Request;
   begin
     undefine request;
-    even_edge(offer, s, host, request);
+    even_edge(host, request);
   end;
 end;
 
@@ -872,6 +911,8 @@ begin
     undefine slots[s].address;
     undefine slots[s].copy;
   end;
+  undefine order;
+  order_count := 0;
   for e : Entry do
     staged[e].valid := false;
     undefine staged[e].address;
