@@ -142,7 +142,7 @@ A request is answered ``ERROR`` and has no effect when its opcode is not in the 
 Responses
 ---------
 
-Every accepted request gets exactly one response, with its tag. Responses with status ``OK`` or ``ABSENT`` of requests to one bank come in the order in which the requests were accepted, and so do a bank's ``HALTED`` answers among them. A ``HALTED`` or ``ERROR`` answer given at the host port, and responses of different banks, can overtake each other. Such an answer has no effect, so its order carries no meaning.
+The host keeps the tags of outstanding requests distinct. Every accepted request gets exactly one response, with its tag. Responses with status ``OK`` or ``ABSENT`` of requests to one bank come in the order in which the requests were accepted, and so do a bank's ``HALTED`` answers among them. A ``HALTED`` or ``ERROR`` answer given at the host port, and responses of different banks, can overtake each other. Such an answer has no effect, so its order carries no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ The warning passes a two-flop synchronizer and one register. Every request accep
 
 A flush evicts every held line to the media. Each bank starts its sweep once its pipeline is empty, whether or not the host takes responses. The flush is done when every line that the cache held at its start, and every write that completed with ``OK`` before it, has been accepted by ``media_wr``. ``STATUS.FLUSH_DONE`` then rises, and ``STATUS.FLUSHING`` falls.
 
-A flush started by ``CTRL.FLUSH`` ends the halt when it is done, unless a warning has risen in the meantime. A warning latches ``STATUS.PF_LATCHED`` and starts a flush unless one is running. Intake stays halted until software writes ``CTRL.RESUME`` while the flush is done and the warning is low. A ``CTRL.RESUME`` at any other time is ignored. A second warning while ``PF_LATCHED`` is set has no further effect, and a warning after ``CTRL.RESUME`` starts a new flush.
+A flush started by ``CTRL.FLUSH`` ends the halt when it is done, unless a warning has risen in the meantime. A warning latches ``STATUS.PF_LATCHED`` and starts a flush unless one is running. Intake stays halted until software writes ``CTRL.RESUME`` while the flush is done and the warning is low. That write clears ``PF_LATCHED``. A ``CTRL.RESUME`` at any other time is ignored. A second warning while ``PF_LATCHED`` is set has no further effect, and a warning after ``CTRL.RESUME`` starts a new flush.
 
 After a flush the cache holds no line, so a ``READ`` answers mask 0 until new writes arrive.
 
@@ -241,9 +241,9 @@ An APB access to a core-domain register while the core domain is in reset, or wh
 Registers
 ---------
 
-Addresses are byte addresses on ``apb_paddr``. Accesses are 32 bits wide. Writes to read-only fields are ignored. An access to an address not in the table completes with ``apb_pslverr`` 1 and read data 0.
+Addresses are byte addresses on ``apb_paddr``. Accesses are 32 bits wide. Writes to read-only fields are ignored. Bits not listed read as 0 and ignore writes. An access to an address not in the table completes with ``apb_pslverr`` 1 and read data 0.
 
-APB-domain registers complete in the first cycle of the access phase (``apb_pready`` 1 when ``apb_psel`` and ``apb_penable`` are 1). Core-domain registers cross between the clocks and complete within 12 cycles of ``apb_clk``.
+APB-domain registers complete in the first cycle of the access phase (``apb_pready`` 1 when ``apb_psel`` and ``apb_penable`` are 1). Core-domain registers cross between the clocks and complete within 12 cycles of ``apb_clk``, counted from the setup phase. An access that starts within two cycles of ``apb_clk`` after ``apb_rst_n`` rises may take up to two more cycles.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ APB-domain registers complete in the first cycle of the access phase (``apb_prea
    * - 0x110
      - ``HALTED_COUNT``
      - core
-     - [31:0] number of ``HALTED`` responses, wrapping, read-only
+     - [31:0] number of ``HALTED`` responses transferred at the host port, wrapping, read-only
      - 0
 
 ``STATUS.FLUSH_DONE`` is 1 from the end of a flush until the next flush starts. ``STATUS.WARN`` is the synchronized warning.

@@ -55,3 +55,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after floorplan and placement"
+
+# the rest of the design, which the top's bench simulates around the bank
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "power_fail_sensor"
+lef = "macros/power_fail_sensor/power_fail_sensor.lef"
+lib = { slow = "macros/power_fail_sensor/power_fail_sensor_SS.lib", typical = "macros/power_fail_sensor/power_fail_sensor_TT.lib", fast = "macros/power_fail_sensor/power_fail_sensor_FF.lib" }
+model = ["macros/power_fail_sensor/power_fail_sensor.v"]

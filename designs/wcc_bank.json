@@ -1,0 +1,96 @@
+{
+  "top": "wcc_bank",
+  "files": [
+    "rtl/wcc_pkg.sv",
+    "rtl/lib/wcc_sram_64x256.sv",
+    "rtl/lib/wcc_sram_data.sv",
+    "rtl/lib/wcc_sram_mask.sv",
+    "rtl/bank/wcc_bank.sv",
+    "rtl/bank/wcc_bank_merge.sv",
+    "rtl/bank/wcc_bank_queue.sv",
+    "rtl/bank/wcc_bank_response.sv",
+    "rtl/bank/wcc_bank_slots.sv",
+    "rtl/bank/wcc_bank_staged.sv",
+    "rtl/bank/wcc_bank_tag.sv",
+    "rtl/bank/wcc_bank_victim.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wcc_tb",
+    "files": [
+      "rtl/lib/wcc_reset_sync.sv",
+      "rtl/lib/wcc_sram_wear.sv",
+      "rtl/lib/wcc_sync2.sv",
+      "rtl/top/wcc_apb_regs.sv",
+      "rtl/top/wcc_core_regs.sv",
+      "rtl/top/wcc_evict_sched.sv",
+      "rtl/top/wcc_first_one.sv",
+      "rtl/top/wcc_flush_ctrl.sv",
+      "rtl/top/wcc_media_port.sv",
+      "rtl/top/wcc_router.sv",
+      "rtl/top/wcc_rr_arbiter.sv",
+      "rtl/top/wcc_rsp_arbiter.sv",
+      "rtl/top/wcc_staging.sv",
+      "rtl/top/wcc_top.sv",
+      "rtl/top/wcc_wear_table.sv",
+      "tb/wcc_bench_pkg.sv",
+      "model/wcc_ref_pkg.sv",
+      "tb/wcc_ports.sv",
+      "tb/wcc_env_pkg.sv",
+      "tb/wcc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_bank0",
+    "seconds": 5,
+    "plusargs": [
+      "+test=latency",
+      "+test=workload",
+      "+test=hazard",
+      "+test=stream",
+      "+test=staging",
+      "+test=order",
+      "+test=warn",
+      "+test=flush",
+      "+test=wear",
+      "+test=reset +verilator+rand+reset+2",
+      "+test=regs",
+      "+test=mixed"
+    ]
+  },
+  "spec": "doc/bank.rst",
+  "model": "model/wcc_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wcc_bank/config.mk",
+    "sdc": [
+      "sdc/wcc_bank_func.sdc",
+      "sdc/wcc_bank_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_host_accepts_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,132 @@
+// Core-domain registers
+
+module wcc_core_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // crossing from the APB domain
+  input  logic        cross_req,
+  input  logic [2:0]  cross_index,
+  input  logic        cross_write,
+  input  logic [11:0] cross_wdata,
+  output logic        cross_ack,
+  output logic [31:0] cross_rdata,
+
+  // control
+  output logic        flush_cmd,
+  output logic        resume_cmd,
+  output logic [1:0]  age_shift,
+  output logic [1:0]  wear_shift,
+  output logic [7:0]  busy_penalty,
+
+  // status
+  input  logic        init_done,
+  input  logic        halted,
+  input  logic        flushing,
+  input  logic        flush_done,
+  input  logic        pf_latched,
+  input  logic        warn,
+
+  // events
+  input  logic        media_accepted,
+  input  logic        host_halted
+);
+
+  localparam logic [2:0] REG_CTRL = 3'd0;
+  localparam logic [2:0] REG_STATUS = 3'd1;
+  localparam logic [2:0] REG_WEIGHTS = 3'd2;
+  localparam logic [2:0] REG_MEDIA_WRITES = 3'd3;
+  localparam logic [2:0] REG_HALTED_COUNT = 3'd4;
+
+  logic        req_sync;
+  logic        act;
+  logic        media_event;
+  logic        halted_event;
+  logic [31:0] media_writes;
+  logic [31:0] halted_count;
+  logic [31:0] read_value;
+
+  // synchronize the request
+  wcc_sync2 u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cross_req),
+    .q     (req_sync)
+  );
+
+  // act once per request, with index and data held by the APB side
+  assign act = req_sync && !cross_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_ack <= 1'b0;
+    end else if (act) begin
+      cross_ack <= 1'b1;
+    end else if (!req_sync) begin
+      cross_ack <= 1'b0;
+    end
+  end
+
+  // select the read value
+  always_comb begin
+    read_value = '0;
+    case (cross_index)
+      REG_STATUS: read_value = {26'd0, warn, pf_latched, flush_done, flushing, halted, init_done};
+      REG_WEIGHTS: read_value = {16'd0, busy_penalty, 2'd0, wear_shift, 2'd0, age_shift};
+      REG_MEDIA_WRITES: read_value = media_writes;
+      REG_HALTED_COUNT: read_value = halted_count;
+      default: read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_rdata <= '0;
+    end else if (act) begin
+      cross_rdata <= cross_write ? 32'd0 : read_value;
+    end
+  end
+
+  // write the control and weight registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_cmd <= 1'b0;
+      resume_cmd <= 1'b0;
+    end else begin
+      flush_cmd <= act && cross_write && (cross_index == REG_CTRL) && cross_wdata[0];
+      resume_cmd <= act && cross_write && (cross_index == REG_CTRL) && cross_wdata[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_shift <= 2'd1;
+      wear_shift <= 2'd1;
+      busy_penalty <= 8'h40;
+    end else if (act && cross_write && (cross_index == REG_WEIGHTS)) begin
+      age_shift <= cross_wdata[1:0];
+      wear_shift <= cross_wdata[3:2];
+      busy_penalty <= cross_wdata[11:4];
+    end
+  end
+
+  // count media writes and HALTED answers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      media_event <= 1'b0;
+      halted_event <= 1'b0;
+      media_writes <= '0;
+      halted_count <= '0;
+    end else begin
+      media_event <= media_accepted;
+      halted_event <= host_halted;
+      if (media_event) begin
+        media_writes <= media_writes + 32'd1;
+      end
+      if (halted_event) begin
+        halted_count <= halted_count + 32'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,105 @@
+// Media write port
+
+module wcc_media_port
+  import wcc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // line sources
+  input  logic                     load_taken,
+  input  logic [ADDR_W-1:0]        taken_addr,
+  input  logic [LINE_W-1:0]        taken_data,
+  input  logic [MASK_W-1:0]        taken_mask,
+  input  logic [STAGED_W-1:0]      taken_index,
+  input  logic                     load_staged,
+  input  logic                     pick_staged,
+  input  logic [ADDR_W-1:0]        staged_addr,
+  input  logic [LINE_W-1:0]        staged_data,
+  input  logic [MASK_W-1:0]        staged_mask,
+  input  logic [STAGED_W-1:0]      staged_index,
+
+  // media channel
+  output logic                     out_valid,
+  input  logic                     media_wr_ready,
+  output logic [ADDR_W-1:0]        media_wr_addr,
+  output logic [LINE_W-1:0]        media_wr_data,
+  output logic [MASK_W-1:0]        media_wr_mask,
+  input  logic [PARTITIONS-1:0]    media_busy,
+  output logic [PARTITIONS-1:0]    busy,
+
+  // staged-list release
+  output logic [BANKS-1:0]         release_valid,
+  output logic [STAGED_W-1:0]      release_index,
+
+  // accepted write
+  output logic                     accepted,
+  output logic                     wear_valid,
+  output logic [REGION_W-1:0]      wear_region
+);
+
+  logic [STAGED_W-1:0] out_index;
+
+  // register the busy inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= media_busy;
+    end
+  end
+
+  assign accepted = out_valid && media_wr_ready;
+
+  // pass the accepted region to the wear table a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wear_valid <= 1'b0;
+    end else begin
+      wear_valid <= accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wear_region <= {media_wr_addr[11:8], media_wr_addr[17:12]};
+  end
+
+  // media output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load_taken || load_staged) begin
+      out_valid <= 1'b1;
+    end else if (media_wr_ready) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  // The source select comes from a register, so the raw media inputs reach only the load enable.
+  always_ff @(posedge clk) begin
+    if (load_taken || load_staged) begin
+      media_wr_addr <= pick_staged ? staged_addr : taken_addr;
+      media_wr_data <= pick_staged ? staged_data : taken_data;
+      media_wr_mask <= pick_staged ? staged_mask : taken_mask;
+      out_index <= pick_staged ? staged_index : taken_index;
+    end
+  end
+
+  // release the owner's staged-list entry
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n) begin
+        release_valid[b] <= 1'b0;
+      end else begin
+        release_valid[b] <= accepted && (media_wr_addr[1:0] == 2'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      release_index <= out_index;
+    end
+  end
+
+endmodule

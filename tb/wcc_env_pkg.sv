@@ -1,0 +1,1980 @@
+// Testbench environment
+
+package wcc_env_pkg;
+
+  import wcc_pkg::*;
+  import wcc_ref_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_SENSOR_CTRL = 12'h004;
+  localparam logic [11:0] REG_SENSOR_LEVEL = 12'h008;
+  localparam logic [11:0] REG_APB_STATUS = 12'h00c;
+  localparam logic [11:0] REG_CTRL = 12'h100;
+  localparam logic [11:0] REG_STATUS = 12'h104;
+  localparam logic [11:0] REG_WEIGHTS = 12'h108;
+  localparam logic [11:0] REG_MEDIA_WRITES = 12'h10c;
+  localparam logic [11:0] REG_HALTED_COUNT = 12'h110;
+
+  // STATUS bits
+  localparam int INIT_DONE = 0;
+  localparam int HALTED = 1;
+  localparam int FLUSHING = 2;
+  localparam int FLUSH_DONE = 3;
+  localparam int PF_LATCHED = 4;
+  localparam int WARN = 5;
+
+  // CTRL bits
+  localparam logic [31:0] CTRL_FLUSH = 32'h1;
+  localparam logic [31:0] CTRL_RESUME = 32'h2;
+
+  // limits from the specification
+  localparam int INIT_CYCLES = 300;
+  localparam int CORE_REG_CYCLES = 12;
+  localparam int ACK_CYCLES = 12;
+  localparam real RST_MIN_NS = 40.0;
+  localparam int RST_MIN_CYCLES = 34;
+  localparam real APB_RST_MIN_NS = 30.0;
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real ACCEPTS_MIN = 0.95;
+  localparam int APB_SYNC_CYCLES = 2;
+
+  // Give up after this many errors, since later ones usually follow from the first
+  localparam int MAX_ERRORS = 10;
+
+  typedef struct {
+    logic [OP_W-1:0] opcode;
+    line_addr_t      addr;
+    line_t           data;
+    mask_t           be;
+    int              delay;
+  } host_op_t;
+
+  // Wait a time known only at run time, in steps of constant delays.
+  // Once any delay in the model is not a constant, this simulator evaluates combinational logic of the design too late.
+  task automatic wait_ns(real ns);
+    longint ps = longint'(ns * 1000.0);
+    while (ps >= 1048576) begin
+      #1048.576;
+      ps -= 1048576;
+    end
+    if (ps >= 524288) begin
+      #524.288;
+      ps -= 524288;
+    end
+    if (ps >= 262144) begin
+      #262.144;
+      ps -= 262144;
+    end
+    if (ps >= 131072) begin
+      #131.072;
+      ps -= 131072;
+    end
+    if (ps >= 65536) begin
+      #65.536;
+      ps -= 65536;
+    end
+    if (ps >= 32768) begin
+      #32.768;
+      ps -= 32768;
+    end
+    if (ps >= 16384) begin
+      #16.384;
+      ps -= 16384;
+    end
+    if (ps >= 8192) begin
+      #8.192;
+      ps -= 8192;
+    end
+    if (ps >= 4096) begin
+      #4.096;
+      ps -= 4096;
+    end
+    if (ps >= 2048) begin
+      #2.048;
+      ps -= 2048;
+    end
+    if (ps >= 1024) begin
+      #1.024;
+      ps -= 1024;
+    end
+    if (ps >= 512) begin
+      #0.512;
+      ps -= 512;
+    end
+    if (ps >= 256) begin
+      #0.256;
+      ps -= 256;
+    end
+    if (ps >= 128) begin
+      #0.128;
+      ps -= 128;
+    end
+    if (ps >= 64) begin
+      #0.064;
+      ps -= 64;
+    end
+    if (ps >= 32) begin
+      #0.032;
+      ps -= 32;
+    end
+    if (ps >= 16) begin
+      #0.016;
+      ps -= 16;
+    end
+    if (ps >= 8) begin
+      #0.008;
+      ps -= 8;
+    end
+    if (ps >= 4) begin
+      #0.004;
+      ps -= 4;
+    end
+    if (ps >= 2) begin
+      #0.002;
+      ps -= 2;
+    end
+    if (ps >= 1) begin
+      #0.001;
+      ps -= 1;
+    end
+  endtask
+
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+  } apb_command_t;
+
+  typedef struct {
+    logic [31:0] rdata;
+    bit          slverr;
+    int          cycles;
+    bit          aborted;
+    real         done_ns;
+  } apb_result_t;
+
+  class wcc_env;
+
+    virtual wcc_ports ports;
+    real period_ns;
+    real rst_len_ns;
+
+    // scoreboard
+    wcc_ref model;
+    string  test_name;
+
+    // host driver state
+    longint   cycle;
+    host_op_t host_queue[$];
+    int       free_tags[$];
+    bit       host_active;
+    int       host_tag;
+    int       since_accept;
+
+    // response and media driver settings
+    bit       rsp_hold;
+    int       rsp_stall_percent;
+    bit       media_hold;
+    int       media_stall_percent;
+    int       busy_mode;
+    logic [PARTITIONS-1:0] busy_value;
+    int       busy_min;
+    int       busy_max;
+    int       idle_min;
+    int       idle_max;
+    int       busy_left[PARTITIONS];
+    int       busy_run[PARTITIONS];
+
+    // monitor state
+    bit       in_reset;
+    longint   release_cycle;
+    bit       ready_seen;
+    longint   first_ready_cycle;
+    bit       first_accept_checked;
+    int       resets_seen;
+    bit       rsp_prev_valid;
+    bit       rsp_prev_ready;
+    logic [LINE_W-1:0]   rsp_prev_data;
+    logic [MASK_W-1:0]   rsp_prev_mask;
+    logic [HTAG_W-1:0]   rsp_prev_tag;
+    logic [STATUS_W-1:0] rsp_prev_status;
+    bit       media_prev_valid;
+    bit       media_prev_ready;
+    logic [ADDR_W-1:0]   media_prev_addr;
+    logic [LINE_W-1:0]   media_prev_data;
+    logic [MASK_W-1:0]   media_prev_mask;
+    logic [PARTITIONS-1:0] busy_prev;
+    logic [PARTITIONS-1:0] busy_before;
+    bit       warn_counting;
+    int       warn_edges;
+
+    // statistics
+    longint accept_count;
+    longint stall_edges;
+    longint media_count;
+    bit     measure_latency;
+    int     write_latency_max;
+    int     read_latency_max;
+    longint latency_samples;
+    int     slowest_response;
+    request_t last_response;
+    logic [STATUS_W-1:0] last_status;
+    bit     stopping;
+    bit     finished;
+
+    // design outputs, sampled at each rising edge of clk
+    logic                  host_req_ready;
+    logic                  host_rsp_valid;
+    logic [LINE_W-1:0]     host_rsp_data;
+    logic [MASK_W-1:0]     host_rsp_mask;
+    logic [HTAG_W-1:0]     host_rsp_tag;
+    logic [STATUS_W-1:0]   host_rsp_status;
+    logic                  media_wr_valid;
+    logic [ADDR_W-1:0]     media_wr_addr;
+    logic [LINE_W-1:0]     media_wr_data;
+    logic [MASK_W-1:0]     media_wr_mask;
+
+    // APB driver
+    apb_command_t apb_commands[$];
+    apb_result_t  apb_results[$];
+    apb_command_t apb_current;
+    apb_result_t  apb_result;
+    int          apb_phase;
+    int          apb_cycles;
+    real         apb_start_ns;
+    real         apb_done_ns;
+    real         apb_release_ns;
+
+    function new(virtual wcc_ports ports);
+      this.ports = ports;
+      model = new();
+      test_name = "workload";
+      void'($value$plusargs("test=%s", test_name));
+      period_ns = 1.176;
+      void'($value$plusargs("period_ns=%f", period_ns));
+      rst_len_ns = RST_MIN_NS;
+      if (RST_MIN_CYCLES * period_ns > rst_len_ns) begin
+        rst_len_ns = RST_MIN_CYCLES * period_ns;
+      end
+      cycle = 0;
+      host_queue.delete();
+      free_tags.delete();
+      for (int t = 0; t < (1 << HTAG_W); t++) begin
+        free_tags.push_back(t);
+      end
+      host_active = 1'b0;
+      host_tag = 0;
+      since_accept = 1000;
+      in_reset = 1'b1;
+      release_cycle = 0;
+      ready_seen = 1'b0;
+      first_ready_cycle = 0;
+      first_accept_checked = 1'b0;
+      resets_seen = 0;
+      rsp_prev_valid = 1'b0;
+      rsp_prev_ready = 1'b0;
+      media_prev_valid = 1'b0;
+      media_prev_ready = 1'b0;
+      busy_prev = '0;
+      busy_before = '0;
+      warn_counting = 1'b0;
+      warn_edges = 0;
+      accept_count = 0;
+      stall_edges = 0;
+      media_count = 0;
+      measure_latency = 1'b0;
+      write_latency_max = 0;
+      read_latency_max = 0;
+      latency_samples = 0;
+      slowest_response = 0;
+      stopping = 1'b0;
+      finished = 1'b0;
+      apb_phase = 0;
+      apb_start_ns = 0.0;
+      apb_release_ns = -1000.0;
+      host_req_ready = 1'b0;
+      host_rsp_valid = 1'b0;
+      media_wr_valid = 1'b0;
+      foreach (busy_left[p]) begin
+        busy_left[p] = 0;
+        busy_run[p] = 0;
+      end
+      traffic_defaults();
+      wcc_bench_pkg::sensor_warn = 1'b0;
+      wcc_bench_pkg::sensor_level = 8'd0;
+
+      // inputs at rest
+      ports.host_req_valid = 1'b0;
+      ports.host_req_opcode = '0;
+      ports.host_req_addr = '0;
+      ports.host_req_data = '0;
+      ports.host_req_be = '0;
+      ports.host_req_tag = '0;
+      ports.host_rsp_ready = 1'b0;
+      ports.media_wr_ready = 1'b0;
+      ports.media_busy = '0;
+      ports.apb_paddr = '0;
+      ports.apb_psel = 1'b0;
+      ports.apb_penable = 1'b0;
+      ports.apb_pwrite = 1'b0;
+      ports.apb_pwdata = '0;
+      ports.scan_en = 1'b0;
+      ports.scan_mode = 1'b0;
+      ports.scan_in = '0;
+      ports.rst_n = 1'b1;
+      ports.apb_rst_n = 1'b1;
+    endfunction
+
+    // Print progress with the simulation time
+    function void note(string text);
+      if (finished) begin
+        return;
+      end
+      $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+    endfunction
+
+    function void error(string text);
+      if (finished) begin
+        return;
+      end
+      model.error(text);
+    endfunction
+
+    // Close the run with its verdict
+    function void verdict();
+      if (finished) begin
+        return;
+      end
+      $display("[%0.1f ns] %s: %0d accepted, %0d answered (OK %0d, ABSENT %0d, HALTED %0d, ERROR %0d), %0d media writes, %0d media bytes and %0d flushed bytes checked",
+               $realtime, test_name, accept_count, model.responses, model.status_count[0], model.status_count[1],
+               model.status_count[2], model.status_count[3], media_count, model.media_bytes_checked, model.flush_bytes_checked);
+      if (model.media_checks_dropped > 0) begin
+        $display("[%0.1f ns] %s: %0d media writes left unchecked because a core reset discarded the requests they could hold",
+                 $realtime, test_name, model.media_checks_dropped);
+      end
+      if (model.errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors, first: %s", model.errors, model.first_error);
+      end
+      finished = 1'b1;
+      $finish;
+    endfunction
+
+    // Random stimulus
+    function line_t random_line();
+      line_t value;
+      for (int i = 0; i < LINE_W / 32; i++) begin
+        value[32*i +: 32] = $urandom;
+      end
+      return value;
+    endfunction
+
+    function mask_t random_be();
+      mask_t be;
+      case ($urandom_range(0, 4))
+        0: be = '1;
+        1: be = {$urandom, $urandom};
+        2: be = mask_t'(8'hff) << (8 * $urandom_range(0, 7));
+        3: be = {$urandom, $urandom} & {$urandom, $urandom} & {$urandom, $urandom};
+        default: be = mask_t'(64'hffff) << (16 * $urandom_range(0, 3));
+      endcase
+      if (be == '0) begin
+        be = mask_t'(1) << $urandom_range(0, MASK_W - 1);
+      end
+      return be;
+    endfunction
+
+    function line_addr_t line_address(int bank, int set, longint tag);
+      line_addr_t addr;
+      addr[1:0] = bank[1:0];
+      addr[7:2] = set[5:0];
+      addr[45:8] = tag[37:0];
+      return addr;
+    endfunction
+
+    // Tag field with a chosen media partition in its low four bits
+    function longint tag_in(longint index, int partition);
+      return (index << 4) | longint'(partition & 15);
+    endfunction
+
+    // Queue host requests
+    function void send(logic [OP_W-1:0] opcode, line_addr_t addr, line_t data, mask_t be, int delay);
+      host_op_t op;
+      op.opcode = opcode;
+      op.addr = addr;
+      op.data = data;
+      op.be = be;
+      op.delay = delay;
+      host_queue.push_back(op);
+    endfunction
+
+    function void send_write(line_addr_t addr, mask_t be, int delay);
+      send(OP_WRITE, addr, random_line(), be, delay);
+    endfunction
+
+    function void send_read(line_addr_t addr, int delay);
+      send(OP_READ, addr, random_line(), {$urandom, $urandom}, delay);
+    endfunction
+
+    // Atomic on word k, with the compare value often taken from a recent write so CAS can succeed
+    function void send_atomic(logic [OP_W-1:0] opcode, line_addr_t addr, int k, int delay);
+      line_t data = random_line();
+      if (opcode == OP_CAS && model.lines.exists(addr) && $urandom_range(0, 1) == 1) begin
+        data[64*k +: 64] = model.lines[addr].data[64*k +: 64];
+      end
+      send(opcode, addr, data, mask_t'(8'hff) << (8 * k), delay);
+    endfunction
+
+    function void send_random_op(line_addr_t addr, int delay);
+      int pick = $urandom_range(0, 99);
+      if (pick < 70) begin
+        send_write(addr, random_be(), delay);
+      end else if (pick < 88) begin
+        send_read(addr, delay);
+      end else begin
+        send_atomic(OP_ADD + $urandom_range(0, 2), addr, $urandom_range(0, 7), delay);
+      end
+    endfunction
+
+    // Core-clock monitor and drivers, called at every rising edge of clk
+    task clock_edge();
+      cycle = cycle + 1;
+      if (!ports.rst_n) begin
+        monitor_reset();
+      end else begin
+        if (in_reset) begin
+          in_reset = 1'b0;
+          release_cycle = cycle;
+        end
+        monitor_media();
+        monitor_response();
+        monitor_request();
+        drive_request();
+      end
+      drive_response_ready();
+      drive_media();
+      busy_before = busy_prev;
+      busy_prev = ports.media_busy;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        busy_run[p] = busy_prev[p] ? busy_run[p] + 1 : 0;
+      end
+      if (model.errors >= MAX_ERRORS && !stopping) begin
+        stopping = 1'b1;
+        note("too many errors, stopping");
+        verdict();
+      end
+    endtask
+
+    task monitor_reset();
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        resets_seen++;
+        model.core_reset(cycle);
+        if (host_active) begin
+          free_tags.push_back(host_tag);
+          host_active = 1'b0;
+        end
+        ready_seen = 1'b0;
+        first_accept_checked = 1'b0;
+        warn_counting = 1'b0;
+      end
+      if (host_req_ready || host_rsp_valid || media_wr_valid) begin
+        error($sformatf("during core reset host_req_ready %0b host_rsp_valid %0b media_wr_valid %0b", host_req_ready,
+                        host_rsp_valid, media_wr_valid));
+      end
+      ports.host_req_valid <= 1'b0;
+      rsp_prev_valid = 1'b0;
+      media_prev_valid = 1'b0;
+      since_accept = 1000;
+    endtask
+
+    task monitor_media();
+      bit transfer;
+      bit fresh;
+      transfer = media_wr_valid && ports.media_wr_ready;
+
+      // payload held until taken
+      if (media_prev_valid && !media_prev_ready) begin
+        if (!media_wr_valid) begin
+          error($sformatf("media_wr_valid fell before media_wr_ready took addr 0x%0h", media_prev_addr));
+        end else if (media_wr_addr != media_prev_addr || media_wr_mask != media_prev_mask || media_wr_data != media_prev_data) begin
+          error($sformatf("media_wr payload changed while waiting for media_wr_ready (addr 0x%0h)", media_prev_addr));
+        end
+      end
+
+      // new line only for a partition that was idle at the edge before its load
+      fresh = media_wr_valid && (!media_prev_valid || media_prev_ready);
+      if (fresh && busy_before[media_wr_addr[11:8]]) begin
+        error($sformatf("media line 0x%0h loaded while partition %0d was busy (busy for the last %0d edges)", media_wr_addr,
+                        media_wr_addr[11:8], busy_run[media_wr_addr[11:8]]));
+      end
+
+      if (transfer) begin
+        model.media_write(media_wr_addr, media_wr_data, media_wr_mask, cycle);
+        media_count++;
+      end
+      media_prev_valid = media_wr_valid;
+      media_prev_ready = ports.media_wr_ready;
+      media_prev_addr = media_wr_addr;
+      media_prev_data = media_wr_data;
+      media_prev_mask = media_wr_mask;
+    endtask
+
+    task monitor_response();
+      request_t request;
+      bit known;
+      int latency;
+
+      // payload held until taken
+      if (rsp_prev_valid && !rsp_prev_ready) begin
+        if (!host_rsp_valid) begin
+          error($sformatf("host_rsp_valid fell before host_rsp_ready took tag %0d", rsp_prev_tag));
+        end else if (host_rsp_tag != rsp_prev_tag || host_rsp_status != rsp_prev_status || host_rsp_mask != rsp_prev_mask
+                     || host_rsp_data != rsp_prev_data) begin
+          error($sformatf("host response changed while waiting for host_rsp_ready (tag %0d)", rsp_prev_tag));
+        end
+      end
+
+      if (host_rsp_valid && ports.host_rsp_ready) begin
+        model.respond(host_rsp_tag, host_rsp_status, host_rsp_data, host_rsp_mask, cycle, request, known);
+        if (known) begin
+          free_tags.push_back(host_rsp_tag);
+          latency = int'(cycle - request.accept_cycle);
+          last_response = request;
+          last_status = host_rsp_status;
+          if (latency > slowest_response) begin
+            slowest_response = latency;
+          end
+          if (measure_latency && host_rsp_status == ST_OK) begin
+            latency_samples++;
+            if (request.opcode == OP_WRITE && latency > write_latency_max) begin
+              write_latency_max = latency;
+            end
+            if (request.opcode == OP_READ && latency > read_latency_max) begin
+              read_latency_max = latency;
+            end
+          end
+        end
+      end
+      rsp_prev_valid = host_rsp_valid;
+      rsp_prev_ready = ports.host_rsp_ready;
+      rsp_prev_data = host_rsp_data;
+      rsp_prev_mask = host_rsp_mask;
+      rsp_prev_tag = host_rsp_tag;
+      rsp_prev_status = host_rsp_status;
+    endtask
+
+    task monitor_request();
+      // count edges after a warning, so requests from the fourth one on must answer HALTED
+      if (warn_counting) begin
+        warn_edges++;
+        if (warn_edges == 4) begin
+          model.set_halt_certain();
+        end
+      end
+
+      // first ready cycle after reset
+      if (host_req_ready && !ready_seen) begin
+        ready_seen = 1'b1;
+        first_ready_cycle = cycle;
+        if (cycle - release_cycle > INIT_CYCLES + 1) begin
+          error($sformatf("host_req_ready rose %0d cycles after rst_n, later than %0d", cycle - release_cycle, INIT_CYCLES));
+        end
+        note($sformatf("host_req_ready rose %0d cycles after rst_n", cycle - release_cycle));
+        if (ports.host_req_valid) begin
+          first_accept_checked = 1'b1;
+        end
+      end
+
+      if (ports.host_req_valid && host_req_ready) begin
+        model.accept(host_tag, ports.host_req_opcode, ports.host_req_addr, ports.host_req_data, ports.host_req_be, cycle);
+        accept_count++;
+        host_active = 1'b0;
+        since_accept = 0;
+      end else begin
+        since_accept++;
+        if (ports.host_req_valid) begin
+          stall_edges++;
+        end
+      end
+    endtask
+
+    task drive_request();
+      host_op_t op;
+      if (!host_active && host_queue.size() > 0 && since_accept >= host_queue[0].delay && free_tags.size() > 0) begin
+        op = host_queue.pop_front();
+        host_tag = free_tags.pop_front();
+        host_active = 1'b1;
+        ports.host_req_opcode <= op.opcode;
+        ports.host_req_addr <= op.addr;
+        ports.host_req_data <= op.data;
+        ports.host_req_be <= op.be;
+        ports.host_req_tag <= HTAG_W'(host_tag);
+      end
+      ports.host_req_valid <= host_active;
+    endtask
+
+    task drive_response_ready();
+      if (rsp_hold) begin
+        ports.host_rsp_ready <= 1'b0;
+      end else if (rsp_stall_percent > 0) begin
+        ports.host_rsp_ready <= $urandom_range(0, 99) >= rsp_stall_percent;
+      end else begin
+        ports.host_rsp_ready <= 1'b1;
+      end
+    endtask
+
+    task drive_media();
+      logic [PARTITIONS-1:0] busy;
+      if (media_hold) begin
+        ports.media_wr_ready <= 1'b0;
+      end else if (media_stall_percent > 0) begin
+        ports.media_wr_ready <= $urandom_range(0, 99) >= media_stall_percent;
+      end else begin
+        ports.media_wr_ready <= 1'b1;
+      end
+
+      // drive busy inputs idle, toggling or fixed
+      busy = ports.media_busy;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (busy_mode == 0) begin
+          busy[p] = 1'b0;
+        end else if (busy_mode == 2) begin
+          busy[p] = busy_value[p];
+        end else if (busy_left[p] > 0) begin
+          busy_left[p]--;
+        end else begin
+          busy[p] = ~busy[p];
+          busy_left[p] = busy[p] ? $urandom_range(busy_min, busy_max) : $urandom_range(idle_min, idle_max);
+        end
+      end
+      ports.media_busy <= busy;
+    endtask
+
+    // Waiting
+    task wait_cycles(int count);
+      repeat (count) @(posedge ports.clk);
+    endtask
+
+    function bit host_idle();
+      return host_queue.size() == 0 && !host_active && model.pending_count() == 0;
+    endfunction
+
+    task wait_queue_below(int depth);
+      while (host_queue.size() > depth) begin
+        @(posedge ports.clk);
+      end
+    endtask
+
+    // Wait until every queued request is sent and answered
+    task wait_idle(int limit, string what);
+      int waited = 0;
+      while (!host_idle() && waited < limit) begin
+        @(posedge ports.clk);
+        waited++;
+      end
+      if (!host_idle()) begin
+        error($sformatf("%s: %0d requests still unanswered and %0d unsent after %0d cycles", what, model.pending_count(),
+                        host_queue.size() + host_active, limit));
+        verdict();
+      end
+    endtask
+
+    task wait_ready(int limit);
+      int waited = 0;
+      while (!(ports.rst_n && host_req_ready) && waited < limit) begin
+        @(posedge ports.clk);
+        waited++;
+      end
+      if (!host_req_ready) begin
+        error($sformatf("host_req_ready still 0 %0d cycles after reset", limit));
+        verdict();
+      end
+    endtask
+
+    // Start an APB access and wait until the APB driver has finished it
+    task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                    output logic [31:0] rdata, output bit slverr, output int cycles, output bit aborted);
+      apb_start(write, addr, wdata);
+      apb_finish(rdata, slverr, cycles, aborted);
+    endtask
+
+    // Queue an access, which starts right after the one before it
+    function void apb_start(bit write, logic [11:0] addr, logic [31:0] wdata);
+      apb_command_t command;
+      command.write = write;
+      command.addr = addr;
+      command.wdata = wdata;
+      apb_commands.push_back(command);
+    endfunction
+
+    task apb_finish(output logic [31:0] rdata, output bit slverr, output int cycles, output bit aborted);
+      apb_result_t result;
+      while (apb_results.size() == 0) begin
+        @(posedge ports.apb_clk);
+        #0.1;
+      end
+      result = apb_results.pop_front();
+      rdata = result.rdata;
+      slverr = result.slverr;
+      cycles = result.cycles;
+      aborted = result.aborted;
+      apb_done_ns = result.done_ns;
+    endtask
+
+    // APB driver, called at every rising edge of apb_clk
+    function void apb_edge(logic [31:0] prdata, logic pready, logic pslverr);
+      if (apb_phase == 1) begin
+        apb_phase = 2;
+        ports.apb_penable <= 1'b1;
+        return;
+      end
+      if (apb_phase == 2) begin
+        apb_cycles++;
+        apb_result.cycles = apb_cycles;
+        if (!ports.apb_rst_n) begin
+          apb_result.aborted = 1'b1;
+        end else if (pready) begin
+          apb_result.rdata = prdata;
+          apb_result.slverr = pslverr;
+        end else if (apb_cycles > 200) begin
+          error($sformatf("APB access to 0x%03h never completed", apb_current.addr));
+          apb_result.aborted = 1'b1;
+        end else begin
+          return;
+        end
+        apb_result.done_ns = $realtime;
+        apb_results.push_back(apb_result);
+        apb_phase = 0;
+        ports.apb_psel <= 1'b0;
+        ports.apb_penable <= 1'b0;
+      end
+
+      // next setup phase, straight after the last access if one is waiting
+      if (apb_phase == 0 && apb_commands.size() > 0 && ports.apb_rst_n) begin
+        apb_current = apb_commands.pop_front();
+        apb_phase = 1;
+        apb_cycles = 1;
+        apb_result.rdata = '0;
+        apb_result.slverr = 1'b0;
+        apb_result.aborted = 1'b0;
+        apb_start_ns = $realtime;
+        ports.apb_psel <= 1'b1;
+        ports.apb_penable <= 1'b0;
+        ports.apb_paddr <= apb_current.addr;
+        ports.apb_pwrite <= apb_current.write;
+        ports.apb_pwdata <= apb_current.wdata;
+      end
+    endfunction
+
+    // Wait until the APB driver starts the access that was just requested
+    task wait_apb_start();
+      while (apb_commands.size() > 0) begin
+        @(posedge ports.apb_clk);
+        #0.1;
+      end
+    endtask
+
+    // The APB side leaves reset through its synchronizer, so an access that starts right after apb_rst_n may wait for it
+    function bit after_apb_reset();
+      return apb_start_ns - apb_release_ns < (APB_SYNC_CYCLES + 1) * APB_PERIOD_NS;
+    endfunction
+
+    function string access_name(bit write);
+      if (write) begin
+        return "write";
+      end
+      return "read";
+    endfunction
+
+    function bit core_register(logic [11:0] addr);
+      return addr >= 12'h100;
+    endfunction
+
+    // Register access that must succeed within its domain's time
+    task reg_read(input logic [11:0] addr, output logic [31:0] value);
+      bit slverr;
+      int cycles;
+      bit aborted;
+      apb_access(1'b0, addr, 32'h0, value, slverr, cycles, aborted);
+      check_access(addr, slverr, cycles, aborted, "read");
+    endtask
+
+    task reg_write(input logic [11:0] addr, input logic [31:0] value);
+      logic [31:0] rdata;
+      bit slverr;
+      int cycles;
+      bit aborted;
+      apb_access(1'b1, addr, value, rdata, slverr, cycles, aborted);
+      check_access(addr, slverr, cycles, aborted, "write");
+    endtask
+
+    function void check_access(logic [11:0] addr, bit slverr, int cycles, bit aborted, string what);
+      if (aborted) begin
+        error($sformatf("APB %s of 0x%03h aborted", what, addr));
+      end else if (slverr) begin
+        error($sformatf("APB %s of 0x%03h answered pslverr", what, addr));
+      end else if (!core_register(addr) && cycles != 2 && !(cycles <= 2 + APB_SYNC_CYCLES && after_apb_reset())) begin
+        error($sformatf("APB %s of 0x%03h took %0d cycles; an APB-domain register completes in the first access cycle", what,
+                        addr, cycles));
+      end else if (core_register(addr) && cycles > CORE_REG_CYCLES) begin
+        error($sformatf("APB %s of core register 0x%03h took %0d cycles, more than %0d", what, addr, cycles, CORE_REG_CYCLES));
+      end
+    endfunction
+
+    task reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] expected, input string name);
+      logic [31:0] value;
+      reg_read(addr, value);
+      if ((value & mask) != (expected & mask)) begin
+        error($sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", name, value, expected, mask));
+      end
+    endtask
+
+    // An access that must fail with pslverr and read data 0
+    task reg_refused(input bit write, input logic [11:0] addr, input string why);
+      logic [31:0] value;
+      bit slverr;
+      int cycles;
+      bit aborted;
+      apb_access(write, addr, 32'hffff_ffff, value, slverr, cycles, aborted);
+      if (aborted || !slverr || (!write && value != 0)) begin
+        error($sformatf("APB %s of 0x%03h %s: pslverr %0b data 0x%08h aborted %0b", access_name(write), addr, why, slverr,
+                        value, aborted));
+      end else if (cycles > CORE_REG_CYCLES) begin
+        error($sformatf("APB access to 0x%03h %s took %0d cycles", addr, why, cycles));
+      end
+    endtask
+
+    // Flushes
+    task poll_flush_done(int limit_apb, output logic [31:0] status);
+      int polls = 0;
+      reg_read(REG_STATUS, status);
+      while (!status[FLUSH_DONE] && polls < limit_apb) begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end
+      if (!status[FLUSH_DONE]) begin
+        error($sformatf("STATUS.FLUSH_DONE not set after %0d polls (STATUS 0x%02h, %0d requests unanswered)", polls, status,
+                        model.pending_count()));
+        verdict();
+      end
+      if (status[FLUSHING]) begin
+        error($sformatf("STATUS 0x%02h has FLUSH_DONE and FLUSHING together", status));
+      end
+    endtask
+
+    // Wait for every answer after flush done, then compare the media with every byte the cache held
+    task check_flushed(string what);
+      wait_idle(20000, $sformatf("%s, after flush done", what));
+      model.flush_check();
+      note($sformatf("%s: media holds every OK write (%0d bytes checked so far)", what, model.flush_bytes_checked));
+    endtask
+
+    task register_flush(string what);
+      logic [31:0] status;
+      note($sformatf("%s: CTRL.FLUSH", what));
+      model.set_halt_possible();
+      reg_write(REG_CTRL, CTRL_FLUSH);
+      reg_read(REG_STATUS, status);
+      if (!status[HALTED] || !(status[FLUSHING] || status[FLUSH_DONE])) begin
+        error($sformatf("after CTRL.FLUSH STATUS is 0x%02h, expected HALTED and FLUSHING", status));
+      end
+      if (status[FLUSH_DONE] && !status[FLUSHING]) begin
+        error($sformatf("after CTRL.FLUSH STATUS is 0x%02h: FLUSH_DONE still set from an earlier flush", status));
+      end
+      poll_flush_done(400, status);
+      check_flushed(what);
+      reg_read(REG_STATUS, status);
+      if (status[HALTED] && !wcc_bench_pkg::sensor_warn && !status[PF_LATCHED]) begin
+        error($sformatf("register flush done, but STATUS 0x%02h still shows HALTED", status));
+      end
+      if (!status[HALTED]) begin
+        model.clear_halt_possible();
+      end
+    endtask
+
+    // Raise the warning a third of a cycle after an edge
+    task raise_warning();
+      @(posedge ports.clk);
+      wait_ns(period_ns * 0.3);
+      wcc_bench_pkg::sensor_warn = 1'b1;
+      model.set_halt_possible();
+      if (!warn_counting) begin
+        warn_edges = 0;
+        warn_counting = 1'b1;
+      end
+    endtask
+
+    task lower_warning();
+      @(posedge ports.apb_clk);
+      #1.7;
+      wcc_bench_pkg::sensor_warn = 1'b0;
+    endtask
+
+    // Wait for the power-fail flush, then check it
+    task power_fail_flush(string what);
+      logic [31:0] status;
+      repeat (3) @(posedge ports.apb_clk);
+      reg_read(REG_STATUS, status);
+      if (!status[HALTED] || !status[PF_LATCHED] || !(status[FLUSHING] || status[FLUSH_DONE])) begin
+        error($sformatf("%s: after the warning STATUS is 0x%02h, expected HALTED, FLUSHING and PF_LATCHED", what, status));
+      end
+      if (wcc_bench_pkg::sensor_warn && !status[WARN]) begin
+        error($sformatf("%s: STATUS.WARN is 0 with the warning high", what));
+      end
+      poll_flush_done(400, status);
+      if (!status[HALTED]) begin
+        error($sformatf("%s: power-fail flush done, but STATUS 0x%02h shows intake running", what, status));
+      end
+      check_flushed(what);
+    endtask
+
+    // RESUME, which must take effect only after the flush with the warning low
+    task resume(bit effective, string what);
+      logic [31:0] status;
+      if (effective) begin
+        warn_counting = 1'b0;
+        model.halt_certain = 1'b0;
+      end
+      reg_write(REG_CTRL, CTRL_RESUME);
+      reg_read(REG_STATUS, status);
+      if (effective && status[HALTED]) begin
+        error($sformatf("%s: CTRL.RESUME after flush done with the warning low left STATUS 0x%02h halted", what, status));
+      end
+      if (!effective && !status[HALTED]) begin
+        error($sformatf("%s: CTRL.RESUME ended the halt too early (STATUS 0x%02h)", what, status));
+      end
+      if (!status[HALTED]) begin
+        model.clear_halt_possible();
+      end
+    endtask
+
+    // Resets
+    task pulse_core_reset(real offset_ns);
+      @(posedge ports.clk);
+      wait_ns(offset_ns);
+      ports.rst_n = 1'b0;
+      wait_ns(rst_len_ns);
+      ports.rst_n = 1'b1;
+    endtask
+
+    task pulse_apb_reset(real offset_ns);
+      @(posedge ports.apb_clk);
+      wait_ns(offset_ns);
+      ports.apb_rst_n = 1'b0;
+      #(APB_RST_MIN_NS);
+      ports.apb_rst_n = 1'b1;
+    endtask
+
+    // Counters must match the bench's counts when nothing moves
+    task check_counters(string what);
+      logic [31:0] value;
+      reg_read(REG_MEDIA_WRITES, value);
+      if (value != 32'(model.media_writes)) begin
+        error($sformatf("%s: MEDIA_WRITES reads %0d, the media port accepted %0d", what, value, model.media_writes));
+      end
+      reg_read(REG_HALTED_COUNT, value);
+      if (value != 32'(model.halted_responses)) begin
+        error($sformatf("%s: HALTED_COUNT reads %0d, the host received %0d HALTED responses", what, value,
+                        model.halted_responses));
+      end
+    endtask
+
+    // Set the driver's usual traffic conditions
+    function void traffic_defaults();
+      rsp_hold = 1'b0;
+      rsp_stall_percent = 0;
+      media_hold = 1'b0;
+      media_stall_percent = 0;
+      busy_mode = 0;
+      busy_value = '0;
+      busy_min = 4;
+      busy_max = 40;
+      idle_min = 10;
+      idle_max = 120;
+    endfunction
+
+    // Runs
+
+    // Uncontended write acknowledge, and the first request after reset
+    task run_latency();
+      line_addr_t addr;
+      line_addr_t first;
+      note("writes one at a time to every bank");
+      measure_latency = 1'b1;
+      write_latency_max = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int i = 0; i < 12; i++) begin
+          addr = line_address(bank, 5 + (i % 6), tag_in(100 + i / 6 + 4 * bank, i));
+          send_write(addr, random_be(), 0);
+          wait_idle(200, "latency write");
+          if (i % 3 == 2) begin
+            send_read(addr, 0);
+            wait_idle(200, "latency read");
+          end
+        end
+        note($sformatf("bank %0d: largest write acknowledge so far %0d cycles", bank, write_latency_max));
+      end
+
+      // fill one set and allocate into it, evicting
+      note("writes that evict from a full set");
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int i = 0; i < 6; i++) begin
+          addr = line_address(bank, 40, tag_in(300 + i, 3 * i + bank));
+          send_write(addr, '1, 0);
+          wait_idle(200, "latency eviction");
+        end
+      end
+      measure_latency = 1'b0;
+      $display("FIGURE write_ack_cycles %0d", write_latency_max);
+      note($sformatf("largest write acknowledge %0d cycles, largest read %0d cycles, over %0d responses", write_latency_max,
+                     read_latency_max, latency_samples));
+      if (write_latency_max > ACK_CYCLES) begin
+        error($sformatf("write acknowledge took %0d cycles, more than %0d", write_latency_max, ACK_CYCLES));
+      end
+      register_flush("final flush");
+    endtask
+
+    // Sustained traffic: three quarters to hot lines, a quarter to streaming lines that evict
+    task run_workload();
+      line_addr_t hot[$];
+      longint stream_index;
+      longint start_cycle;
+      longint start_accepts;
+      longint window;
+      int warmup;
+      real accepts;
+      real start_ns;
+      warmup = 1500;
+      window = 20000;
+      void'($value$plusargs("window=%d", window));
+      for (int i = 0; i < 192; i++) begin
+        hot.push_back(line_address($urandom_range(0, 3), $urandom_range(0, 63), tag_in(i * 7 + 1, $urandom_range(0, 15))));
+      end
+      stream_index = 0;
+      busy_mode = 1;
+      busy_min = 4;
+      busy_max = 40;
+      idle_min = 20;
+      idle_max = 160;
+      media_stall_percent = 10;
+      note($sformatf("a request every cycle for %0d cycles, media busy toggling", warmup + window));
+      start_cycle = 0;
+      start_accepts = 0;
+      start_ns = 0.0;
+      for (longint c = 0; c < warmup + window; c++) begin
+        while (host_queue.size() < 6) begin
+          if ($urandom_range(0, 3) == 0) begin
+            send_write(line_address(int'(stream_index % 4), int'((stream_index / 4) % 64),
+                                    tag_in(64'h100000 + stream_index, $urandom_range(0, 15))), '1, 0);
+            stream_index++;
+          end else begin
+            line_addr_t addr = hot[$urandom_range(0, hot.size() - 1)];
+            int pick = $urandom_range(0, 99);
+            if (pick < 80) begin
+              send_write(addr, random_be(), 0);
+            end else if (pick < 94) begin
+              send_read(addr, 0);
+            end else begin
+              send_atomic(OP_ADD + $urandom_range(0, 2), addr, $urandom_range(0, 7), 0);
+            end
+          end
+        end
+        @(posedge ports.clk);
+        if (c == warmup) begin
+          start_cycle = cycle;
+          start_accepts = accept_count;
+          start_ns = $realtime;
+          note("steady window starts");
+        end
+        if (c > warmup && (c - warmup) % 5000 == 0) begin
+          note($sformatf("%0d accepted, %0d media writes, %0.3f accepts per cycle so far", accept_count, media_count,
+                         real'(accept_count - start_accepts) / real'(cycle - start_cycle)));
+        end
+      end
+      accepts = real'(accept_count - start_accepts) / real'(cycle - start_cycle);
+      $display("FIGURE host_accepts_per_cycle %0.4f", accepts);
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      note($sformatf("%0.4f accepts per cycle over %0d cycles", accepts, cycle - start_cycle));
+      if (accepts < ACCEPTS_MIN) begin
+        error($sformatf("sustained workload took %0.4f requests per cycle, less than %0.2f", accepts, ACCEPTS_MIN));
+      end
+      wait_idle(20000, "workload drain");
+      busy_mode = 0;
+      media_stall_percent = 0;
+      check_counters("workload");
+      register_flush("final flush");
+      check_counters("workload after flush");
+    endtask
+
+    // Writes and reads racing a line as it becomes a victim and leaves its bank
+    task run_hazard();
+      line_addr_t old[4];
+      line_addr_t fresh;
+      int bank;
+      int set;
+      busy_mode = 1;
+      busy_min = 2;
+      busy_max = 20;
+      idle_min = 2;
+      idle_max = 30;
+      media_stall_percent = 25;
+
+      note("miss, then at once writes and reads to the ways of its set");
+      for (int trial = 0; trial < 24; trial++) begin
+        bank = trial % 4;
+        set = 8 + trial / 4;
+        for (int j = 0; j < 4; j++) begin
+          old[j] = line_address(bank, set, tag_in(1000 + 8 * trial + j, trial + j));
+          send_write(old[j], '1, 0);
+        end
+        wait_idle(2000, "victim setup");
+        fresh = line_address(bank, set, tag_in(1000 + 8 * trial + 4, trial));
+        send_write(fresh, random_be(), 0);
+        for (int j = 0; j < 4; j++) begin
+          send_write(old[j], random_be(), j == 0 ? trial / 8 : 0);
+          send_read(old[j], 0);
+        end
+        wait_idle(4000, "victim in flight");
+      end
+
+      note("writes to the old lines 0 to 23 cycles after the miss that evicts one");
+      for (int delay = 0; delay < 24; delay++) begin
+        bank = delay % 4;
+        set = 20 + delay / 4;
+        for (int j = 0; j < 4; j++) begin
+          old[j] = line_address(bank, set, tag_in(2000 + 8 * delay + j, 5 * j));
+          send_write(old[j], '1, 0);
+        end
+        wait_idle(2000, "leave setup");
+        fresh = line_address(bank, set, tag_in(2000 + 8 * delay + 4, 1));
+        send_write(fresh, '1, 0);
+        for (int j = 0; j < 4; j++) begin
+          send_write(old[j], random_be(), j == 0 ? delay : 0);
+        end
+        for (int j = 0; j < 4; j++) begin
+          send_read(old[j], 0);
+        end
+        wait_idle(4000, "write as the line leaves");
+      end
+
+      note("back-to-back writes to one line, then to alternating lines");
+      for (bank = 0; bank < BANKS; bank++) begin
+        fresh = line_address(bank, 30, tag_in(3000 + bank, 2));
+        for (int i = 0; i < 16; i++) begin
+          send_write(fresh, random_be(), 0);
+        end
+        send_read(fresh, 0);
+        for (int i = 0; i < 16; i++) begin
+          send_write(fresh, random_be(), 0);
+          send_read(fresh, 0);
+        end
+        old[0] = line_address(bank, 31, tag_in(3100 + bank, 4));
+        old[1] = line_address(bank, 31, tag_in(3200 + bank, 6));
+        old[2] = line_address(bank, 32, tag_in(3300 + bank, 8));
+        for (int i = 0; i < 24; i++) begin
+          send_write(old[i % 2], random_be(), 0);
+        end
+        for (int i = 0; i < 24; i++) begin
+          send_write(old[1 + i % 2], random_be(), 0);
+        end
+        send_read(old[0], 0);
+        send_read(old[1], 0);
+        send_read(old[2], 0);
+        for (int i = 0; i < 8; i++) begin
+          send_atomic(OP_ADD, old[i % 2], 0, 0);
+          send_write(old[i % 2], mask_t'(8'hff), 0);
+        end
+      end
+      wait_idle(8000, "back-to-back writes");
+
+      note("all banks evicting at once, with reads of each old line as its eviction is offered");
+      media_stall_percent = 50;
+      for (int round = 0; round < 8; round++) begin
+        for (bank = 0; bank < BANKS; bank++) begin
+          for (int j = 0; j < 4; j++) begin
+            send_write(line_address(bank, 40 + round, tag_in(4000 + 8 * round + j, j + bank)), '1, 0);
+          end
+        end
+        wait_idle(4000, "offered setup");
+        for (int k = 0; k < 3; k++) begin
+          for (bank = 0; bank < BANKS; bank++) begin
+            send_write(line_address(bank, 40 + round, tag_in(4004 + 8 * round + k, k)), random_be(), 0);
+          end
+          for (bank = 0; bank < BANKS; bank++) begin
+            for (int j = 0; j < 4; j++) begin
+              send_read(line_address(bank, 40 + round, tag_in(4000 + 8 * round + j, j + bank)), 0);
+            end
+          end
+        end
+        wait_idle(8000, "read of an offered eviction");
+      end
+      media_stall_percent = 0;
+      busy_mode = 0;
+      register_flush("final flush");
+    endtask
+
+    // One outer bank streamed at one request every two cycles
+    task run_stream();
+      int outer[2];
+      longint start_cycle;
+      longint start_accepts;
+      longint start_stalls;
+      real rate;
+      outer[0] = 3;
+      outer[1] = 0;
+      foreach (outer[i]) begin
+        note($sformatf("bank %0d: a write every two cycles", outer[i]));
+        for (int n = 0; n < 600; n++) begin
+          send_write(line_address(outer[i], n % 64, tag_in(500 + (n / 64) % 3, n % 16)), random_be(), 1);
+          if (n == 40) begin
+            wait_queue_below(0);
+            start_cycle = cycle;
+            start_accepts = accept_count;
+            start_stalls = stall_edges;
+          end
+          wait_queue_below(16);
+        end
+        wait_queue_below(0);
+        rate = real'(accept_count - start_accepts) / real'(cycle - start_cycle);
+        note($sformatf("bank %0d took %0.3f requests per cycle, %0d cycles waiting for host_req_ready", outer[i], rate,
+                       stall_edges - start_stalls));
+        if (stall_edges != start_stalls) begin
+          error($sformatf("bank %0d streamed at one request every two cycles held the host port for %0d cycles", outer[i],
+                          stall_edges - start_stalls));
+        end
+        wait_idle(2000, "stream");
+      end
+      register_flush("final flush");
+    endtask
+
+    // All partitions busy until staging fills, then drain
+    task run_staging();
+      int per_bank;
+      longint accepted_before;
+      int waited;
+      per_bank = 64 * WAYS + STAGED_ENTRIES + 4;
+      busy_mode = 2;
+      busy_value = '1;
+      note($sformatf("all partitions busy: %0d distinct lines per bank", per_bank));
+      for (int index = 0; index < per_bank; index++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          send_write(line_address(bank, index % 64, tag_in(700 + index / 64, (index + bank) % 16)), '1, 0);
+        end
+        wait_queue_below(8);
+      end
+      wait_idle(30000, "staging fill: the cache and staging must absorb every line while the media is busy");
+      note($sformatf("%0d lines absorbed with no media write", accept_count));
+
+      // probe how many more lines fit before the host port stalls
+      accepted_before = accept_count;
+      waited = 0;
+      for (int index = 0; index < 64 && waited < 400; index++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          send_write(line_address(bank, index % 64, tag_in(800 + index / 64, bank)), '1, 0);
+        end
+        waited = 0;
+        while (host_queue.size() > 4 && waited < 400) begin
+          @(posedge ports.clk);
+          waited++;
+        end
+      end
+      wait_cycles(400);
+      note($sformatf("%0d more lines taken before the host port stalled, %0d requests waiting", accept_count - accepted_before,
+                     model.pending_count()));
+
+      note("partitions toggling: staging drains");
+      busy_mode = 1;
+      busy_min = 4;
+      busy_max = 30;
+      idle_min = 10;
+      idle_max = 60;
+      wait_idle(30000, "staging drain");
+      busy_mode = 0;
+      register_flush("final flush");
+    endtask
+
+    // Copies of the same addresses through staging and bypass under toggling busy inputs
+    task run_order();
+      line_addr_t lines[$];
+      busy_mode = 1;
+      busy_min = 1;
+      busy_max = 12;
+      idle_min = 1;
+      idle_max = 12;
+      media_stall_percent = 30;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int j = 0; j < 8; j++) begin
+          lines.push_back(line_address(bank, 44 + bank, tag_in(900 + j, j < 4 ? 5 : 6 + j)));
+        end
+      end
+      note($sformatf("%0d lines, eight to a set, with busy runs of 1 to 12 cycles", lines.size()));
+      for (int n = 0; n < 10000; n++) begin
+        line_addr_t addr = lines[$urandom_range(0, lines.size() - 1)];
+        if ($urandom_range(0, 99) < 85) begin
+          send_write(addr, random_be(), 0);
+        end else begin
+          send_read(addr, 0);
+        end
+        wait_queue_below(8);
+        if (n % 2500 == 2499) begin
+          note($sformatf("%0d requests, %0d media writes", n + 1, media_count));
+        end
+      end
+      wait_idle(20000, "order drain");
+      busy_mode = 0;
+      media_stall_percent = 0;
+      register_flush("final flush");
+    endtask
+
+    // Warning in each cycle of a write burst, and with a request held in the router
+    task run_warn();
+      line_addr_t pool[$];
+      longint accepted_before;
+      int stalled;
+      for (int i = 0; i < 48; i++) begin
+        pool.push_back(line_address(i % 4, $urandom_range(0, 63), tag_in(1200 + i, $urandom_range(0, 15))));
+      end
+      busy_mode = 1;
+      busy_min = 4;
+      busy_max = 30;
+      idle_min = 10;
+      idle_max = 60;
+      for (int k = 0; k < 14; k++) begin
+        note($sformatf("warning %0d cycles into a write burst", k));
+        accepted_before = accept_count;
+        for (int n = 0; n < 24; n++) begin
+          send_write(n % 3 == 0 ? line_address(n % 4, $urandom_range(0, 63), tag_in(1300 + 32 * k + n, n))
+                                : pool[$urandom_range(0, pool.size() - 1)], random_be(), 0);
+        end
+        while (accept_count == accepted_before) begin
+          @(posedge ports.clk);
+        end
+        repeat (k) @(posedge ports.clk);
+        raise_warning();
+        for (int n = 0; n < 8; n++) begin
+          send_write(pool[$urandom_range(0, pool.size() - 1)], random_be(), 0);
+          send_read(pool[$urandom_range(0, pool.size() - 1)], 0);
+        end
+        power_fail_flush($sformatf("burst %0d", k));
+        lower_warning();
+        resume(1'b1, $sformatf("burst %0d", k));
+        check_counters($sformatf("burst %0d", k));
+      end
+
+      note("warning with a request held in the router and the host taking no responses");
+      rsp_hold = 1'b1;
+      for (int n = 0; n < 16; n++) begin
+        send_write(line_address(1, n, tag_in(1800 + n, n)), random_be(), 0);
+      end
+      stalled = 0;
+      for (int c = 0; c < 3000 && stalled < 12; c++) begin
+        @(posedge ports.clk);
+        stalled = (ports.host_req_valid && !host_req_ready) ? stalled + 1 : 0;
+      end
+      if (stalled < 12) begin
+        error("the host port never stalled with 16 requests to bank 1 and no responses taken");
+      end
+      note($sformatf("host port stalled with %0d requests accepted and unanswered", model.pending_count()));
+      raise_warning();
+      for (int n = 0; n < 4; n++) begin
+        send_read(line_address(2, n, tag_in(1800 + n, n)), 0);
+      end
+      power_fail_flush_held();
+      lower_warning();
+      resume(1'b1, "router hold");
+      check_counters("router hold");
+    endtask
+
+    // Flush must finish while the host takes no responses
+    task power_fail_flush_held();
+      logic [31:0] status;
+      repeat (3) @(posedge ports.apb_clk);
+      reg_read(REG_STATUS, status);
+      if (!status[HALTED] || !(status[FLUSHING] || status[FLUSH_DONE])) begin
+        error($sformatf("router hold: after the warning STATUS is 0x%02h", status));
+      end
+      poll_flush_done(400, status);
+      note($sformatf("flush done with host_rsp_ready low and %0d requests unanswered", model.pending_count()));
+      rsp_hold = 1'b0;
+      check_flushed("router hold");
+    endtask
+
+    // Register flush, warnings during sweeps, and the RESUME rules
+    task run_flush();
+      line_addr_t pool[$];
+      logic [31:0] status;
+      for (int i = 0; i < 256; i++) begin
+        pool.push_back(line_address(i % 4, (i / 4) % 64, tag_in(1400 + i / 256, i % 16)));
+      end
+      busy_mode = 1;
+
+      note("register flush with reads arriving during the sweep");
+      foreach (pool[i]) begin
+        send_write(pool[i], random_be(), 0);
+      end
+      wait_idle(8000, "flush fill");
+      model.set_halt_possible();
+      reg_write(REG_CTRL, CTRL_FLUSH);
+      for (int i = 0; i < 48; i++) begin
+        send_read(pool[$urandom_range(0, pool.size() - 1)], 2);
+      end
+      poll_flush_done(400, status);
+      check_flushed("register flush");
+      reg_read(REG_STATUS, status);
+      if (status[HALTED]) begin
+        error($sformatf("register flush done, but STATUS 0x%02h shows HALTED", status));
+      end
+      model.clear_halt_possible();
+      for (int i = 0; i < 32; i++) begin
+        send_read(pool[i], 0);
+      end
+      wait_idle(4000, "reads after flush");
+
+      note("warning that falls in the middle of the sweep, RESUME during the flush");
+      foreach (pool[i]) begin
+        send_write(pool[i], random_be(), 0);
+      end
+      wait_idle(8000, "refill");
+      raise_warning();
+      wait_cycles(150);
+      reg_read(REG_STATUS, status);
+      if (!status[FLUSHING]) begin
+        error($sformatf("150 cycles after the warning STATUS is 0x%02h, expected FLUSHING", status));
+      end
+      lower_warning();
+      resume(1'b0, "RESUME during the flush");
+      for (int i = 0; i < 16; i++) begin
+        send_write(pool[i], random_be(), 1);
+      end
+      poll_flush_done(400, status);
+      check_flushed("warning that fell mid-sweep");
+      resume(1'b1, "after the flush");
+
+      note("second warning while PF_LATCHED, RESUME with the warning high");
+      for (int i = 0; i < 64; i++) begin
+        send_write(pool[i], random_be(), 0);
+      end
+      wait_idle(4000, "writes before the warning");
+      raise_warning();
+      power_fail_flush("first warning");
+      lower_warning();
+      wait_cycles(20);
+      raise_warning();
+      repeat (6) @(posedge ports.apb_clk);
+      reg_read(REG_STATUS, status);
+      if (status[FLUSHING] || !status[FLUSH_DONE] || !status[HALTED]) begin
+        error($sformatf("a second warning while PF_LATCHED changed STATUS to 0x%02h", status));
+      end
+      resume(1'b0, "RESUME with the warning high");
+      lower_warning();
+      resume(1'b1, "RESUME with the warning low");
+
+      note("warning after RESUME starts a new flush");
+      for (int i = 64; i < 160; i++) begin
+        send_write(pool[i], random_be(), 0);
+      end
+      wait_idle(4000, "writes after RESUME");
+      raise_warning();
+      power_fail_flush("warning after RESUME");
+      lower_warning();
+      resume(1'b1, "after the new flush");
+
+      note("warning during a register flush keeps intake halted");
+      for (int i = 0; i < 128; i++) begin
+        send_write(pool[i], random_be(), 0);
+      end
+      wait_idle(4000, "writes before the register flush");
+      model.set_halt_possible();
+      reg_write(REG_CTRL, CTRL_FLUSH);
+      wait_cycles(60);
+      raise_warning();
+      lower_warning();
+      poll_flush_done(400, status);
+      check_flushed("register flush with a warning");
+      reg_read(REG_STATUS, status);
+      if (!status[HALTED] || !status[PF_LATCHED]) begin
+        error($sformatf("warning during a register flush: STATUS 0x%02h after done, expected HALTED and PF_LATCHED", status));
+      end
+      send_write(pool[3], random_be(), 0);
+      wait_idle(1000, "write while latched");
+      resume(1'b1, "after the register flush with a warning");
+
+      note("host takes no responses while a power-fail flush runs");
+      for (int i = 0; i < 96; i++) begin
+        send_write(pool[i], random_be(), 0);
+        send_read(pool[(i * 5) % 256], 0);
+      end
+      wait_cycles(30);
+      rsp_hold = 1'b1;
+      wait_cycles(30);
+      raise_warning();
+      power_fail_flush_held();
+      lower_warning();
+      resume(1'b1, "held host");
+      busy_mode = 0;
+      check_counters("flush");
+    endtask
+
+    // Wear lookups to one wear SRAM every cycle while a read waits on a staged line
+    task run_wear();
+      line_addr_t target;
+      longint stream_index;
+      bit read_done;
+      int waited;
+      // partition 5 has addr[9:8] = 1, like every line of this run
+      busy_mode = 2;
+      busy_value = 16'h0020;
+      target = line_address(0, 20, tag_in(1600, 5));
+      note("stage a line of bank 0 behind busy partition 5");
+      send_write(target, '1, 0);
+      for (int j = 1; j < 10; j++) begin
+        send_write(line_address(0, 20, tag_in(1600 + j, 5)), '1, 0);
+      end
+      wait_idle(4000, "staging the target");
+      send_read(target, 0);
+      read_done = 1'b0;
+      stream_index = 0;
+      note("writes every cycle to banks 1 to 3 with addr[9:8] = 1, media writes completing");
+      for (int c = 0; c < 4000; c++) begin
+        while (host_queue.size() < 4) begin
+          send_write(line_address(1 + int'(stream_index % 3), int'((stream_index / 3) % 64),
+                                  tag_in(64'h2000 + stream_index, 1 + 4 * $urandom_range(0, 3))), '1, 0);
+          stream_index++;
+          if (stream_index % 3 == 0) begin
+            send_write(line_address(1 + int'(stream_index % 3), 7, tag_in(64'h1700 + $urandom_range(0, 7), 13)),
+                       random_be(), 0);
+          end
+        end
+        @(posedge ports.clk);
+        if (c == 300) begin
+          note("partition 5 free");
+          busy_value = '0;
+        end
+        if (c > 300 && model.bank_queue[0].size() == 0 && !read_done) begin
+          read_done = 1'b1;
+          note($sformatf("read of the staged line answered %0d cycles after partition 5 was freed", c - 300));
+        end
+        if (c > 1500 && read_done) begin
+          break;
+        end
+      end
+      if (model.bank_queue[0].size() != 0) begin
+        error("read of a staged line still waiting after 3700 cycles of wear-table lookups");
+      end
+      note($sformatf("%0d media writes so far", media_count));
+      wait_idle(8000, "wear drain");
+      busy_mode = 0;
+      register_flush("final flush");
+    endtask
+
+    // Resets alone and together, in mid-traffic, and in each cycle of an APB access
+    task run_reset();
+      line_addr_t pool[$];
+      logic [31:0] value;
+      logic [31:0] rdata;
+      bit slverr;
+      int cycles;
+      bit aborted;
+      int normal;
+      for (int i = 0; i < 64; i++) begin
+        pool.push_back(line_address(i % 4, $urandom_range(0, 63), tag_in(1900 + i, $urandom_range(0, 15))));
+      end
+      busy_mode = 1;
+      media_stall_percent = 20;
+      rsp_stall_percent = 20;
+
+      // core reset alone in mid-traffic, at several points of a cycle
+      for (int trial = 0; trial < 4; trial++) begin
+        note($sformatf("rst_n alone in mid-traffic, %0.2f of a cycle after an edge", 0.05 + 0.3 * trial));
+        reg_write(REG_WEIGHTS, 32'h0000_2032);
+        reg_write(REG_SENSOR_CTRL, 32'h0000_0061);
+        for (int i = 0; i < 40; i++) begin
+          send_random_op(pool[$urandom_range(0, pool.size() - 1)], 0);
+        end
+        wait_cycles(15 + 7 * trial);
+        pulse_core_reset(period_ns * (0.05 + 0.3 * trial));
+        for (int i = 0; i < 8; i++) begin
+          send_random_op(pool[$urandom_range(0, pool.size() - 1)], 0);
+        end
+        wait_ready(INIT_CYCLES + 100);
+        if (!first_accept_checked) begin
+          error("no request was waiting in the first cycle host_req_ready was 1");
+        end
+        wait_idle(4000, "after core reset");
+        reg_expect(REG_APB_STATUS, 32'h1, 32'h0, "APB_STATUS after core reset");
+        reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.INIT_DONE after core reset");
+        reg_expect(REG_WEIGHTS, 32'hff33, 32'h4011, "WEIGHTS after core reset");
+        reg_expect(REG_SENSOR_CTRL, 32'hf1, 32'h61, "SENSOR_CTRL after core reset alone");
+        check_counters("after core reset");
+      end
+
+      // APB reset alone in mid-traffic, with an access right after it
+      for (int trial = 0; trial < 3; trial++) begin
+        note("apb_rst_n alone in mid-traffic");
+        reg_write(REG_WEIGHTS, 32'h0000_3021 + trial);
+        reg_write(REG_SENSOR_CTRL, 32'h0000_0030);
+        for (int i = 0; i < 40; i++) begin
+          send_random_op(pool[$urandom_range(0, pool.size() - 1)], 0);
+        end
+        wait_cycles(10);
+        pulse_apb_reset(1.0 + 3.0 * trial);
+        reg_expect(REG_ID, 32'hffff_ffff, 32'h5743_4301, "ID in the first access after apb_rst_n");
+        reg_expect(REG_SENSOR_CTRL, 32'hf1, 32'h81, "SENSOR_CTRL after apb_rst_n");
+        reg_expect(REG_WEIGHTS, 32'hff33, 32'h0000_3021 + trial, "WEIGHTS after apb_rst_n alone");
+        wait_idle(4000, "traffic across apb_rst_n");
+        check_counters("after apb_rst_n");
+      end
+
+      // both together in mid-traffic
+      note("both resets together in mid-traffic");
+      for (int i = 0; i < 40; i++) begin
+        send_random_op(pool[$urandom_range(0, pool.size() - 1)], 0);
+      end
+      wait_cycles(12);
+      @(posedge ports.apb_clk);
+      #2.1;
+      ports.rst_n = 1'b0;
+      ports.apb_rst_n = 1'b0;
+      #(APB_RST_MIN_NS);
+      ports.apb_rst_n = 1'b1;
+      fork
+        begin
+          wait_ns(rst_len_ns - APB_RST_MIN_NS);
+          ports.rst_n = 1'b1;
+        end
+      join_none
+      reg_expect(REG_ID, 32'hffff_ffff, 32'h5743_4301, "ID in the first access after both resets");
+      send_write(pool[0], '1, 0);
+      wait_ready(INIT_CYCLES + 100);
+      if (!first_accept_checked) begin
+        error("no request was waiting in the first cycle host_req_ready was 1");
+      end
+      wait_idle(4000, "after both resets");
+      reg_expect(REG_SENSOR_CTRL, 32'hf1, 32'h81, "SENSOR_CTRL after both resets");
+      reg_expect(REG_WEIGHTS, 32'hff33, 32'h4011, "WEIGHTS after both resets");
+      check_counters("after both resets");
+
+      // core reset in each cycle of a core-register read and write
+      media_stall_percent = 0;
+      rsp_stall_percent = 0;
+      reg_write(REG_WEIGHTS, 32'h0000_1012);
+      apb_access(1'b0, REG_WEIGHTS, 0, rdata, slverr, normal, aborted);
+      for (int access = 0; access < 2; access++) begin
+        bit write = access == 1;
+        note($sformatf("rst_n in each of the %0d cycles of a core-register %s", normal, access_name(write)));
+        for (int k = 0; k <= normal; k++) begin
+          real fall_ns;
+          real done_ns;
+          reg_write(REG_WEIGHTS, 32'h0000_1012);
+          fall_ns = 0.0;
+          apb_start(write, REG_WEIGHTS, 32'h0000_3322);
+          fork
+            begin
+              wait_apb_start();
+              wait_ns(apb_start_ns + APB_PERIOD_NS * k + 4.3 - $realtime);
+              fall_ns = $realtime;
+              ports.rst_n = 1'b0;
+              wait_ns(rst_len_ns);
+              ports.rst_n = 1'b1;
+            end
+          join_none
+          apb_finish(rdata, slverr, cycles, aborted);
+          done_ns = apb_done_ns;
+          if (fall_ns > 0.0) begin
+            note($sformatf("rst_n fell %0.1f ns into the access: pslverr %0b, data 0x%08h, %0d cycles", fall_ns - apb_start_ns,
+                           slverr, rdata, cycles));
+          end else begin
+            note($sformatf("rst_n fell after the access completed: pslverr %0b, data 0x%08h, %0d cycles", slverr, rdata, cycles));
+          end
+          if (aborted) begin
+            error($sformatf("core-register %s aborted with rst_n falling in cycle %0d", access_name(write), k));
+          end else if (fall_ns > 0.0 && fall_ns < done_ns && (!slverr || (!write && rdata != 0))) begin
+            error($sformatf("rst_n fell in cycle %0d of a core-register %s, %0.1f ns before it completed with pslverr %0b data 0x%08h",
+                            k, access_name(write), done_ns - fall_ns, slverr, rdata));
+          end else if (!write && !slverr && (rdata & 32'hff33) != 32'h0000_1012) begin
+            error($sformatf("core-register read answered 0x%08h without pslverr", rdata));
+          end else if (!write && slverr && rdata != 0) begin
+            error($sformatf("core-register read with pslverr returned data 0x%08h", rdata));
+          end
+          while (fall_ns == 0.0 || !ports.rst_n) begin
+            @(posedge ports.clk);
+          end
+          wait_ready(INIT_CYCLES + 100);
+        end
+      end
+
+      // APB reset in each cycle of a core-register write
+      note("apb_rst_n in each cycle of a core-register write");
+      for (int k = 0; k <= normal; k++) begin
+        bit pulse_done;
+        reg_write(REG_WEIGHTS, 32'h0000_0010 + k);
+        pulse_done = 1'b0;
+        apb_start(1'b1, REG_WEIGHTS, 32'h0000_3130);
+        fork
+          begin
+            wait_apb_start();
+            wait_ns(apb_start_ns + APB_PERIOD_NS * k + 6.1 - $realtime);
+            ports.apb_rst_n = 1'b0;
+            #(APB_RST_MIN_NS);
+            ports.apb_rst_n = 1'b1;
+            pulse_done = 1'b1;
+          end
+        join_none
+        apb_finish(rdata, slverr, cycles, aborted);
+        while (!pulse_done) begin
+          @(posedge ports.apb_clk);
+        end
+        reg_read(REG_WEIGHTS, value);
+        if ((value & 32'hff33) != 32'h3130 && (value & 32'hff33) != ((32'h0010 + k) & 32'hff33)) begin
+          error($sformatf("core-register write cut by apb_rst_n in cycle %0d left WEIGHTS 0x%08h", k, value));
+        end
+      end
+
+      note("final traffic and flush");
+      foreach (pool[i]) begin
+        send_write(pool[i], random_be(), 0);
+      end
+      wait_idle(4000, "reset final traffic");
+      busy_mode = 0;
+      register_flush("final flush");
+    endtask
+
+    // Every register, reset values, unmapped addresses, and access during core reset
+    task run_regs();
+      logic [11:0] unmapped[$];
+      logic [31:0] value;
+      note("reset values");
+      reg_expect(REG_ID, 32'hffff_ffff, 32'h5743_4301, "ID");
+      reg_expect(REG_SENSOR_CTRL, 32'hf1, 32'h81, "SENSOR_CTRL");
+      reg_expect(REG_SENSOR_LEVEL, 32'hff, 32'h0, "SENSOR_LEVEL");
+      reg_expect(REG_APB_STATUS, 32'h1, 32'h0, "APB_STATUS");
+      reg_expect(REG_CTRL, 32'h3, 32'h0, "CTRL");
+      reg_expect(REG_STATUS, 32'h3f, 32'h1, "STATUS");
+      reg_expect(REG_WEIGHTS, 32'hff33, 32'h4011, "WEIGHTS");
+      reg_expect(REG_MEDIA_WRITES, 32'hffff_ffff, 32'h0, "MEDIA_WRITES");
+      reg_expect(REG_HALTED_COUNT, 32'hffff_ffff, 32'h0, "HALTED_COUNT");
+      if (wcc_bench_pkg::sensor_en_seen != 1'b1 || wcc_bench_pkg::sensor_trim_seen != 4'h8) begin
+        error($sformatf("sensor sees en %0b trim 0x%0h after reset, expected 1 and 0x8", wcc_bench_pkg::sensor_en_seen,
+                        wcc_bench_pkg::sensor_trim_seen));
+      end
+
+      note("writable fields");
+      reg_write(REG_ID, 32'h0);
+      reg_expect(REG_ID, 32'hffff_ffff, 32'h5743_4301, "ID after a write");
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] setting = {$urandom};
+        reg_write(REG_SENSOR_CTRL, setting);
+        reg_expect(REG_SENSOR_CTRL, 32'hf1, setting, "SENSOR_CTRL");
+        repeat (3) @(posedge ports.apb_clk);
+        if (wcc_bench_pkg::sensor_en_seen != setting[0] || wcc_bench_pkg::sensor_trim_seen != setting[7:4]) begin
+          error($sformatf("SENSOR_CTRL 0x%02h, but the sensor sees en %0b trim 0x%0h", setting[7:0],
+                          wcc_bench_pkg::sensor_en_seen, wcc_bench_pkg::sensor_trim_seen));
+        end
+        wcc_bench_pkg::sensor_level = 8'($urandom);
+        repeat (3) @(posedge ports.apb_clk);
+        reg_expect(REG_SENSOR_LEVEL, 32'hff, {24'h0, wcc_bench_pkg::sensor_level}, "SENSOR_LEVEL");
+        reg_write(REG_SENSOR_LEVEL, 32'hffff_ffff);
+        reg_expect(REG_SENSOR_LEVEL, 32'hff, {24'h0, wcc_bench_pkg::sensor_level}, "SENSOR_LEVEL after a write");
+        setting = {$urandom};
+        reg_write(REG_WEIGHTS, setting);
+        reg_expect(REG_WEIGHTS, 32'hff33, setting, "WEIGHTS");
+      end
+      reg_write(REG_WEIGHTS, 32'h4011);
+      reg_write(REG_SENSOR_CTRL, 32'h81);
+      reg_write(REG_APB_STATUS, 32'hffff_ffff);
+      reg_expect(REG_APB_STATUS, 32'h1, 32'h0, "APB_STATUS after a write");
+      reg_write(REG_STATUS, 32'hffff_ffff);
+      reg_expect(REG_STATUS, 32'h3f, 32'h1, "STATUS after a write");
+      reg_write(REG_CTRL, 32'h0);
+      reg_expect(REG_CTRL, 32'h3, 32'h0, "CTRL");
+      reg_write(REG_MEDIA_WRITES, 32'h1234);
+      reg_write(REG_HALTED_COUNT, 32'h1234);
+      check_counters("counters after writes");
+
+      note("back-to-back accesses with no idle cycle");
+      apb_start(1'b0, REG_WEIGHTS, 32'h0);
+      apb_start(1'b1, REG_WEIGHTS, 32'h0000_3322);
+      apb_start(1'b0, REG_ID, 32'h0);
+      apb_start(1'b0, REG_WEIGHTS, 32'h0);
+      apb_start(1'b1, REG_WEIGHTS, 32'h0000_4011);
+      apb_start(1'b0, REG_STATUS, 32'h0);
+      apb_start(1'b0, REG_SENSOR_CTRL, 32'h0);
+      for (int i = 0; i < 7; i++) begin
+        logic [31:0] value;
+        bit slverr;
+        int cycles;
+        bit aborted;
+        apb_finish(value, slverr, cycles, aborted);
+        if (slverr || aborted) begin
+          error($sformatf("back-to-back access %0d answered pslverr %0b aborted %0b", i, slverr, aborted));
+        end
+        if (i == 0 && (value & 32'hff33) != 32'h4011) begin
+          error($sformatf("back-to-back WEIGHTS read 0x%08h, expected 0x4011", value));
+        end
+        if (i == 2 && value != 32'h5743_4301) begin
+          error($sformatf("back-to-back ID read 0x%08h", value));
+        end
+        if (i == 3 && (value & 32'hff33) != 32'h3322) begin
+          error($sformatf("back-to-back WEIGHTS read 0x%08h after writing 0x3322", value));
+        end
+        if (i == 5 && (value & 32'h3f) != 32'h1) begin
+          error($sformatf("back-to-back STATUS read 0x%08h", value));
+        end
+        if (i == 6 && (value & 32'hf1) != 32'h81) begin
+          error($sformatf("back-to-back SENSOR_CTRL read 0x%08h", value));
+        end
+      end
+
+      note("counters after traffic, a warning flush and HALTED answers");
+      for (int i = 0; i < 300; i++) begin
+        send_write(line_address(i % 4, (i / 4) % 64, tag_in(2100 + i / 256, i % 16)), '1, 0);
+      end
+      wait_idle(4000, "counter traffic");
+      check_counters("after traffic");
+      raise_warning();
+      for (int i = 0; i < 20; i++) begin
+        send_read(line_address(i % 4, i, tag_in(2100, i)), 0);
+      end
+      power_fail_flush("counters");
+      reg_expect(REG_STATUS, 32'h3f, 32'h3b, "STATUS after a power-fail flush with the warning high");
+      lower_warning();
+      repeat (4) @(posedge ports.apb_clk);
+      reg_expect(REG_STATUS, 32'h3f, 32'h1b, "STATUS after the warning falls");
+      check_counters("after the warning");
+      resume(1'b1, "counters");
+      reg_expect(REG_STATUS, 32'h2f, 32'h09, "STATUS after RESUME");
+      note($sformatf("MEDIA_WRITES %0d, HALTED_COUNT %0d", model.media_writes, model.halted_responses));
+
+      note("unmapped addresses");
+      unmapped = '{12'h010, 12'h014, 12'h0fc, 12'h114, 12'h118, 12'h1fc, 12'h200, 12'h800, 12'hffc, 12'h101, 12'h002};
+      foreach (unmapped[i]) begin
+        reg_refused(1'b0, unmapped[i], "to an unmapped address");
+        reg_refused(1'b1, unmapped[i], "to an unmapped address");
+      end
+
+      note("core registers during core reset");
+      @(posedge ports.clk);
+      wait_ns(period_ns * 0.4);
+      ports.rst_n = 1'b0;
+      repeat (4) @(posedge ports.apb_clk);
+      reg_expect(REG_APB_STATUS, 32'h1, 32'h1, "APB_STATUS during core reset");
+      reg_expect(REG_ID, 32'hffff_ffff, 32'h5743_4301, "ID during core reset");
+      reg_write(REG_SENSOR_CTRL, 32'h51);
+      reg_expect(REG_SENSOR_CTRL, 32'hf1, 32'h51, "SENSOR_CTRL during core reset");
+      for (logic [11:0] addr = REG_CTRL; addr <= REG_HALTED_COUNT; addr += 4) begin
+        reg_refused(1'b0, addr, "during core reset");
+        reg_refused(1'b1, addr, "during core reset");
+      end
+      ports.rst_n = 1'b1;
+      wait_ready(INIT_CYCLES + 100);
+      reg_expect(REG_SENSOR_CTRL, 32'hf1, 32'h51, "SENSOR_CTRL after core reset alone");
+      reg_expect(REG_WEIGHTS, 32'hff33, 32'h4011, "WEIGHTS after core reset");
+      reg_expect(REG_STATUS, 32'h3f, 32'h1, "STATUS after core reset");
+      check_counters("after core reset");
+      reg_expect(REG_APB_STATUS, 32'h1, 32'h0, "APB_STATUS after core reset");
+    endtask
+
+    // Random operations with atomics, malformed requests and stalls everywhere
+    task run_mixed();
+      line_addr_t pool[$];
+      for (int i = 0; i < 96; i++) begin
+        pool.push_back(line_address(i % 4, $urandom_range(0, 15), tag_in(2200 + i, $urandom_range(0, 15))));
+      end
+      busy_mode = 1;
+      busy_min = 2;
+      busy_max = 40;
+      idle_min = 4;
+      idle_max = 80;
+      media_stall_percent = 30;
+      rsp_stall_percent = 30;
+      note("random requests with stalls on both ports");
+      for (int n = 0; n < 10000; n++) begin
+        line_addr_t addr = pool[$urandom_range(0, pool.size() - 1)];
+        int pick = $urandom_range(0, 99);
+        int delay = $urandom_range(0, 3) == 0 ? $urandom_range(1, 4) : 0;
+        if (pick < 35) begin
+          send_write(addr, $urandom_range(0, 2) == 0 ? '1 : random_be(), delay);
+        end else if (pick < 55) begin
+          send_read(addr, delay);
+        end else if (pick < 85) begin
+          send_atomic(OP_ADD + $urandom_range(0, 2), addr, $urandom_range(0, 7), delay);
+        end else if (pick < 90) begin
+          send($urandom_range(0, 1) == 0 ? 4'd0 : 4'($urandom_range(6, 15)), addr, random_line(), random_be(), delay);
+        end else if (pick < 93) begin
+          send(OP_WRITE, addr, random_line(), '0, delay);
+        end else begin
+          mask_t be = random_be();
+          if (atomic_word(be) >= 0) begin
+            be = be | 64'h1;
+          end
+          if (atomic_word(be) >= 0) begin
+            be = 64'h3;
+          end
+          send(OP_ADD + $urandom_range(0, 2), addr, random_line(), be, delay);
+        end
+        wait_queue_below(8);
+        if (n % 2500 == 2499) begin
+          note($sformatf("%0d requests, %0d media writes", n + 1, media_count));
+        end
+      end
+      wait_idle(20000, "mixed drain");
+      rsp_stall_percent = 0;
+      media_stall_percent = 0;
+      busy_mode = 0;
+      check_counters("mixed");
+      register_flush("final flush");
+    endtask
+
+    // Run control
+    task run();
+      note($sformatf("clk period %0.3f ns, rst_n held %0.2f ns", period_ns, rst_len_ns));
+
+      // both resets at their minimum length
+      #0.5;
+      ports.rst_n = 1'b0;
+      ports.apb_rst_n = 1'b0;
+      if (test_name == "latency") begin
+        send_write(line_address(3, 0, tag_in(1, 2)), '1, 0);
+        send_read(line_address(3, 0, tag_in(1, 2)), 0);
+      end
+      #(APB_RST_MIN_NS);
+      ports.apb_rst_n = 1'b1;
+      wait_ns(rst_len_ns - APB_RST_MIN_NS);
+      ports.rst_n = 1'b1;
+      wait_ready(INIT_CYCLES + 100);
+      if (test_name == "latency") begin
+        if (!first_accept_checked) begin
+          error("the first request was not accepted in the first cycle host_req_ready was 1");
+        end
+        wait_idle(400, "first request");
+        note($sformatf("first request after reset answered %0s", status_name(last_status)));
+      end
+      reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.INIT_DONE");
+
+      case (test_name)
+        "latency": run_latency();
+        "workload": run_workload();
+        "hazard": run_hazard();
+        "stream": run_stream();
+        "staging": run_staging();
+        "order": run_order();
+        "warn": run_warn();
+        "flush": run_flush();
+        "wear": run_wear();
+        "reset": run_reset();
+        "regs": run_regs();
+        "mixed": run_mixed();
+        default: error($sformatf("unknown test %s", test_name));
+      endcase
+      wait_idle(20000, "end of run");
+      note($sformatf("slowest response %0d cycles", slowest_response));
+      verdict();
+    endtask
+
+  endclass
+
+endpackage
