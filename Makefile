@@ -27,3 +27,24 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# placed-database paths
+BANK_RESULTS := build/wcc_bank/results/asap7/wcc_bank/base
+TOP_SYNTH_NETLIST := build/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v
+
+.PHONY: bank-place-gp bank-early top-early mutants
+
+# bank through global placement, as CI runs it
+bank-place-gp:
+	$(BANK_MAKE) $(BANK_WORK)/results/asap7/wcc_bank/base/3_3_place_gp.odb
+
+# constraints and taps before routing
+bank-early:
+	signoff run signoff/wcc_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb --out build/signoff/bank_early
+
+top-early:
+	signoff run signoff/wcc_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/top_early
+
+mutants:
+	signoff run signoff/wcc_top.toml --only mutants -j 6 --out build/signoff/mutants_top
+	signoff run signoff/wcc_bank.toml --only mutants -j 6 --out build/signoff/mutants_bank

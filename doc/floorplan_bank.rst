@@ -1,14 +1,14 @@
 Bank floorplan
 ==============
 
-The bank partition ``wcc_bank`` is a block of 197.1 x 171.18 um that routes on M1 to M5. Its six SRAMs stand in three columns at the west side, every SRAM with its pin edge facing east, and the logic fills the rest of the block up to the port edge. All signal pins are on M4 at the east edge, which faces the center of the strip. The two east banks are placed mirrored about the y axis, so that one pin placement serves all four.
+The bank partition ``wcc_bank`` is a block of 175.5 x 171.18 um that routes on M1 to M5. Its six SRAMs stand in four columns at the west side, every SRAM with its pin edge facing east, and the logic fills the rest of the block up to the port edge. All signal pins are on M4 at the east edge, which faces the center of the strip. The two east banks are placed mirrored about the y axis, so that one pin placement serves all four.
 
 The flow is OpenROAD-flow-scripts with the settings in ``flow/wcc_bank/config.mk``. You build the stages from the project root with ``make bank-synth``, ``make bank-floorplan`` and ``make bank-place``, which write into ``build/wcc_bank/``. ``make bank-picture`` then writes the layout pictures of the placed block to ``build/wcc_bank/pictures/``.
 
 Outline
 -------
 
-The height of the block is set by the strip and is the same as in the plan. The width follows from the synthesized area, with the scan flops in, at the 53% utilization that the requirements set for a partition. The plan assumed about 22,000 cells a bank, and the first synthesis of the RTL gives about 70,000 (see the table), so the block is wider than the plan's 133 um.
+The height of the block is set by the strip and is the same as in the plan. The width follows from the synthesized area, with the scan flops in, at the 53% utilization that the requirements set for a partition. The plan assumed about 22,000 cells a bank, and synthesis of the RTL gives about 56,500 at ``EVICT_SLOTS`` = 4, so the block is wider than the plan's 133 um.
 
 .. list-table::
    :header-rows: 1
@@ -16,50 +16,51 @@ The height of the block is set by the strip and is the same as in the plan. The 
    * - Item
      - Value
    * - Die
-     - 197.1 x 171.18 um
+     - 175.5 x 171.18 um
    * - Core
-     - 196.02 x 170.1 um, 0.54 um inside the die
-   * - Cells at synthesis, ``EVICT_SLOTS`` = 8
-     - 70,180, of which 12,764 flip-flops
+     - 174.42 x 170.1 um, 0.54 um inside the die
    * - Cells at synthesis, ``EVICT_SLOTS`` = 4
-     - 56,739, of which 10,250 flip-flops
-   * - Cell area with scan flops
-     - 9,890 um2
+     - 56,507, of which 10,242 flip-flops
+   * - Cells at synthesis, ``EVICT_SLOTS`` = 8
+     - 70,096, of which 12,752 flip-flops
+   * - Standard cell area with scan flops
+     - 7,910 um2
    * - SRAM area
-     - 7,710 um2
+     - 7,876 um2
    * - Utilization at floorplan
-     - 54%
+     - 53%
 
-Both cell counts are the flow's own synthesis statistics. At the plan's 133 um width the same design would start at 78%, before any buffering.
+Both cell counts are the flow's own synthesis statistics, and the block is sized for the RTL's value of 4. At the plan's 133 um width the same design would start at 70%, before any buffering.
 
 SRAM placement
 --------------
 
 Every fakeram has all its signal pins on the west edge, on M4, and its supply pins run across it on M4. Each SRAM is therefore mirrored (``MY``), which turns its pin edge to the east and keeps its supply pins horizontal, so that the M5 straps cross them. A rotated SRAM would have vertical supply pins under vertical straps and could not be joined to the grid.
 
-The 424 um of pin edge of the six SRAMs cannot all face open logic in a 171 um high block. The SRAMs are therefore stacked in three columns with a 10 um pocket of logic in front of each inner pin edge. This leaves room for about five hold buffers at every SRAM pin.
+The 424 um of pin edge of the six SRAMs cannot all face open logic in a 171 um high block. The SRAMs therefore stand in four columns with a 12 um pocket of logic in front of each inner pin edge, which leaves room for about five hold buffers at every SRAM pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Column
      - x (um)
-     - South
-     - North
+     - SRAMs, south to north
    * - A
      - 0.54
-     - Data quarter 0
-     - Data quarter 1
+     - Data quarter 0, data quarter 1
    * - B
-     - 27.27
+     - 29.27
      - Data quarter 2
-     - Mask SRAM
    * - C
-     - 54.0
+     - 58.0
      - Data quarter 3
-     - Tag SRAM
+   * - D
+     - 86.72
+     - Mask SRAM, tag SRAM
 
-Column A stands full height, because nothing lies west of it. In columns B and C a throat of about 40 um is left between the lower and the upper SRAM, and the logic in the pockets reaches the east side through it. The data quarters and the mask sit beside the merge logic that reads and writes them. The tag SRAM stands at the north of column C, next to the request pins, with its pins facing the queue and the tag stage. The tag stage sends the chosen row to all data and mask SRAMs in the same cycle, and column C keeps that path short.
+Column A stands full height, because nothing lies west of it. Columns B to D stand on the south edge and end at 89.6 um or lower, so the logic in every pocket leaves north into one open band, about 80 um high, that runs from column A to the ports.
+
+The data quarters sit beside the merge logic that reads and writes them, which fills the band and the pockets. The tag SRAM stands in column D, the column nearest the ports, with its pins facing the queue and the tag stage in the east part of the block. The tag stage sends the chosen row to all data and mask SRAMs in the same cycle, and its place between them and the ports keeps that path short.
 
 The placement is made by ``flow/wcc_bank/macros.tcl``, which finds the SRAMs by their masters and takes the column positions from the core and ``BANK_SRAM_POCKET``.
 
@@ -100,11 +101,11 @@ The grid has M1 and M2 followpins under the rows and M5 straps of 0.12 um on a 5
    * - Net
      - Straps (um)
    * - ``VDD``
-     - 1.35 + 5.4 k, k = 0 to 36
+     - 1.35 + 5.4 k, k = 0 to 32
    * - ``VSS``
-     - 4.05 + 5.4 k, k = 0 to 35
+     - 4.05 + 5.4 k, k = 0 to 31
 
-The die width is 2 x 1.35 + 36 x 5.4 um, so the pattern maps onto itself when the bank is mirrored. The top can therefore drop its via stacks from M8 at the same x offsets on all four banks, every 10.8 um along each strap. One strap is missing: the ``VDD`` strap at 17.55 um lies in the row-free margin beside column A over its whole height, so the grid generator leaves it out. In a mirrored bank it is at 179.55 um. The top's stacks must skip that position.
+The die width is 2 x 1.35 + 32 x 5.4 um, so the pattern maps onto itself when the bank is mirrored. The top can therefore drop its via stacks from M8 at the same x offsets on all four banks, every 10.8 um along each strap. One strap is missing: the ``VDD`` strap at 17.55 um lies in the row-free margin beside column A over its whole height, so the grid generator leaves it out. In a mirrored bank it is at 157.95 um. The top's stacks must skip that position.
 
 The grid is built by ``flow/scripts/pdn.tcl``, which takes the layer, width, pitch and first position from ``PDN_STRAP_*``.
 

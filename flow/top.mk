@@ -1,0 +1,43 @@
+# WCC top flow rules
+
+TOP_CONFIG := $(CURDIR)/flow/wcc_top/config.mk
+TOP_WORK := $(CURDIR)/build/wcc_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/wcc_top/base
+
+# Yosys maps flops to DFFHQx4, which has no scan twin, and the platform resets the list, so it is set here.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" $(if $(BANK_VIEWS),BANK_VIEWS=$(BANK_VIEWS))
+
+.PHONY: top-synth top-floorplan top-place top-refresh top-clean top-early-placed check-floorplan-top
+
+top-synth:
+	$(TOP_FLOW_MAKE) synth
+
+# The flow tracks files, not settings, so a changed setting or hook rebuilds from the floorplan.
+top-refresh:
+	@if [ -n "$$(find flow/wcc_top flow/scripts sdc -newer $(TOP_RESULTS)/2_1_floorplan.odb 2>/dev/null)" ]; then \
+		echo "top settings changed since the floorplan, rebuilding from there"; \
+		$(TOP_FLOW_MAKE) clean_floorplan; \
+	fi
+
+top-floorplan: top-refresh
+	$(TOP_FLOW_MAKE) floorplan
+
+top-place: top-refresh
+	$(TOP_FLOW_MAKE) place
+
+top-clean:
+	rm -rf $(TOP_WORK)
+
+# early sign-off on the placed top, which also judges the taps
+top-early-placed:
+	signoff run signoff/wcc_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/top_early_placed
+
+check-floorplan-top:
+	FLOORPLAN_ODB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_CONFIG=$(TOP_CONFIG) \
+		openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-top

@@ -1,0 +1,83 @@
+# Bank partition flow settings
+
+export DESIGN_NAME = wcc_bank
+export DESIGN_NICKNAME = wcc_bank
+export PLATFORM = asap7
+
+BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BANK_FLOW_DIR = $(BANK_ROOT)/flow/wcc_bank
+SHARED_FLOW_DIR = $(BANK_ROOT)/flow/scripts
+
+# Sources and macros
+export VERILOG_FILES = $(BANK_ROOT)/rtl/wcc_pkg.sv \
+                       $(sort $(wildcard $(BANK_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(BANK_ROOT)/rtl/bank/*.sv))
+export SDC_FILE = $(BANK_ROOT)/sdc/wcc_bank.sdc
+BANK_SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach sram,$(BANK_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(BANK_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# The SDC takes its period from a variable, which the flow cannot read for ABC.
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Timing corners, with the SRAMs' typical view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Reports
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+# The height is the strip's, and the width follows from the synthesized area at 53% utilization.
+export DIE_AREA = 0 0 175.5 171.18
+export CORE_AREA = 0.54 0.54 174.96 170.64
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export SHARED_FLOW_DIR
+export FOOTPRINT_TCL = $(BANK_FLOW_DIR)/pins.tcl
+export BANK_PIN_LAYER = M4
+export BANK_PIN_MARGIN = 1.0
+export BANK_CLOCK_GAP = 0.25
+export POST_FLOORPLAN_TCL = $(SHARED_FLOW_DIR)/scan_swap.tcl
+export SCAN_FLOP_PATTERN = ^DFFHQNx([1-3])_ASAP7_75t_(.*)$$
+export SCAN_FLOP_REPLACE = SDFHx\1_ASAP7_75t_\2
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_PIN = SE
+export SCAN_IN_PIN = SI
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macros.tcl
+export BANK_SRAM_POCKET = 12
+export MACRO_PLACE_HALO = 2 2
+
+# Placement
+# The cells fill 45% of the free core, so a density of 0.5 spreads them over the pockets and corners that 0.6 left empty.
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(BANK_FLOW_DIR)/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 0 core_clk 1 core_clk 2 core_clk 3 core_clk
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_OUT_PIN = QN
+export SCAN_BIN_UM = 10
+export SCAN_NO_END_PATTERN = *meta*
+
+# Power grid
+export PDN_TCL = $(SHARED_FLOW_DIR)/pdn.tcl
+export PDN_STRAP_LAYER = M5
+export PDN_STRAP_WIDTH = 0.12
+export PDN_STRAP_PITCH = 5.4
+export PDN_STRAP_START = 1.35
+export PDN_PIN_LAYER = M5
+export PDN_MACRO_LAYER = M4
+export PDN_MACRO_HALO = 1.0 1.0 1.0 1.0

@@ -1,0 +1,49 @@
+# Bank SRAM placement
+
+source $::env(SHARED_FLOW_DIR)/floorplan_util.tcl
+
+# Find the SRAMs by master
+set block [ord::get_db_block]
+set quarters {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend quarters [list [$inst getName] $inst] }
+    fakeram_256x64  { set mask_sram $inst }
+    fakeram7_64x256 { set tag_sram $inst }
+  }
+}
+set quarters [lmap entry [lsort -dictionary -index 0 $quarters] {lindex $entry 1}]
+if {[llength $quarters] != 4 || ![info exists mask_sram] || ![info exists tag_sram]} {
+  error "Bank SRAMs: expected four data quarters, a mask and a tag SRAM"
+}
+
+# Take the column positions from the core and the pocket width
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set left [expr {[$core xMin] / double($dbu)}]
+set bottom [expr {[$core yMin] / double($dbu)}]
+set top [expr {[$core yMax] / double($dbu)}]
+set pocket $::env(BANK_SRAM_POCKET)
+set data_width [expr {[[[lindex $quarters 0] getMaster] getWidth] / double($dbu)}]
+set data_height [expr {[[[lindex $quarters 0] getMaster] getHeight] / double($dbu)}]
+set mask_height [expr {[[$mask_sram getMaster] getHeight] / double($dbu)}]
+set row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set column_a $left
+set column_b [expr {$column_a + $data_width + $pocket}]
+set column_c [expr {$column_b + $data_width + $pocket}]
+set column_d [expr {$column_c + $data_width + $pocket}]
+
+# Keep the upper SRAM one row below the core's top, because place_macro lifts each macro onto the pin tracks.
+set upper [expr {$top - $row}]
+
+# Mirror every SRAM so that its pin edge faces east, toward the logic and the ports
+# The outer column stands full height, since nothing lies west of it.
+place_sram [lindex $quarters 0] $column_a $bottom MY
+place_sram [lindex $quarters 1] $column_a [expr {$upper - $data_height}] MY
+
+# Stand the inner columns on the south edge
+# The logic in each pocket then leaves north into one open band that runs from column A to the ports.
+place_sram [lindex $quarters 2] $column_b $bottom MY
+place_sram [lindex $quarters 3] $column_c $bottom MY
+place_sram $mask_sram $column_d $bottom MY
+place_sram $tag_sram $column_d [expr {$bottom + $mask_height + $row}] MY

@@ -1,0 +1,104 @@
+# WCC top flow settings
+
+export DESIGN_NAME = wcc_top
+export DESIGN_NICKNAME = wcc_top
+export PLATFORM = asap7
+
+TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/wcc_top
+SENSOR_VIEWS := $(TOP_ROOT)/macros/power_fail_sensor
+
+# Hardened bank views. Override BANK_VIEWS to run on a stand-in before the bank's abstract exists.
+BANK_VIEWS ?= $(TOP_ROOT)/build/views
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(TOP_ROOT)/rtl/wcc_pkg.sv \
+                       $(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(TOP_ROOT)/sdc/wcc_top_func.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# macros
+TOP_SRAMS = fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
+                         $(BANK_VIEWS)/wcc_bank.lef \
+                         $(SENSOR_VIEWS)/power_fail_sensor.lef
+export ADDITIONAL_LIBS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
+                         $(BANK_VIEWS)/wcc_bank_SS.lib \
+                         $(SENSOR_VIEWS)/power_fail_sensor_SS.lib
+
+# The SRAMs have a typical view only, which both corners take.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
+                        $(BANK_VIEWS)/wcc_bank_SS.lib \
+                        $(SENSOR_VIEWS)/power_fail_sensor_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
+                        $(BANK_VIEWS)/wcc_bank_FF.lib \
+                        $(SENSOR_VIEWS)/power_fail_sensor_FF.lib
+
+# floorplan
+# The strip is, from west to east, the APB and scan pin strip, bank 0, a channel, bank 1, the top region,
+# bank 2, a channel, bank 3 and the sensor end. Its width follows the bank abstract, and its height is
+# the bank's with 2.16 um below and 1.66 um above for the pins. The top region is 140 um wide, not
+# 100, because the top synthesizes to about 59,000 cells in place of the planned 16,000.
+export TOP_WEST_STRIP = 12
+export TOP_CHANNEL = 10
+export TOP_REGION = 140
+export TOP_EAST_END = 30
+BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_VIEWS)/wcc_bank.lef)
+DIE_WIDTH := $(shell awk 'BEGIN {printf "%.3f", $(TOP_WEST_STRIP) + 4 * $(BANK_WIDTH) + 2 * $(TOP_CHANNEL) + $(TOP_REGION) + $(TOP_EAST_END)}')
+CORE_RIGHT := $(shell awk 'BEGIN {printf "%.3f", 0.54 + int(($(DIE_WIDTH) - 1.08) / 0.054) * 0.054}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) 175
+export CORE_AREA = 0.540 2.160 $(CORE_RIGHT) 173.340
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+
+# Every macro is placed and locked by script, so the macro placer only checks sizes and skips them.
+# It adds its halo to that check, and a bank with any halo is taller than the core.
+export MACRO_PLACE_HALO = 0 0
+export PRE_TAPCELL_TCL = $(TOP_FLOW)/keepouts.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# scan: plain flops become scan flops after the floorplan, and the top's six chains are stitched
+# after global placement, five on core_clk and one on apb_clk
+SHARED_FLOW := $(TOP_ROOT)/flow/scripts
+export POST_FLOORPLAN_TCL = $(SHARED_FLOW)/scan_swap.tcl
+export SCAN_FLOP_PATTERN = ^DFFHQNx([1-3])_ASAP7_75t_(.*)$$
+export SCAN_FLOP_REPLACE = SDFHx\1_ASAP7_75t_\2
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_PIN = SE
+export SCAN_IN_PIN = SI
+export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 16 core_clk 17 core_clk 18 core_clk 19 core_clk 20 core_clk 21 apb_clk
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_OUT_PIN = QN
+export SCAN_BIN_UM = 10
+export SCAN_NO_END_PATTERN = *meta*
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# Global placement stops at 10% overflow by default, which leaves cells of the outer banks' buses
+# over the inner banks, half a bank from the nearest row. Run it further so that they reach the channels.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
+export HOLD_SLACK_MARGIN = 10

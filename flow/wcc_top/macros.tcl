@@ -1,0 +1,99 @@
+# Top macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set die [$block getDieArea]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+
+# Return the instances of a master, sorted by name.
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# Place one macro and lock it.
+proc put {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus LOCKED
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "%-32s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $orientation \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# find the macros
+set banks [instances_of $block wcc_bank]
+set wear_srams [instances_of $block fakeram7_256x32]
+set staging_srams [instances_of $block fakeram7_64x256]
+set sensor [lindex [instances_of $block power_fail_sensor] 0]
+if {[llength $banks] != 4 || [llength $wear_srams] != 4 || [llength $staging_srams] != 2 || $sensor eq ""} {
+  error "expected 4 banks, 4 wear SRAMs, 2 staging SRAMs and the sensor"
+}
+
+# Lay the banks in a row from both ends, a channel apart, and leave the top region between the pairs.
+# Banks 2 and 3 are mirrored about the y axis, so that every bank's pin edge faces the center.
+set west_strip $::env(TOP_WEST_STRIP)
+set east_end $::env(TOP_EAST_END)
+set channel $::env(TOP_CHANNEL)
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_x [list \
+  $west_strip \
+  [expr {$west_strip + $bank_width + $channel}] \
+  [expr {$die_x1 - $east_end - 2 * $bank_width - $channel}] \
+  [expr {$die_x1 - $east_end - $bank_width}]]
+set bank_orientation {R0 R0 MY MY}
+foreach inst $banks x $bank_x orientation $bank_orientation {
+  put $inst $x $core_y0 $orientation
+}
+
+# top region between bank 1 and bank 2
+set top_x0 [expr {[[[lindex $banks 1] getBBox] xMax] / double($dbu)}]
+set top_x1 [expr {[[[lindex $banks 2] getBBox] xMin] / double($dbu)}]
+set top_center [expr {($top_x0 + $top_x1) / 2.0}]
+puts [format "top region %.3f to %.3f um, %.3f wide" $top_x0 $top_x1 [expr {$top_x1 - $top_x0}]]
+
+# Put the staging SRAMs above a band for the media registers, pins facing a central gap.
+set media_band 12.0
+set staging_gap 10.0
+set staging_master [[lindex $staging_srams 0] getMaster]
+set staging_width [expr {[$staging_master getWidth] / double($dbu)}]
+set staging_height [expr {[$staging_master getHeight] / double($dbu)}]
+set staging_y [expr {$core_y0 + $media_band}]
+put [lindex $staging_srams 0] [expr {$top_center - $staging_gap / 2 - $staging_width}] $staging_y MY
+put [lindex $staging_srams 1] [expr {$top_center + $staging_gap / 2}] $staging_y R0
+
+# Stack the wear SRAMs in two columns above staging, pins facing a central gap.
+set wear_gap 12.0
+set wear_spacing 2.0
+set wear_master [[lindex $wear_srams 0] getMaster]
+set wear_width [expr {[$wear_master getWidth] / double($dbu)}]
+set wear_height [expr {[$wear_master getHeight] / double($dbu)}]
+set wear_y0 [expr {$staging_y + $staging_height + 4.0}]
+set wear_y1 [expr {$wear_y0 + $wear_height + $wear_spacing}]
+put [lindex $wear_srams 0] [expr {$top_center - $wear_gap / 2 - $wear_width}] $wear_y0 MY
+put [lindex $wear_srams 1] [expr {$top_center - $wear_gap / 2 - $wear_width}] $wear_y1 MY
+put [lindex $wear_srams 2] [expr {$top_center + $wear_gap / 2}] $wear_y0 R0
+put [lindex $wear_srams 3] [expr {$top_center + $wear_gap / 2}] $wear_y1 R0
+
+# Center the sensor in the east end. Its ground pin goes under a VSS strap of the M8 grid in pdn.tcl,
+# whose straps repeat every 10.8 um with VDD 2.7 um and VSS 8.1 um above the core's south edge.
+set sensor_master [$sensor getMaster]
+set sensor_width [expr {[$sensor_master getWidth] / double($dbu)}]
+set sensor_x [expr {$die_x1 - $east_end / 2.0 - $sensor_width / 2}]
+set strap_pitch 10.8
+set strap_row [expr {round(($core_y1 - $core_y0) / 2 / $strap_pitch)}]
+set vss_strap_y [expr {$core_y0 + 8.1 + $strap_row * $strap_pitch}]
+set sensor_ground_pin_center 3.5
+put $sensor $sensor_x [expr {$vss_strap_y - $sensor_ground_pin_center}] R0

@@ -1,0 +1,61 @@
+# Top power grid
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PFS -inst_pattern {u_sensor} -pin_pattern {^VDD_PFS$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# find the sensor
+set sensor ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "power_fail_sensor"} {
+    set sensor $inst
+  }
+}
+
+# Keep the core M8 straps off the sensor's VDD_PFS pin and east of it while the grid is built. The
+# obstruction is removed again in bumps.tcl, after pdngen.
+foreach iterm [$sensor getITerms] {
+  if {[[$iterm getMTerm] getName] ne "VDD_PFS"} {
+    continue
+  }
+  set pin [$iterm getBBox]
+  set clearance [expr {round(1.0 * $dbu)}]
+  odb::dbObstruction_create $block [$tech findLayer M8] \
+    [expr {[$pin xMin] - $clearance}] [expr {[$pin yMin] - $clearance}] \
+    [[$block getDieArea] xMax] [expr {[$pin yMax] + $clearance}]
+}
+
+# Core grid. M8 straps repeat every 10.8 um with VDD 2.7 um and VSS 8.1 um above the core's south edge,
+# which is the fixed grid of via stacks into each bank. M9 straps alternate VDD and VSS every 25 um from
+# VDD at x = 35 um, under the bumps, and the last VSS strap stays 12 um clear of the sensor for its bump.
+set sensor_x0 [expr {[[$sensor getBBox] xMin] / double($dbu)}]
+set m9_pairs [expr {int(($sensor_x0 - 12.0 - 60.0) / 50.0) + 1}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 21.8 -pitch 50.0 -offset [expr {35.0 - $core_x0}] \
+  -number_of_straps $m9_pairs -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Banks: via stacks from the M8 straps down to each bank's M5 straps.
+define_pdn_grid -name bank -macro -cells wcc_bank -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid bank -layers {M5 M8}
+
+# SRAMs: the core M5 straps cross their M4 supply pins.
+define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram7_64x256} -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}
