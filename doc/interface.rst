@@ -199,7 +199,7 @@ A write that allocates a line in a full set evicts a victim way. Invalid ways ar
 
 ``score = (age << AGE_SHIFT) + ((255 - wear) << WEAR_SHIFT) + (busy ? 0 : BUSY_PENALTY)``
 
-where ``age`` counts the requests executed on the set since the way was last hit or allocated (saturating at 255), ``wear`` is the region's wear count divided by 256 (saturating at 255) when the line was allocated, and ``busy`` is the partition's ``media_busy`` bit. Ties go to the lowest way. The weights are in the ``WEIGHTS`` register. The choice of victim is not visible at the ports other than through the order of media writes, and the testbench does not check it.
+where ``age`` counts the requests executed on the set since the way was last hit or allocated (saturating at 255), ``wear`` is the region's wear count divided by 256 (saturating at 255) when the line was allocated, and ``busy`` is the partition's ``media_busy`` bit. Ties go to the lowest way. The weights are in the ``WEIGHTS`` register. A region's wear count is the number of media writes of that region accepted since the core reset. Every request that passes its bank's tag stage counts as an access to its set for ``age``, a ``READ`` miss and an atomic answered ``ABSENT`` included. The victim can be seen at the ports through the media writes and through ``READ`` requests to the lines of its set after the miss.
 
 Halt and flush
 --------------

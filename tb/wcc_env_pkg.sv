@@ -140,6 +140,16 @@ package wcc_env_pkg;
     end
   endtask
 
+  // one set of a directed victim case, with the ages and wear estimates that the bench expects
+  typedef struct {
+    int         bank;
+    int         set;
+    int         count;
+    line_addr_t lines[WAYS];
+    int         age[WAYS];
+    int         wear[WAYS];
+  } victim_set_t;
+
   typedef struct {
     bit          write;
     logic [11:0] addr;
@@ -223,6 +233,12 @@ package wcc_env_pkg;
     bit     stopping;
     bit     finished;
 
+    // accepted media writes per wear region, and READ masks that a directed case expects
+    longint region_writes[int];
+    mask_t  held_expect[line_addr_t];
+    longint victim_tag;
+    int     victims_checked;
+
     // design outputs, sampled at each rising edge of clk
     logic                  host_req_ready;
     logic                  host_rsp_valid;
@@ -290,6 +306,8 @@ package wcc_env_pkg;
       slowest_response = 0;
       stopping = 1'b0;
       finished = 1'b0;
+      victim_tag = 64'h30000;
+      victims_checked = 0;
       apb_phase = 0;
       apb_start_ns = 0.0;
       apb_release_ns = -1000.0;
@@ -399,6 +417,29 @@ package wcc_env_pkg;
       return (index << 4) | longint'(partition & 15);
     endfunction
 
+    // Wear region of a line
+    function int region_of(line_addr_t addr);
+      return int'({addr[11:8], addr[17:12]});
+    endfunction
+
+    // Wear estimate of a line allocated now: its region's accepted media writes divided by 256, saturating
+    function int wear_now(line_addr_t addr);
+      longint count = 0;
+      if (region_writes.exists(region_of(addr))) begin
+        count = region_writes[region_of(addr)];
+      end
+      if (count / 256 > 255) begin
+        return 255;
+      end
+      return int'(count / 256);
+    endfunction
+
+    // Fresh line for a victim case, with addr[17:12] chosen so that the caller picks the wear region
+    function line_addr_t victim_line(int bank, int set, int partition, int region_low);
+      victim_tag++;
+      return line_address(bank, set, tag_in((victim_tag << 6) | longint'(region_low & 63), partition));
+    endfunction
+
     // Queue host requests
     function void send(logic [OP_W-1:0] opcode, line_addr_t addr, line_t data, mask_t be, int delay);
       host_op_t op;
@@ -479,6 +520,8 @@ package wcc_env_pkg;
         ready_seen = 1'b0;
         first_accept_checked = 1'b0;
         warn_counting = 1'b0;
+        region_writes.delete();
+        held_expect.delete();
       end
       if (host_req_ready || host_rsp_valid || media_wr_valid) begin
         error($sformatf("during core reset host_req_ready %0b host_rsp_valid %0b media_wr_valid %0b", host_req_ready,
@@ -513,6 +556,7 @@ package wcc_env_pkg;
 
       if (transfer) begin
         model.media_write(media_wr_addr, media_wr_data, media_wr_mask, cycle);
+        region_writes[region_of(media_wr_addr)]++;
         media_count++;
       end
       media_prev_valid = media_wr_valid;
@@ -544,6 +588,13 @@ package wcc_env_pkg;
           latency = int'(cycle - request.accept_cycle);
           last_response = request;
           last_status = host_rsp_status;
+          if (request.opcode == OP_READ && host_rsp_status == ST_OK && held_expect.exists(request.addr)) begin
+            if (host_rsp_mask != held_expect[request.addr]) begin
+              error($sformatf("READ tag %0d addr 0x%0h answered mask 0x%016h, but the victim rule leaves mask 0x%016h",
+                              host_rsp_tag, request.addr, host_rsp_mask, held_expect[request.addr]));
+            end
+            held_expect.delete(request.addr);
+          end
           if (latency > slowest_response) begin
             slowest_response = latency;
           end
@@ -996,6 +1047,132 @@ package wcc_env_pkg;
       idle_max = 120;
     endfunction
 
+    // Victim cases
+    // Each case fills one empty set in a known order, so way w holds the w-th line, and sends one request at a time.
+
+    function void victim_begin(inout victim_set_t vs, input int bank, input int set);
+      vs.bank = bank;
+      vs.set = set;
+      vs.count = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        vs.age[w] = 0;
+        vs.wear[w] = 0;
+      end
+    endfunction
+
+    // Count one request executed on the set, which hits or allocates way
+    function void victim_step(inout victim_set_t vs, input int way);
+      for (int w = 0; w < WAYS; w++) begin
+        if (w == way) begin
+          vs.age[w] = 0;
+        end else if (vs.age[w] < 255) begin
+          vs.age[w]++;
+        end
+      end
+    endfunction
+
+    // Record a full-line write that allocated the next way
+    function void victim_note_fill(inout victim_set_t vs, input line_addr_t addr, input int wear);
+      vs.lines[vs.count] = addr;
+      vs.wear[vs.count] = wear;
+      victim_step(vs, vs.count);
+      vs.count++;
+    endfunction
+
+    task victim_fill(inout victim_set_t vs, input line_addr_t addr);
+      int wear = wear_now(addr);
+      send_write(addr, '1, 0);
+      wait_idle(2000, "victim fill");
+      victim_note_fill(vs, addr, wear);
+    endtask
+
+    // Hit a way with a one-byte write
+    task victim_hit(inout victim_set_t vs, input int way);
+      send_write(vs.lines[way], mask_t'(1) << $urandom_range(0, MASK_W - 1), 0);
+      wait_idle(2000, "victim hit");
+      victim_step(vs, way);
+    endtask
+
+    function int victim_score(int age, int wear, bit busy, logic [31:0] weights);
+      return (age << weights[1:0]) + ((255 - wear) << weights[5:4]) + (busy ? 0 : int'(weights[15:8]));
+    endfunction
+
+    // Miss in the full set with the given busy inputs, then check that exactly the way with the largest score left
+    // The victim's READ waits until the media port takes it, and every other line must still be held in full.
+    task victim_check(inout victim_set_t vs, input logic [PARTITIONS-1:0] busy, input logic [31:0] weights,
+                      input string what);
+      int scores[WAYS];
+      int best;
+      line_addr_t fresh;
+      busy_mode = 2;
+      busy_value = busy;
+      wait_cycles(8);
+      best = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        scores[w] = victim_score(vs.age[w], vs.wear[w], busy[vs.lines[w][11:8]], weights);
+        if (scores[w] > scores[best]) begin
+          best = w;
+        end
+      end
+      fresh = victim_line(vs.bank, vs.set, 0, 63);
+      send_write(fresh, '1, 0);
+      wait_idle(2000, "victim miss");
+      busy_value = '0;
+      wait_cycles(4);
+      for (int w = 0; w < WAYS; w++) begin
+        held_expect[vs.lines[w]] = (w == best) ? '0 : '1;
+        send_read(vs.lines[w], 0);
+      end
+      wait_idle(4000, "victim reads");
+      victims_checked++;
+      note($sformatf("%s, bank %0d set %0d: scores %0d %0d %0d %0d (ages %0d %0d %0d %0d, wear %0d %0d %0d %0d), way %0d left",
+                     what, vs.bank, vs.set, scores[0], scores[1], scores[2], scores[3], vs.age[0], vs.age[1], vs.age[2],
+                     vs.age[3], vs.wear[0], vs.wear[1], vs.wear[2], vs.wear[3], best));
+    endtask
+
+    // Cases by age and busy state, in every bank, on an empty cache
+    task victim_cases();
+      victim_set_t vs;
+      logic [PARTITIONS-1:0] busy;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        // Rank by age alone, with way 2 close behind way 0, so a compare that misreads one score bit picks it
+        reg_write(REG_WEIGHTS, 32'h0000_4011);
+        victim_begin(vs, bank, 50);
+        for (int w = 0; w < WAYS; w++) begin
+          victim_fill(vs, victim_line(bank, 50, 2 + w, bank));
+        end
+        victim_hit(vs, 1);
+        victim_hit(vs, 3);
+        victim_check(vs, '0, 32'h0000_4011, "age");
+
+        // Weigh an old line of a busy partition against young idle ones, where AGE_SHIFT decides
+        victim_begin(vs, bank, 51);
+        for (int w = 0; w < WAYS; w++) begin
+          victim_fill(vs, victim_line(bank, 51, 8 + w, bank));
+        end
+        for (int i = 0; i < 42; i++) begin
+          victim_hit(vs, 1 + i % 3);
+        end
+        busy = '0;
+        busy[8] = 1'b1;
+        victim_check(vs, busy, 32'h0000_4011, "age against busy");
+
+        // Let the penalty pick a young idle line over older busy ones
+        reg_write(REG_WEIGHTS, 32'h0000_2003);
+        victim_begin(vs, bank, 52);
+        for (int w = 0; w < WAYS; w++) begin
+          victim_fill(vs, victim_line(bank, 52, 12 + w, bank));
+        end
+        victim_hit(vs, 2);
+        busy = '0;
+        busy[12] = 1'b1;
+        busy[13] = 1'b1;
+        busy[15] = 1'b1;
+        victim_check(vs, busy, 32'h0000_2003, "penalty");
+      end
+      reg_write(REG_WEIGHTS, 32'h0000_4011);
+    endtask
+
     // Runs
 
     // Uncontended write acknowledge, and the first request after reset
@@ -1269,6 +1446,19 @@ package wcc_env_pkg;
       wait_idle(30000, "staging fill: the cache and staging must absorb every line while the media is busy");
       note($sformatf("%0d lines absorbed with no media write", accept_count));
 
+      // Read one staged line per bank, at a different staged-list entry in each
+      // Set k's oldest line left k-th, so it holds entry k, and its READ must wait until the media port takes it.
+      note("reads of staged lines, which wait for the media port");
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int entry = (12 * bank + 8) % STAGED_ENTRIES;
+        send_read(line_address(bank, entry, tag_in(700, (entry + bank) % 16)), 0);
+      end
+      wait_cycles(100);
+      if (model.pending_count() != BANKS) begin
+        error($sformatf("%0d of %0d reads of staged lines answered while every partition was busy",
+                        BANKS - model.pending_count(), BANKS));
+      end
+
       // probe how many more lines fit before the host port stalls
       accepted_before = accept_count;
       waited = 0;
@@ -1294,6 +1484,27 @@ package wcc_env_pkg;
       idle_max = 60;
       wait_idle(30000, "staging drain");
       busy_mode = 0;
+      register_flush("flush before the single-bank fills");
+
+      // Fill one bank at a time while every partition is busy, so its staged list fills while the staging buffer has room
+      // The bank keeps its last four victims in eviction slots, and the READ of its first victim must wait for the media port.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        note($sformatf("bank %0d alone: %0d distinct lines with every partition busy", bank, per_bank));
+        busy_mode = 2;
+        busy_value = '1;
+        for (int index = 0; index < per_bank; index++) begin
+          send_write(line_address(bank, index % 64, tag_in(((750 + index / 64) << 6) | 40, (index + bank) % 16)), '1, 0);
+          wait_queue_below(8);
+        end
+        wait_idle(30000, "single-bank fill");
+        send_read(line_address(bank, 0, tag_in((750 << 6) | 40, bank % 16)), 0);
+        wait_cycles(100);
+        if (model.pending_count() != 1) begin
+          error($sformatf("bank %0d: the READ of its first victim answered while every partition was busy", bank));
+        end
+        busy_mode = 0;
+        wait_idle(30000, "single-bank drain");
+      end
       register_flush("final flush");
     endtask
 
@@ -1567,6 +1778,12 @@ package wcc_env_pkg;
       end
       note($sformatf("%0d media writes so far", media_count));
       wait_idle(8000, "wear drain");
+      busy_mode = 0;
+      register_flush("flush before the victim cases");
+
+      note("victim choice by age, busy state and weights");
+      victim_cases();
+      note($sformatf("%0d victim choices checked", victims_checked));
       busy_mode = 0;
       register_flush("final flush");
     endtask
