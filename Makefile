@@ -48,3 +48,9 @@ top-early:
 mutants:
 	signoff run signoff/wcc_top.toml --only mutants -j 6 --out build/signoff/mutants_top
 	signoff run signoff/wcc_bank.toml --only mutants -j 6 --out build/signoff/mutants_bank
+
+# floorplan and scan targets of the placed bank
+.PHONY: check-floorplan-bank
+check-floorplan-bank:
+	FLOORPLAN_ODB=$(BANK_RESULTS)/3_3_place_gp.odb FLOORPLAN_CONFIG=flow/wcc_bank/config.mk \
+	  openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
