@@ -169,8 +169,8 @@ proc pin_side {inst} {
     set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0 - [$box yMin]}]
     incr count
   }
-  set x [expr {$sum_x / $count / [$box dx]}]
-  set y [expr {$sum_y / $count / [$box dy]}]
+  set x [expr {$sum_x / $count / [$box getDX]}]
+  set y [expr {$sum_y / $count / [$box getDY]}]
   set sides [list west $x east [expr {1 - $x}] south $y north [expr {1 - $y}]]
   set best ""
   foreach {side distance} $sides {
@@ -206,8 +206,16 @@ foreach inst $macros {
     lappend partitions $inst
   }
 }
-set logic_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
-set logic_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+# take the logic's centroid as where the SRAM pins must point
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $cells {
+  set box [$inst getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set logic_x [expr {$sum_x / max(1, [llength $cells])}]
+set logic_y [expr {$sum_y / max(1, [llength $cells])}]
 if {[llength $partitions] > 0} {
   set sorted [lsort -integer -index 0 [lmap inst $partitions {list [[$inst getBBox] xMin] $inst}]]
   set middle [expr {[llength $sorted] / 2}]
