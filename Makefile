@@ -56,13 +56,14 @@ check-floorplan-bank:
 	  openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 
 # bank views from the placed database, for the top's synthesis and early checks before the bank is routed
-# Each corner is written in a session of its own. The typical view is the slow one until the bank has a typical corner.
+# Each corner is written in a session of its own, so that the fast view keeps the fast clock-to-output.
 .PHONY: bank-views-placed
 bank-views-placed:
 	$(BANK_MAKE) ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow do-generate_abstract
+	$(BANK_MAKE) ABSTRACT_SOURCE=3_3_place_gp CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
 	$(BANK_MAKE) ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast do-generate_abstract
 	mkdir -p build/views
 	cp $(BANK_RESULTS)/wcc_bank.lef build/views/wcc_bank.lef
 	cp $(BANK_RESULTS)/wcc_bank_slow.lib build/views/wcc_bank_SS.lib
-	cp $(BANK_RESULTS)/wcc_bank_slow.lib build/views/wcc_bank_TT.lib
+	cp $(BANK_RESULTS)/wcc_bank_typical.lib build/views/wcc_bank_TT.lib
 	cp $(BANK_RESULTS)/wcc_bank_fast.lib build/views/wcc_bank_FF.lib
