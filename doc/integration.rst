@@ -6,7 +6,7 @@ The WCC is delivered as one hard block, ``wcc_top``, with its four bank partitio
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout. They land in ``build/handoff/``.
+The hand-off views are written from the routed levels into ``build/handoff/``. The levels are not routed yet, so only the sensor views and the constraints exist today.
 
 .. list-table::
    :header-rows: 1
