@@ -63,6 +63,7 @@ bank-picture:
 	PICTURE_DIR=$(BANK_WORK)/pictures \
 	QT_QPA_PLATFORM=offscreen \
 	openroad -threads 4 -no_splash -exit $(BANK_TOP)/flow/wcc_bank/picture.tcl
+	convert $(BANK_WORK)/pictures/bank_cells.png -resize 800x -colors 16 PNG8:$(BANK_TOP)/doc/images/bank_placed.png
 
 # Picture of the routed block for the documents
 bank-picture-routed:

@@ -47,9 +47,12 @@ top-clean:
 	rm -rf $(TOP_WORK)
 
 # picture of the placed top for the documents
+# The viewer leaves out small cells at a coarse scale, so the picture is drawn at 0.25 um a pixel and then
+# scaled down with ImageMagick.
 top-picture:
 	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/doc/images/top_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit -threads 4 flow/wcc_top/picture.tcl
+	convert $(CURDIR)/doc/images/top_placed.png -resize 1600x -colors 16 PNG8:$(CURDIR)/doc/images/top_placed.png
 
 # early sign-off on the placed top, which also judges the taps
 top-early-placed:

@@ -63,8 +63,10 @@ export BANK_SRAM_POCKET = 12
 export MACRO_PLACE_HALO = 2 2
 
 # Placement
-# The cells fill about 48% of the core that the SRAMs and the pocket blockages leave free, and 0.56 spreads them over it with room for repair.
-export PLACE_DENSITY = 0.56
+# The standard cells fill about 31% of the core outside the SRAMs, 35% with the hold cells. At 0.56 they
+# gathered in the east half at full density and left the north-west empty, and detailed routing still had
+# 9,400 violations after its third pass. At 0.42 they spread over nearly all of the free core.
+export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW_DIR)/scan_stitch.tcl

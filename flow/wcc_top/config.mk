@@ -95,6 +95,12 @@ export SCAN_NO_END_PATTERN = *meta*
 # placement
 export PLACE_DENSITY = 0.60
 
+# Strip ends kept free of the top's logic during global placement
+# With only the east end blocked, global placement stopped near 20% overflow with 19 flops of bank 0's
+# channel stage over the bank, and detailed placement failed. With the west strip blocked too, the APB
+# slave still lands in the west strip and the west channel once it is legalized.
+export TOP_BLOCKED_ENDS ?= west east
+
 # Global placement stops at 10% overflow by default, which leaves cells of the outer banks' buses
 # over the inner banks, half a bank from the nearest row. Run it further so that they reach the channels.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05

@@ -98,8 +98,26 @@ set vss_strap_y [expr {$core_y0 + 8.1 + $strap_row * $strap_pitch}]
 set sensor_ground_pin_center 3.5
 put $sensor $sensor_x [expr {$vss_strap_y - $sensor_ground_pin_center}] R0
 
-# Keep the top's logic out of the east end
-# In the last placement, 510 of the top's registers spilled into the east end and lengthened the staging read by hundreds of ps. The west strip stays open for the APB slave, as the floorplan plans. A soft blockage still admits repair and clock buffers.
+# Keep the top's logic out of the strip ends named in TOP_BLOCKED_ENDS
+# In an earlier placement, 510 of the top's registers spilled into the east end and lengthened the staging
+# read by hundreds of ps. A soft blockage steers global placement only, and still admits repair and clock
+# buffers; the clock trunk hook removes it before the tree is built.
 set core_box [$block getCoreArea]
-set east_blockage [odb::dbBlockage_create $block [[[lindex $banks 3] getBBox] xMax] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
-$east_blockage setSoft
+foreach end $::env(TOP_BLOCKED_ENDS) {
+  switch -- $end {
+    west {
+      set x0 [$core_box xMin]
+      set x1 [[[lindex $banks 0] getBBox] xMin]
+    }
+    east {
+      set x0 [[[lindex $banks 3] getBBox] xMax]
+      set x1 [$core_box xMax]
+    }
+    default {
+      error "unknown strip end $end in TOP_BLOCKED_ENDS"
+    }
+  }
+  set blockage [odb::dbBlockage_create $block $x0 [$core_box yMin] $x1 [$core_box yMax]]
+  $blockage setSoft
+  puts "soft blockage over the $end end"
+}

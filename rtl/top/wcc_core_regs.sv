@@ -93,21 +93,21 @@ module wcc_core_regs (
     endcase
   end
 
-  // The register groups below run on gated clocks, which are also enabled through reset.
+  // The read data register has no reset. The APB side loads it only after it has seen the
+  // acknowledge of a completed request, and every request loads it first, so its value after reset
+  // is never read. A reset in front of its input lay on the longest placed path of the top.
   wcc_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (act || !rst_n),
+    .enable      (act),
     .test_enable (scan_mode),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
-      cross_rdata <= '0;
-    end else begin
-      cross_rdata <= cross_write ? 32'd0 : read_value;
-    end
+    cross_rdata <= cross_write ? 32'd0 : read_value;
   end
+
+  // The register groups below run on gated clocks, which are also enabled through reset.
 
   // write the control and weight registers
   always_ff @(posedge clk) begin
