@@ -168,7 +168,7 @@ In ``shift``, ``scan_en`` and ``scan_mode`` are 1. Timing uses 35 ps of setup an
 
 The sensor's warning passes a two-flop synchronizer in the core domain next to the top's control logic, then one register fans out to the router and the four banks' halt inputs.
 
-The core-domain registers are reached from APB through a four-phase request and acknowledge handshake whose address and data are held stable while the request is up. The APB side also synchronizes ``rst_n``, asserted asynchronously, and ends a pending access with ``apb_pslverr`` while the core is in reset.
+The core-domain registers are reached from APB through a four-phase request and acknowledge handshake whose address and data are held stable while the request is up. The core side loads its read data register with every request that it acknowledges, and the APB side reads that register only after the acknowledge, so the register has no reset. The APB side also synchronizes ``rst_n``, asserted asynchronously, and ends a pending access with ``apb_pslverr`` while the core is in reset.
 
 Scan has four chains in each bank and six at the top (five on ``core_clk`` and one on ``apb_clk``), 22 in all. ``scan_mode`` bypasses the reset synchronizers and holds the clock gates open. No chain ends on a synchronizer's first stage.
 

@@ -41,3 +41,22 @@ The testbench has twelve runs, each selected by ``+test=NAME``. Every run starts
 Together the runs reach every line of the RTL at both levels. The sign-off coverage check measured 100% of lines and 99.48% of branches at the top (run ``h7_cov_top``) and 100% of both in the bank (run ``h7_cov_bank``), on the RTL of commit 8ab3391 with this bench. Two branches of the top are not reached. The wear estimate saturates at 255 only after 65,536 media writes of one region, which at one media write every two cycles takes at least 131,072 cycles, several times the length of the longest run. The register crossing waits a second cycle for the acknowledge of the access before it only if the core clock is slower than about 3.3 ns, since the core lowers the acknowledge within three of its cycles.
 
 Every clock gate is a clock of its own for Verilator, so each timed step of the testbench costs an evaluation of all of them. The testbench therefore toggles ``clk`` with one constant delay at the specified 1.176 ns, and uses the stepped wait only for another ``+period_ns``, which halves the run time. All twelve runs took from 11.9 s to 17.6 s of simulation together (figure ``rtl_simulation_s``) in runs ``h7_bench``, ``h7_bench2`` and ``h7_bench3`` on a machine shared with other jobs, against the 40 s that the runs may take together.
+
+Mutants
+-------
+
+The sign-off mutant check catches 29 of 30 mutants over all modules and 19 of 20 in control logic at the top (run ``h8_mutants_top``), and 28 of 30 and 20 of 20 in the bank (run ``h8_mutants_bank``). The check found no proof for the four survivors within its time limit. None of them changes a value that the Interface page defines at the top's ports, and no run can catch them. They stay as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - The response arbiter (``u_arbiter.u_pick``) stores 6 instead of 4 as its last winner after it grants the router's answers
+     - The last winner is read only through comparisons with the sources 0 to 4, and 4 and 6 give the same result in each of them.
+   * - ``u_evict.taken_valid`` has no reset
+     - The flag follows the transfers at the eviction ports, whose ready register clears at the first edge of a reset. It can therefore be 1 only in the first cycle of a reset. A line taken then goes to a staging row that the reset frees, because the wear table holds its room signal at 0 until its counts are cleared, which keeps the line off the media port.
+   * - The chip enable of the data SRAM of bytes 48 to 63 (``g_quarter[3]``) is held at 1
+     - The extra accesses are reads, because the write enable is never 1 without the chip enable. They come at edges where no request leaves the tag stage. The merge stage, which takes their output at the next edge, is then empty and passes the data nowhere.
+   * - The bank's ``evict_index`` output resets to 4 instead of 0
+     - The output differs only while ``evict_valid`` is 0, before the bank's first offer. The channel stage and the eviction scheduler load it only with a transfer, and the testbench sees only the top's ports.

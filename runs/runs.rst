@@ -116,6 +116,28 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 42,370 at synthesis
      - 904 x 175 die
+   * - ``bank-route-2``
+     - 4181fa4
+     - bank
+     - global route
+     - -30.9
+     - -184
+     - repaired after the tree (5,160 cells)
+     - 0
+     - not run
+     - 38,558 at synthesis
+     - 175.5 x 171.18 die
+   * - ``top-place-4``
+     - 4181fa4
+     - top
+     - detailed placement
+     - -10.3
+     - -21
+     - not run
+     - not run
+     - not run
+     - 42,904 at synthesis
+     - 904 x 175 die
 
 Records
 -------
@@ -124,6 +146,8 @@ Records
 - ``bank_place_1.rst``: the bank's first placement on its floorplan.
 - ``clock_gating.rst``: cell counts before and after the clock gates.
 - ``bank_route_1.rst``: the bank's clock tree and global route.
+- ``bank_route_2.rst``: the bank placed at a lower density, so that its detailed route converges.
 - ``top_place_2.rst``: the top on the bank's own views, its clock trunk and a trial global route.
 - ``top_place_3.rst``: the clock-gated top with its channel stages.
+- ``top_place_4.rst``: the top with the register read crossing's reset removed, placed within the target.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.

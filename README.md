@@ -4,23 +4,23 @@ The four-bank wear-aware durable write-combining cache of a storage-class-memory
 
 ![The top strip after placement](doc/images/top_placed.png)
 
-The picture shows the top after detailed placement in run `top-place-3` (RTL of commit 04de42a): the four banks in a row with banks 2 and 3 mirrored, the top region between the inner banks with its wear and staging SRAMs, the channel stages of the outer banks in the 10 um channels, and the sensor at the east end.
+The picture shows the top after detailed placement in run `top-place-4` (RTL of commit 4181fa4): the four banks in a row with banks 2 and 3 mirrored, the top region between the inner banks with its wear and staging SRAMs, the channel stages of the outer banks in the 10 um channels, and the sensor at the east end. The placed bank is in `doc/images/bank_placed.png`.
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank has its clock tree and a global route without overflow, and its detailed routing has not finished. The top is placed on the bank's views. GDS and the whole sign-off run at either level are the next pass. The figures below come from commits 6ef7354 to 04de42a, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. Both levels are placed within 5% of the period (bank -4.5 ps, top -10.3 ps). The bank has its clock tree and a global route without overflow, and its detailed routing has not finished. The top is placed on the bank's views. GDS and the whole sign-off run at either level are the next pass. The figures below come from commits 6ef7354 to 4181fa4, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns | -40.7 ps worst setup slack at global route after the tree, 4 endpoints at SRAM address pins | `bank-route-1` (runs/bank_route_1.rst) | open |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -65.3 ps after placement with ideal clocks, 20 endpoints, all on the register read crossing | `top-place-3` (runs/top_place_3.rst) | open, 6 ps short of the placement target |
+| Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -30.9 ps at global route after the tree and repair, 11 endpoints at SRAM address pins | `bank-route-2` (runs/bank_route_2.rst) | placement target met; open after routing |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -10.3 ps after placement with ideal clocks, 3 endpoints on the event counters | `top-place-4` (runs/top_place_4.rst) | placement target met; open after the tree |
 | Hold at SS and FF | met | bank: repaired after the tree with 4,330 cells; routed hold not measured | `bank-route-1` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
 | Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,564 with 289 clock gates | `bank-synth-gated` (runs/clock_gating.rst) | within the limit, 1.75 times the plan |
-| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,370 with 193 clock gates | `top-place-3`, signoff size | within the limit, 2.6 times the plan |
+| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates | `top-place-4`, signoff size | within the limit, 2.7 times the plan |
 | Bank utilization at start | 53% | 48% at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-1` | open |
-| Channels | at most 12 um | 10 um | `top-place-3`, floorplan check | met |
+| Channels | at most 12 um | 10 um | `top-place-4`, floorplan check | met |
 | SLVT share | at most 25% per level | bank 3.4%, top 11.9%, placed databases before clock gating | `make checks` (runs/own_checks.rst) | met before routing |
 | Scan | 22 chains, none ending on a synchronizer | all 22 chains shift in simulation, placed databases before clock gating | `make checks` | met before routing |
 | Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | not measured | | open |
@@ -30,7 +30,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond the missing layouts, the known weaknesses are these. The top's figures come from `top-place-3`, whose floorplan blocked both strip ends; its clock tree stage then failed to legalize the `apb_clk` buffers, and the floorplan of commit 5e01ea2, which blocks only the east end, failed detailed placement on 19 channel-stage flip-flops left over a bank by a global placement that stopped near 20% overflow (runs/top_place_3.rst). M6 over the inner banks overflowed in the trial global route of `top-place-2`, which the plan foresaw, and this placement was not routed. The register read crossing misses because the synchronous reset of its data register lies in front of its input. The bank's port registers sit up to 48.6 ps from the mean clock arrival after its tree, against 30 ps in the plan. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output.
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond the missing layouts, the known weaknesses are these. The top's placement figures come from `top-place-4`, whose floorplan keeps the top's logic out of both strip ends during global placement; global placement still stops near 20% overflow and reverts to its best iteration (runs/top_place_4.rst). M6 over the inner banks overflowed in the trial global route of `top-place-2`, which the plan foresaw, and `top-place-4` was not routed. The bank's port registers sat up to 48.6 ps from the mean clock arrival after its tree in `bank-route-1`, against 30 ps in the plan. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
@@ -50,7 +50,7 @@ Open items, each with its figure and reason, stand in `signoff/pending`. Beyond 
 
 ## Tools
 
-You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, the `signoff` command, and Rumur (Debian package `rumur`) for the protocol models. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, the `signoff` command, Rumur (Debian package `rumur`) for the protocol models, and ImageMagick's `convert` for the layout pictures. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Building
 
