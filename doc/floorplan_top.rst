@@ -25,28 +25,28 @@ The strip is sized from the bank abstract. The widths below are those of the cur
      - 175.5
      - 12 to 187.5
    * - Channel
-     - 10
-     - 187.5 to 197.5
+     - 12
+     - 187.5 to 199.5
    * - Bank 1
      - 175.5
-     - 197.5 to 373
+     - 199.5 to 375
    * - Top region
      - 140
-     - 373 to 513
+     - 375 to 515
    * - Bank 2, mirrored
      - 175.5
-     - 513 to 688.5
+     - 515 to 690.5
    * - Channel
-     - 10
-     - 688.5 to 698.5
+     - 12
+     - 690.5 to 702.5
    * - Bank 3, mirrored
      - 175.5
-     - 698.5 to 874
+     - 702.5 to 878
    * - Sensor end
      - 30
-     - 874 to 904
+     - 878 to 908
 
-The die is 904 x 175 um, about 5.2:1, and the core is 0.54 to 903.42 um by 2.16 to 173.34 um. The plan's 694 um assumed banks of 133 um and a top region of 100 um. The banks are wider because each synthesizes to far more cells than planned (see the bank floorplan page). The top region is 140 um because the top synthesizes to about 58,800 cells, of which 12,249 are flip-flops, in place of the planned 16,000. At 100 um its cells would have filled the free area of the top region to about 75% before any buffering. ``TOP_REGION`` in the configuration sets the width, and the die follows.
+The die is 908 x 175 um, about 5.2:1, and the core is 0.54 to 907.416 um by 2.16 to 173.34 um. The channels take the full 12 um that the plan allows. Each holds the channel stage of its outer bank, about 1,850 flip-flops, and with 2 um kept free beside each bank only 6 um of rows were left in a 10 um channel. There the stage filled the channel's north end to over 90%, and the clock tree's buffers could not be legalized (DPL-0036). The plan's 694 um assumed banks of 133 um and a top region of 100 um. The banks are wider because each synthesizes to far more cells than planned (see the bank floorplan page). The top region is 140 um because the top synthesizes to about 58,800 cells, of which 12,249 are flip-flops, in place of the planned 16,000. At 100 um its cells would have filled the free area of the top region to about 75% before any buffering. ``TOP_REGION`` in the configuration sets the width, and the die follows.
 
 The bank width of 175.5 um is 2 x 1.35 + 32 x 5.4 um, so a mirrored bank's supply straps fall on the same x positions as an unmirrored bank's, and one via stack grid serves all four.
 
@@ -83,7 +83,7 @@ Macros
      - 881.52, 93.168
      - west
 
-A soft placement blockage covers the east end, so that the top's own logic stays out of it while repair and clock buffers can still be placed there. The clock trunk hook removes it before the tree is built. The west strip stays open for the APB slave. With both ends blocked (run ``top-place-3``), the tree builder put the ``apb_clk`` buffers over bank 0, on the way from the west pins to APB registers in the top region, where they could not be legalized. The channel stages of the outer banks are placed in the channels by the timing-driven placer.
+Soft placement blockages cover both strip ends (``TOP_BLOCKED_ENDS``), so that the top's own logic stays out of them during global placement while repair and clock buffers can still be placed there. The clock trunk hook removes them before the tree is built. With only the east end blocked, global placement stopped near 20% overflow with flip-flops of bank 0's channel stage over the bank, and detailed placement failed. With both ends blocked, the APB slave still lands in the west strip and the west channel once it is legalized (run ``top-place-4``). The channel stages of the outer banks are placed in the channels by the timing-driven placer.
 
 Every bank's pins face the top region, so one pin placement serves all four. In the top region a 12 um band at the south is left for the media registers under the media pins. The staging SRAMs stand on that band, and the wear SRAMs stand above them in two columns. The band above the wear SRAMs and the area beside both SRAM groups, next to the inner banks' pin edges, are left for the host registers, the router and the bank links. The SRAM pins all face the central gap, which runs north to south from the media band to the host band.
 
@@ -174,7 +174,7 @@ Power grid
 
 Every via array above M5 has a cut pitch of 0.078 um, and the arrays between M8 and M9 have 0.114 um. The generator's default arrays put the V6 cuts 0.034 um apart, under the 0.045 um that the kit's rules want, and its V8 arrays fail the kit's wire check.
 
-Each bank is joined by via stacks from the M8 straps down to its M5 straps, wherever an M8 strap of a net crosses an M5 strap of the same net. Every bank stands at y = 2.16 um, so the stacks form the same fixed grid in every bank, whether mirrored or not. In the bank's own coordinates the grid is as follows.
+Each bank is joined by via stacks from the M8 straps down to its M5 straps, wherever an M8 strap of a net crosses an M5 strap of the same net. Each stack is two cut rows tall (``add_pdn_connect -max_rows 2``), because a stack as tall as the 1.6 um M8 strap put an M6 pad across about 25 M6 tracks every 5.4 um, which took 30% of the M6 tracks over the banks. The top region's own stacks from M5 to M8 are built the same way. Every bank stands at y = 2.16 um, so the stacks form the same fixed grid in every bank, whether mirrored or not. In the bank's own coordinates the grid is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The sensor's ``VDD_PFS`` comes from its own bump, a 16 um M9 pad centered over t
 Clock tree
 ----------
 
-The core clock enters at the ``clk`` pin in the middle of the north edge. ``flow/wcc_top/clock_trunk.tcl`` runs ahead of the tree builder and builds the trunk from BUFx12f cells, which the table lists. The tree builder then works only below the core tap and on ``apb_clk``, because it is given those nets alone.
+The core clock enters at the ``clk`` pin in the middle of the north edge. ``flow/wcc_top/clock_trunk.tcl`` runs ahead of the tree builder and builds the trunk from BUFx12f cells, which the table lists. The tree builder then works only below the taps, because it is given those nets alone. The hook adds the gated net behind every clock gate below them to that list, since the builder leaves a net that it is not given without a tree.
 
 .. list-table::
    :header-rows: 1
@@ -225,11 +225,13 @@ The core clock enters at the ``clk`` pin in the middle of the north edge. ``flow
      - middle of the channel, at x = 192.5 and 693.5 um
      - the outer bank's clock pin
 
-The top's registers that the placer puts outside the top region get a tap of their own in each zone (``clk_west_strip_tap``, ``clk_west_channel_tap``, ``clk_east_channel_tap``, ``clk_east_end_tap``), fed from the outer bank's branch, through a buffer in the channel for the strip ends. Without these taps the tree builder clones the core tap for such distant groups and leaves the clones' nets without a tree, so the balance hook stops on any clone of a tap.
+The top's registers that the placer puts outside the top region get a tap of their own in each zone (``clk_west_strip_tap``, ``clk_west_channel_tap``, ``clk_east_channel_tap``, ``clk_east_end_tap``), fed from the outer bank's branch, through a buffer in the channel for the strip ends. Without these taps the tree builder clones the core tap for such distant groups and leaves the clones' nets without a tree. The builder also clones a tap to drive a tree of its own for the clock gates below it, so the balance hook stops only on a clone that drives more clock pins directly than one cluster holds.
+
+``apb_clk`` enters at the west edge and clocks the APB slave in the west strip and the west channel and the sensor at the east end, across all four banks. Left to the tree builder, its buffers landed over bank 0, half a bank from the nearest row, and could not be legalized. The trunk hook therefore runs an ``apb_clk`` trunk level with the pin, with a BUFx12f repeater in the west strip, the west channel, both sides of the top region, the east channel and the east end, and gives each zone that holds ``apb_clk`` registers a tap of its own (``apb_clk_west_strip_tap`` and so on). The sensor's clock pin is driven by the east end's tap.
 
 The tree builder takes its wire estimate from M5 and builds the core tree from BUFx12f cells, in clusters of at most 20 sinks within 20 um. The SRAM clock pins are taken off the tree before it is built and then hung on the nearest leaf, so that each SRAM is clocked with the registers around it rather than on a macro tree of its own.
 
-``flow/wcc_top/clock_balance.tcl`` then balances the zone taps and the banks against the top's registers at the slow corner. Each zone tap's registers must arrive within 10 ps of the core tap's. A bank's registers are clocked later than its clock pin by the bank's insertion delay, which the hook takes from the bank's slow view as the midpoint of the rising edges of its two clock tree paths. Each bank clock pin must therefore arrive that much ahead of the mean arrival at the top's registers, within ``TOP_BANK_CLOCK_TOLERANCE`` (10 ps). Where a bank pin or a zone is early, the hook adds BUFx2 delay cells ahead of that branch's last driver. Where one is late, it adds them ahead of the core tap, which delays every register behind it. The hook then reads the constraints again, so that the port delays count from the registers' mean arrival, and repairs setup and hold.
+``flow/wcc_top/clock_balance.tcl`` then balances the zone taps and the banks against the top's registers at the slow corner. The core group is every register below the core tap and its clones. Within it, the registers that no clock gate drives must arrive within 10 ps of the gated ones, and a delay ahead of the core tap alone brings them there. Each zone tap's registers must arrive within 10 ps of the core group's. A bank's registers are clocked later than its clock pin by the bank's insertion delay, which the hook takes from the bank's slow view as the midpoint of the rising edges of its two clock tree paths. Each bank clock pin must therefore arrive that much ahead of the mean arrival at the top's registers, within ``TOP_BANK_CLOCK_TOLERANCE`` (10 ps). Where a bank pin or a zone is early, the hook adds BUFx2 delay cells ahead of that branch's last driver. Where one is late, it adds them ahead of the core tap and its clones together, which delays the whole core group. The hook then reads the constraints again, so that the port delays count from the registers' mean arrival, and repairs setup and hold.
 
 Constraints
 -----------

@@ -13,7 +13,7 @@ BANK_MAKE = mkdir -p $(BANK_WORK) && cd $(BANK_WORK) && \
     NUM_CORES=$(or $(NUM_CORES),4) \
     DONT_USE_CELLS="$(BANK_DONT_USE)"
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-signoff bank-picture bank-picture-routed bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-repair bank-final bank-views bank-signoff bank-picture bank-picture-routed bank-clean
 
 bank-synth:
 	$(BANK_MAKE) synth
@@ -32,6 +32,11 @@ bank-cts:
 # and placed 37 in ten minutes. Hold is repaired after the tree.
 bank-route:
 	$(BANK_MAKE) HOLD_SLACK_MARGIN=-100 do-route
+
+# Repair slew, capacitance, setup and hold on the routed block with extracted parasitics, and route the
+# changed nets and those with violations again. The database before the repair stays as 5_route_before_repair.odb.
+bank-repair:
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_TOP)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 
 bank-final:
 	$(BANK_MAKE) do-finish do-gds
@@ -73,6 +78,7 @@ bank-picture-routed:
 	PICTURE_ROUTED=1 \
 	QT_QPA_PLATFORM=offscreen \
 	openroad -threads 4 -no_splash -exit $(BANK_TOP)/flow/wcc_bank/picture.tcl
+	convert $(BANK_WORK)/pictures/bank_routed.png -resize 800x -colors 32 PNG8:$(BANK_TOP)/doc/images/bank_routed.png
 
 bank-clean:
 	rm -rf $(BANK_WORK)

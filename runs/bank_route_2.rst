@@ -41,3 +41,82 @@ Results
      - -30.9 ps (repair), -41.0 ps (flow report)
 
 The failing endpoints after global route are again the address pins of the data SRAMs. The worst path runs from the tag SRAM's read data through the tag compare and the victim choice to the address of data quarter 1, SRAM to SRAM in one cycle. It has +56.7 ps with placement parasitics and -30.9 ps with the global route's, so it depends on how its long wires are routed.
+
+Detailed route
+--------------
+
+The detailed route ran on 8 threads for 1 hour 54 minutes (23.8 GB at its peak) and stopped after its 64 passes with 3 violations. The count fell quickly once the cells were spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 7
+     - 64
+   * - ``bank-route-1``
+     - 30,112
+     - 9,874
+     - 9,393 at 60%, stopped
+     -
+     -
+     -
+     -
+     -
+   * - ``bank-route-2``
+     - 23,944
+     - 4,744
+     - 3,598
+     - 167
+     - 44
+     - 35
+     - 8
+     - 3
+
+The three left are shorts on M4 at the east edge of the tag SRAM, where two nets (``_02819_`` and ``tag_row[87]``) meet the SRAM's obstruction and its ``VSS`` pin:
+
+::
+
+    violation type: Short
+        srcs: net:_02819_ net:VSS
+        bbox = (119.8450, 78.3360) - (119.8780, 78.3600) on Layer M4
+    violation type: Short
+        srcs: inst:u_tag.u_macro net:tag_row\[87\]
+        bbox = (119.9410, 55.8720) - (119.9740, 55.8960) on Layer M4
+
+Wire length is 644,900 um with 648,371 vias. The final stage then wrote the GDS (``make bank-final``), with the flow's own drop analysis left out, because it read the rows between the SRAM columns as unconnected (PSM-0069) although their rails reach the M5 straps through the usual via stacks. Sign-off's grid and ir checks judge the grid instead.
+
+Sign-off
+--------
+
+The first whole sign-off run of the bank (``signoff run signoff/wcc_bank.toml -D work=build/s3_bank``, run ``wcc_bank_s3``) took 43 minutes on 4 jobs. Its verdict was SIGNOFF FAIL, most of it because the pending list still held rows for checks that now pass (gatesim, equiv, rtl, structure, crossings, placement, macros, antenna, power, drc, corners, parasitics), which the tool rejects. The list now holds only what fails. The checks that passed are lock, size, design, exceptions, constrained, sdc, bench, coverage and mutants, and with the stale rows gone also the twelve above. The DRC deck found no violation in the windows it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -103.8 ps at SS (1,815 endpoints), +144 ps at TT, +252 ps at FF; hold -28.1 ps at SS, -37.0 ps at TT, -44.4 ps at FF (1,154 endpoints at FF, most of them scan inputs)
+   * - electrical
+     - slew over the limit on 215 pins at SS (worst 1.11 ns at ``u_slots.g_slot[2].g_byte[62].data[2]``), capacitance over on 2
+   * - clocks
+     - clock pin slew up to 142.4 ps at TT on 5 of 10,242 pins (limit 60 ps); skew 107.8 ps, port skew 55.8 ps, latency 364 ps at SS
+   * - routing, lvs
+     - the three M4 shorts at the tag SRAM, one of them a short from ``_02819_`` to ``VSS``
+   * - grid, ir
+     - the rows between the SRAM columns are cut off from VDD and VSS, so no drop was computed
+   * - power
+     - 44.4 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures
+
+The worst setup path runs from ``merge_word[2]`` through the response merge into ``u_response.rsp_data[257]``, with 294 ps on one OR3 input behind a 51.5 fF net. The worst hold misses are scan hops into the response entries.
+
+Routed repair
+-------------
+
+``make bank-repair`` (``flow/scripts/routed_repair.tcl``) repairs on the routed block with extracted parasitics. On this block it found 94 slew and 2 capacitance violations and 1,750 failing setup endpoints, brought setup to +0.7 ps by its own estimate, and added 1,087 hold buffers. It then took up the wires of the 4,030 nets that those changes touched, but the detailed route read the guides of every net and started on the whole block, with 1.7 million violations at 60% of its first pass, so it was stopped. The routed database above is unchanged, and the stage does not work yet.

@@ -119,13 +119,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - ``bank-route-2``
      - 4181fa4
      - bank
-     - global route
-     - -30.9
-     - -184
-     - repaired after the tree (5,160 cells)
+     - GDS and sign-off (``wcc_bank_s3``)
+     - -103.8 routed (-30.9 at global route)
+     - -53,560 routed
+     - -44.4 at FF routed
      - 0
-     - not run
-     - 38,558 at synthesis
+     - 3 router shorts; deck clean
+     - 38,558 at synthesis, 48,759 placed
      - 175.5 x 171.18 die
    * - ``top-place-4``
      - 4181fa4
@@ -138,6 +138,28 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 42,904 at synthesis
      - 904 x 175 die
+   * - ``top-place-5``
+     - 4181fa4 (12 um channels)
+     - top
+     - detailed placement
+     - 0.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
+   * - ``top-cts-1``
+     - 4181fa4 (12 um channels)
+     - top
+     - clock tree, stopped in hold repair
+     - -124.5 before repair
+     - n/a
+     - -547.9 left
+     - not run
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
 
 Records
 -------
@@ -150,4 +172,5 @@ Records
 - ``top_place_2.rst``: the top on the bank's own views, its clock trunk and a trial global route.
 - ``top_place_3.rst``: the clock-gated top with its channel stages.
 - ``top_place_4.rst``: the top with the register read crossing's reset removed, placed within the target.
+- ``top_cts_1.rst``: the top with 12 um channels, and its clock tree stage.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.

@@ -2,14 +2,15 @@
 include = "signoff/wcc_top.limits.toml"
 design = "designs/wcc_top.json"
 
-# bank views folder, for a run on views other than the routed bank's
+# work folder of the top, and the bank views folder, for a run on views other than the routed bank's
 [vars]
+work = "build/wcc_top"
 views = "build/views"
 
 [files]
-synth = "build/wcc_top/results/asap7/wcc_top/base/1_2_yosys.v"
-odb = "build/wcc_top/results/asap7/wcc_top/base/6_final.odb"
-gds = "build/wcc_top/results/asap7/wcc_top/base/6_final.gds"
+synth = "$work/results/asap7/wcc_top/base/1_2_yosys.v"
+odb = "$work/results/asap7/wcc_top/base/6_final.odb"
+gds = "$work/results/asap7/wcc_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -30,28 +30,47 @@ proc net_driver {net} {
   return ""
 }
 
-# Return the register clock pins below a net, through the clock buffers between them.
-proc tree_sinks {net} {
+# Return the register clock pins below a net, through the clock buffers between them, and through the
+# clock gates too if asked.
+proc tree_sinks {net {through_gates 0}} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
     set output [$inst findITerm Y]
-    if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend sinks {*}[tree_sinks [$output getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+    set gated [$inst findITerm GCLK]
+    if {$pin_name eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[tree_sinks [$output getNet] $through_gates]
+    } elseif {$pin_name eq "CLK" && $gated ne "NULL"} {
+      if {$through_gates && [$gated getNet] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [$gated getNet] 1]
+      }
+    } elseif {$pin_name eq "CLK"} {
       lappend sinks "[$inst getName]/CLK"
     }
   }
   return $sinks
 }
 
-# Stop if the tree builder cloned a tap, because a clone's net gets no tree.
+# Check the clones of the taps
+# The tree builder clones a tap to drive a tree of its own for the clock gates below it. A clone that
+# drives more clock pins than one cluster directly has no tree, so that stops the run.
 foreach inst [$block getInsts] {
   if {[string match clone_* [$inst getName]] && [string match *_tap [$inst getName]]} {
-    error "clock balance: the tree builder cloned a tap ([$inst getName])"
+    set net [[$inst findITerm Y] getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr direct
+      }
+    }
+    puts "clock balance: [$inst getName] drives [$net getName] with $direct clock pins directly"
+    if {$direct > $::env(CTS_CLUSTER_SIZE)} {
+      error "clock balance: the clone [$inst getName] drives $direct clock pins without a tree"
+    }
   }
 }
 
@@ -105,20 +124,24 @@ proc group_mean {pin_names corner} {
   return [expr {$total / [llength $pin_names]}]
 }
 
-# Add a delay buffer ahead of a pin and return its name.
-proc add_delay {pin_name cell stem} {
-  set pin [get_pins $pin_name]
-  set net [get_nets -of_objects $pin]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$inst getLocation] x y
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set count 0
-  while {[[ord::get_db_block] findInst ${stem}_$count] ne "NULL"} {
-    incr count
+# Add a delay buffer ahead of one or more pins, one for each net that they are on, at the first pin's cell.
+proc add_delay {pin_names cell stem} {
+  set by_net {}
+  foreach pin [get_pins $pin_names] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
   }
-  insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name ${stem}_$count -net_name ${stem}_net_$count
-  return ${stem}_$count
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {net_name pins} $by_net {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+    lassign [$inst getLocation] x y
+    set count 0
+    while {[[ord::get_db_block] findInst ${stem}_$count] ne "NULL"} {
+      incr count
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${stem}_$count -net_name ${stem}_net_$count
+  }
 }
 
 # Return how many delay buffers to add for a shortfall, a little less than it needs, so that the next round
@@ -149,35 +172,63 @@ proc bank_insertion {lib_file} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
-# Balance at the slow corner. Each zone tap's registers must arrive with those of the core tap, and each
-# bank clock pin ahead of the registers' mean by the bank's own insertion delay. An early branch gets
-# BUFx2 delay cells ahead of its last driver, and a late one delays the core tap, and so every other
-# top register, instead.
+# Balance at the slow corner. The core group is every register below the core tap and its clones, which
+# the tree builder adds to drive the clock gates. Each zone tap's registers must arrive with the core
+# group, and each bank clock pin ahead of the registers' mean by the bank's own insertion delay. An early
+# branch gets BUFx2 delay cells ahead of its last driver, and a late one delays the whole core group
+# instead. The ungated and gated registers of the core group are reported apart; the tree builder
+# balances them by the number of levels, and hold repair covers what remains, since a delay ahead of the
+# core tap moves both.
 set corner slow
 set tolerance $::env(TOP_BANK_CLOCK_TOLERANCE)
 set delay_cell $::env(TOP_DELAY_BUFFER)
 set delay_step 20.0
 set bank_insertion [bank_insertion $::env(TOP_BANK_SLOW_LIB)]
 puts [format "clock balance: bank insertion delay %.1f ps from %s" $bank_insertion [file tail $::env(TOP_BANK_SLOW_LIB)]]
-set tap_sinks [tree_sinks [$block findNet clk_core]]
+# Return a tap with its clones, which share its input.
+proc tap_group {tap} {
+  set group [list $tap]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clone_\[0-9\]+_$tap\$" [$inst getName]]} {
+      lappend group [$inst getName]
+    }
+  }
+  return $group
+}
+
+set core_taps [tap_group clk_core_tap]
+set ungated_sinks [tree_sinks [$block findNet clk_core]]
+set core_sinks {}
+foreach tap $core_taps {
+  lappend core_sinks {*}[tree_sinks [[[$block findInst $tap] findITerm Y] getNet] 1]
+}
+set gated_sinks [lmap sink $core_sinks {expr {$sink in $ungated_sinks ? [continue] : $sink}}]
+puts "clock balance: core group of [llength $core_sinks] registers, [llength $ungated_sinks] ungated, on [join $core_taps {, }]"
 set zone_sinks {}
 foreach tap $::clock_trunk_zone_taps {
-  dict set zone_sinks $tap [tree_sinks [[[$block findInst $tap] findITerm Y] getNet]]
+  set sinks {}
+  foreach member [tap_group $tap] {
+    lappend sinks {*}[tree_sinks [[[$block findInst $member] findITerm Y] getNet] 1]
+  }
+  dict set zone_sinks $tap $sinks
 }
 for {set round 0} {$round < 60} {incr round} {
   set mean [register_mean $corner]
-  set tap_mean [group_mean $tap_sinks $corner]
+  set core_mean [group_mean $core_sinks $corner]
+  set ungated_mean [group_mean $ungated_sinks $corner]
+  set gated_mean [expr {[llength $gated_sinks] ? [group_mean $gated_sinks $corner] : $ungated_mean}]
   set target [expr {$mean - $bank_insertion}]
   set early {}
   set late {}
-  set line [format "clock balance %2d: register mean %.1f ps, core tap %.1f ps, bank target %.1f ps," $round $mean $tap_mean $target]
+  set line [format "clock balance %2d: register mean %.1f ps, core %.1f ps (ungated %.1f, gated %.1f), bank target %.1f ps," \
+    $round $mean $core_mean $ungated_mean $gated_mean $target]
   dict for {tap sinks} $zone_sinks {
     set arrival [group_mean $sinks $corner]
     append line [format " %s %.1f" $tap $arrival]
-    if {$arrival < $tap_mean - $tolerance} {
-      lappend early $tap/A [expr {$tap_mean - $arrival}]
-    } elseif {$arrival > $tap_mean + $tolerance} {
-      lappend late $tap [expr {$arrival - $tap_mean}]
+    if {$arrival < $core_mean - $tolerance} {
+      lappend early [lmap member [tap_group $tap] {string cat $member /A}] [expr {$core_mean - $arrival}]
+    } elseif {$arrival > $core_mean + $tolerance} {
+      lappend late $tap [expr {$arrival - $core_mean}]
     }
   }
   foreach {bank_name net_name} $::clock_trunk_bank_nets {
@@ -190,20 +241,29 @@ for {set round 0} {$round < 60} {incr round} {
     }
   }
   puts $line
-  if {[llength $late] > 0} {
-    set shortfall [tcl::mathfunc::max {*}[dict values $late]]
-    for {set count 0} {$count < [delay_count $shortfall $delay_step]} {incr count} {
-      add_delay clk_core_tap/A $delay_cell clk_core_delay
+  # Correct only the largest miss in each round, by half of it, because every delay also moves the
+  # register mean and the load on the trunk nets that the other branches share.
+  set worst_pins {}
+  set worst_shortfall 0.0
+  foreach {branch shortfall} $late {
+    if {$shortfall > $worst_shortfall} {
+      set worst_pins [lmap tap $core_taps {string cat $tap /A}]
+      set worst_shortfall $shortfall
+      set worst_stem clk_core_delay
     }
-  } elseif {[llength $early] > 0} {
-    dict for {pin_name shortfall} $early {
-      set stem [string map {/A {} _driver {}} $pin_name]_delay
-      for {set count 0} {$count < [delay_count $shortfall $delay_step]} {incr count} {
-        add_delay $pin_name $delay_cell $stem
-      }
+  }
+  foreach {pin_names shortfall} $early {
+    if {$shortfall > $worst_shortfall} {
+      set worst_pins $pin_names
+      set worst_shortfall $shortfall
+      set worst_stem [string map {/A {} _driver {}} [lindex $pin_names 0]]_delay
     }
-  } else {
+  }
+  if {$worst_pins eq {}} {
     break
+  }
+  for {set count 0} {$count < [delay_count [expr {$worst_shortfall / 2}] $delay_step]} {incr count} {
+    add_delay $worst_pins $delay_cell $worst_stem
   }
   estimate_parasitics -placement
 }
@@ -232,8 +292,16 @@ report_wns -max
 report_worst_slack -min
 
 # Repair setup, then hold, and legalize the repair
+# Hold repair may use the kit's delay cells, each with a free site on either side for the router.
 repair_timing_helper -setup
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing_helper -hold
+set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(HOLD_DELAY_PADDING)]} {
+  set_placement_padding -masters $::env(HOLD_DELAY_CELLS) -left $::env(HOLD_DELAY_PADDING) -right $::env(HOLD_DELAY_PADDING)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -160,6 +160,88 @@ foreach {zone x0 x1 branch repeater_x} $zones {
   puts "clock trunk: [llength $members] sinks on clk_$zone"
 }
 
+# APB clock trunk
+# apb_clk enters at the west edge and clocks the APB slave in the west strip and the sensor at the east
+# end, across all four banks. Left to the tree builder, its buffers landed over bank 0, half a bank from
+# the nearest row, and legalization failed (DPL-0036). The trunk runs level with the apb_clk pin through
+# repeaters in the rows between the banks, and each zone with APB registers gets a tap on it, from which
+# the tree builder starts.
+set apb_port [$block findBTerm apb_clk]
+set apb_net [$apb_port getNet]
+lassign [trunk_center [$apb_port getBBox]] apb_pin_x apb_y
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set bank0_x0 [expr {[[[lindex $banks 0] getBBox] xMin] / double($dbu)}]
+set bank3_x1 [expr {[[[lindex $banks 3] getBBox] xMax] / double($dbu)}]
+# zone, its x range, and where its trunk repeater stands
+set apb_zones [list \
+  west_strip $core_x0 $bank0_x0 [expr {($core_x0 + $bank0_x0) / 2}] \
+  west_channel [expr {[[[lindex $banks 0] getBBox] xMax] / double($dbu)}] [expr {[$bank1_box xMin] / double($dbu)}] $channel_west \
+  region_west $region_x0 $region_center [expr {$region_x0 + $edge_offset}] \
+  region_east $region_center $region_x1 [expr {$region_x1 - $edge_offset}] \
+  east_channel [expr {[$bank2_box xMax] / double($dbu)}] [expr {[[[lindex $banks 3] getBBox] xMin] / double($dbu)}] $channel_east \
+  east_end $bank3_x1 $core_x1 [expr {$bank3_x1 + $edge_offset}]]
+set apb_members {}
+set last_zone -1
+set zone_index 0
+foreach {zone x0 x1 repeater_x} $apb_zones {
+  set members {}
+  foreach iterm [$apb_net getITerms] {
+    lassign [trunk_center [[$iterm getInst] getBBox]] x y
+    if {$x >= $x0 && $x < $x1} {
+      lappend members $iterm
+    }
+  }
+  dict set apb_members $zone $members
+  if {[llength $members] > 0} {
+    set last_zone $zone_index
+  }
+  incr zone_index
+}
+set apb_total [llength [$apb_net getITerms]]
+set apb_zoned [tcl::mathop::+ {*}[lmap {zone members} $apb_members {llength $members}]]
+if {$apb_zoned != $apb_total} {
+  error "clock trunk: [expr {$apb_total - $apb_zoned}] apb_clk sinks lie in no zone"
+}
+set ::clock_trunk_apb_taps {}
+set input $apb_net
+set zone_index 0
+foreach {zone x0 x1 repeater_x} $apb_zones {
+  if {$zone_index > $last_zone} {
+    break
+  }
+  set repeater_net [odb::dbNet_create $block apb_trunk_$zone]
+  $repeater_net setSigType CLOCK
+  trunk_buffer apb_trunk_${zone}_repeater $trunk_master $input $repeater_net $repeater_x $apb_y
+  set input $repeater_net
+  set members [dict get $apb_members $zone]
+  if {[llength $members] > 0} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [trunk_center [[$iterm getInst] getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set zone_net [odb::dbNet_create $block apb_clk_$zone]
+    $zone_net setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $zone_net
+    }
+    # A tap on a macro's pin, such as the sensor's, stands beside the macro rather than on it.
+    set tap_x [expr {$sum_x / [llength $members]}]
+    set tap_y [expr {$sum_y / [llength $members]}]
+    if {[llength $members] == 1 && [[[[lindex $members 0] getInst] getMaster] isBlock]} {
+      set tap_x $repeater_x
+    }
+    trunk_buffer apb_clk_${zone}_tap $trunk_master $repeater_net $zone_net $tap_x $tap_y
+    lappend ::clock_trunk_apb_taps apb_clk_${zone}
+    puts "clock trunk: [llength $members] sinks on apb_clk_$zone"
+  }
+  incr zone_index
+}
+
 # Keep the SRAM clock pins off the tree builder's macro tree. The balance hook hangs each on the
 # leaf buffer nearest to it, so that it is clocked with the registers around it.
 set ::clock_trunk_srams {}
@@ -175,7 +257,33 @@ puts "clock trunk: [expr {[llength $::clock_trunk_srams] / 2}] SRAM clock pins h
 global_connect
 detailed_placement
 set_wire_rc -clock -layer M5
-set clock_nets [list clk_core {*}[lmap tap $::clock_trunk_zone_taps {string range $tap 0 end-4}] [[[$block findBTerm apb_clk] getNet] getName]]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets $clock_nets -buf_list $::env(TOP_TREE_BUFFERS) \
+set clock_nets [list clk_core {*}[lmap tap $::clock_trunk_zone_taps {string range $tap 0 end-4}] {*}$::clock_trunk_apb_taps]
+
+# The tree builder builds only the nets that it is given, so add the gated nets behind every clock gate
+# below them, level by level.
+set pending $clock_nets
+set gated_count 0
+while {[llength $pending] > 0} {
+  set next {}
+  foreach net_name $pending {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL" && [lsearch -exact $clock_nets [$gated getName]] < 0} {
+          lappend clock_nets [$gated getName]
+          lappend next [$gated getName]
+          incr gated_count
+        }
+      }
+    }
+  }
+  set pending $next
+}
+puts "clock trunk: $gated_count gated nets added for the tree builder"
+# The tree builder splits -clk_nets at blanks and looks up each name as it stands, so the names go in
+# as one plain string, not as a Tcl list that would brace the bracketed ones. It balances the gated
+# branches against the ungated registers by their number of levels.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -balance_levels -clk_nets [join $clock_nets " "] -buf_list $::env(TOP_TREE_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
-puts "clock trunk: tree builder on $clock_nets"
+puts "clock trunk: tree builder on [llength $clock_nets] nets"

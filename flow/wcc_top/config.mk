@@ -46,9 +46,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # The strip is, from west to east, the APB and scan pin strip, bank 0, a channel, bank 1, the top region,
 # bank 2, a channel, bank 3 and the sensor end. Its width follows the bank abstract, and its height is
 # the bank's with 2.16 um below and 1.66 um above for the pins. The top region is 140 um wide, not
-# 100, because the top synthesizes to about 59,000 cells in place of the planned 16,000.
+# 100, because the top synthesizes to about 59,000 cells in place of the planned 16,000. The channels take
+# the full 12 um that the floorplan allows. At 10 um, 6 um of rows between the macro halos held the
+# channel stage's 1,850 flip-flops only at over 90% in the channel's north end, and legalizing the clock
+# tree's buffers there failed (DPL-0036).
 export TOP_WEST_STRIP = 12
-export TOP_CHANNEL = 10
+export TOP_CHANNEL = 12
 export TOP_REGION = 140
 export TOP_EAST_END = 30
 BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_VIEWS)/wcc_bank.lef)
@@ -107,7 +110,12 @@ export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
 export DETAIL_PLACEMENT_ARGS = -max_displacement {40 40}
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 20
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Hold repair after the tree may use the kit's delay cells, padded by a site on each side, because nearly
+# every scan hop misses hold and buffers alone ran into the repair's buffer limit (RSZ-0060).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_DELAY_PADDING = 1
 
 # clock tree
 # The trunk from the clk pin to the core tap, the zone taps and the four bank clock pins is built by
@@ -126,3 +134,9 @@ export TOP_BANK_CLOCK_TOLERANCE = 10
 
 # The bank clock pins are balanced against the insertion delay in the bank's slow view.
 export TOP_BANK_SLOW_LIB = $(BANK_VIEWS)/wcc_bank_SS.lib
+
+# global route
+# Over the banks, M6 is the only east-west layer, and the outer banks' links fill most of its tracks there.
+# The router keeps 10% of M6 in reserve, and more on the lower layers, where the top region's pins are.
+export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW_DIR)/grt_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.1 M7 0.2

@@ -96,7 +96,14 @@ set strap_pitch 10.8
 set strap_row [expr {round(($core_y1 - $core_y0) / 2 / $strap_pitch)}]
 set vss_strap_y [expr {$core_y0 + 8.1 + $strap_row * $strap_pitch}]
 set sensor_ground_pin_center 3.5
-put $sensor $sensor_x [expr {$vss_strap_y - $sensor_ground_pin_center}] R0
+set sensor_y [expr {$vss_strap_y - $sensor_ground_pin_center}]
+
+# Snap the sensor to the 0.048 um grid of the M4 and M5 tracks, on which its signal pins then sit.
+# Off that grid, its M5 pins had no access point (DRT-0073).
+set track_grid 0.048
+set sensor_x [expr {round($sensor_x / $track_grid) * $track_grid}]
+set sensor_y [expr {round($sensor_y / $track_grid) * $track_grid}]
+put $sensor $sensor_x $sensor_y R0
 
 # Keep the top's logic out of the strip ends named in TOP_BLOCKED_ENDS
 # In an earlier placement, 510 of the top's registers spilled into the east end and lengthened the staging

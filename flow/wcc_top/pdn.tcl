@@ -52,12 +52,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # Set the cut pitch of every stack above M5 to 0.078 um and of V8 to 0.114 um. The generator's default
 # arrays put V6 cuts 0.034 um apart, under the 0.045 um that the rules want, and its V8 arrays fail the wire check.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Each stack from M5 to M8 is two cut rows tall. A stack as tall as the 1.6 um M8 strap puts an M6 pad
+# across about 25 M6 tracks every 5.4 um, which took 30% of the M6 tracks over the banks, where M6 is the
+# only east-west layer that the top has.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: via stacks from the M8 straps down to each bank's M5 straps.
 define_pdn_grid -name bank -macro -cells wcc_bank -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 # SRAMs: the core M5 straps cross their M4 supply pins.
 define_pdn_grid -name sram -macro -cells {fakeram7_256x32 fakeram7_64x256} -voltage_domains CORE -halo {2 2 2 2}

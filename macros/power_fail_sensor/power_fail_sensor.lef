@@ -162,10 +162,17 @@ MACRO power_fail_sensor
       RECT 0.000 0.000 15.000 24.000 ;
     LAYER M3 ;
       RECT 0.000 0.000 15.000 24.000 ;
+    # M4 and M5 stay open beside the M5 pins for 0.24 um from the west edge, so that a via can take
+    # each M5 pin down to an M4 wire in the halo's corridor. Over the whole cell, the M5 pins had no
+    # access point (DRT-0073).
     LAYER M4 ;
-      RECT 0.000 0.000 15.000 24.000 ;
+      RECT 0.000 0.000 15.000 11.980 ;
+      RECT 0.240 11.980 15.000 15.692 ;
+      RECT 0.000 15.692 15.000 24.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 15.000 24.000 ;
+      RECT 0.000 0.000 15.000 11.980 ;
+      RECT 0.240 11.980 15.000 15.692 ;
+      RECT 0.000 15.692 15.000 24.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 15.000 24.000 ;
     LAYER M7 ;

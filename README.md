@@ -4,33 +4,35 @@ The four-bank wear-aware durable write-combining cache of a storage-class-memory
 
 ![The top strip after placement](doc/images/top_placed.png)
 
-The picture shows the top after detailed placement in run `top-place-4` (RTL of commit 4181fa4): the four banks in a row with banks 2 and 3 mirrored, the top region between the inner banks with its wear and staging SRAMs, the channel stages of the outer banks in the 10 um channels, and the sensor at the east end. The placed bank is in `doc/images/bank_placed.png`.
+The picture shows the top after detailed placement in run `top-place-5` (RTL of commit 4181fa4): the four banks in a row with banks 2 and 3 mirrored, the top region between the inner banks with its wear and staging SRAMs, the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` after routing.
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. Both levels are placed within 5% of the period (bank -4.5 ps, top -10.3 ps). The bank has its clock tree and a global route without overflow, and its detailed routing has not finished. The top is placed on the bank's views. GDS and the whole sign-off run at either level are the next pass. The figures below come from commits 6ef7354 to 4181fa4, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. Both levels are placed within 5% of the period. The bank is routed to GDS and has had its first whole sign-off run, which fails on routed timing, slew, three shorts at the tag SRAM and a supply grid that leaves the rows between the SRAM columns cut off. The top's clock tree stage stops in hold repair, so the top has no route yet. The figures below come from commits 6ef7354 to 4181fa4 and the flow files committed after them, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -30.9 ps at global route after the tree and repair, 11 endpoints at SRAM address pins | `bank-route-2` (runs/bank_route_2.rst) | placement target met; open after routing |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -10.3 ps after placement with ideal clocks, 3 endpoints on the event counters | `top-place-4` (runs/top_place_4.rst) | placement target met; open after the tree |
-| Hold at SS and FF | met | bank: repaired after the tree with 4,330 cells; routed hold not measured | `bank-route-1` | open |
+| Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -103.8 ps after routing (1,815 endpoints) | `bank-route-2`, sign-off run `wcc_bank_s3` (runs/bank_route_2.rst) | placement target met; open after routing |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | 0.0 ps after placement with ideal clocks; -124.5 ps after the tree before repair | `top-place-5`, `top-cts-1` (runs/top_cts_1.rst) | placement target met; open after the tree |
+| Hold at SS and FF | met | bank after routing: -28.1 ps at SS, -44.4 ps at FF (1,154 endpoints); top: -547.9 ps left when hold repair stopped | `wcc_bank_s3`, `top-cts-1` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
-| Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,564 with 289 clock gates | `bank-synth-gated` (runs/clock_gating.rst) | within the limit, 1.75 times the plan |
-| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates | `top-place-4`, signoff size | within the limit, 2.7 times the plan |
-| Bank utilization at start | 53% | 48% at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-1` | open |
-| Channels | at most 12 um | 10 um | `top-place-4`, floorplan check | met |
+| Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates; 48,759 placed after routing | `bank-route-2`, signoff size | within the limit, 1.75 times the plan |
+| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates | `top-place-5`, signoff size | within the limit, 2.7 times the plan |
+| Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3` | open |
+| Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
+| Bank DRC and LVS | clean | DRC deck clean in the windows it ran; one short (VSS to a signal net) and three M4 shorts at the tag SRAM | `wcc_bank_s3` | open |
 | SLVT share | at most 25% per level | bank 3.4%, top 11.9%, placed databases before clock gating | `make checks` (runs/own_checks.rst) | met before routing |
 | Scan | 22 chains, none ending on a synchronizer | all 22 chains shift in simulation, placed databases before clock gating | `make checks` | met before routing |
-| Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | not measured | | open |
+| Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | not computed: the bank's grid is not in one piece | `wcc_bank_s3` | open |
+| Power | not specified | bank 44.4 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s3` | estimate |
 | Halt after a warning | within 5 core cycles | checked in every cycle of a write burst | bench `+test=warn` | met at RTL |
 | Coverage | 90% of lines and branches | top 100% and 99.48%, bank 100% and 100% | signoff coverage (doc/testbench.rst) | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, bank 28/30 and 20/20 | signoff mutants in CI | met |
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond the missing layouts, the known weaknesses are these. The top's placement figures come from `top-place-4`, whose floorplan keeps the top's logic out of both strip ends during global placement; global placement still stops near 20% overflow and reverts to its best iteration (runs/top_place_4.rst). M6 over the inner banks overflowed in the trial global route of `top-place-2`, which the plan foresaw, and `top-place-4` was not routed. The bank's port registers sat up to 48.6 ps from the mean clock arrival after its tree in `bank-route-1`, against 30 ps in the plan. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. Global placement of the top stops near 20% overflow and reverts to its best iteration (runs/top_place_4.rst). Registers of the west channel stage arrive up to 665 ps apart after the top's tree, which is what stops its hold repair, and the cause is not yet traced (runs/top_cts_1.rst). M6 over the inner banks overflowed in the trial global route of `top-place-2`, which the plan foresaw, and the later placements have not been routed. The routed repair stage (`make bank-repair`) rerouted the whole bank instead of the changed nets and was stopped. The bank's supply grid leaves the rows between its SRAM columns cut off, for a reason not yet found. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
@@ -61,12 +63,13 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Ve
 | `make model` | Runs both protocol models (about 3 minutes) |
 | `make bank-place` | Synthesizes, floorplans and places the bank into `build/wcc_bank/` |
 | `make bank-cts`, `bank-route`, `bank-final`, `bank-views` | Builds the bank's clock tree, routing, GDS and routed views, each from the stage before |
+| `make bank-repair` | Repairs the routed bank with extracted parasitics and routes the changed nets again; it does not work yet (runs/bank_route_2.rst) |
 | `make bank-views-placed` | Writes the bank's LEF and Liberty views from its placed database into `build/views/` |
 | `make top-place` | Synthesizes, floorplans and places the top into `build/wcc_top/` |
 | `make top-cts`, `top-global-route`, `top-route`, `top-final` | Builds the top's clock trunk and tree, its global and detailed route, and its GDS |
 | `make checks CHECK_LEVEL=bank` | Runs the project's own checks on a level |
 | `make check-floorplan-bank` | Holds the placed bank to its floorplan and scan targets |
-| `make signoff` | Builds both levels from a clean checkout to GDS, runs `signoff run` on each level in both modes, then the own checks; it has not yet run end to end, since neither level has reached GDS |
+| `make signoff` | Builds both levels from a clean checkout to GDS, runs `signoff run` on each level in both modes, then the own checks; it has not yet run end to end, since the top has no route yet |
 | `make ci` | Runs what CI runs |
 
 CI runs `.ci/run`: the bench at both levels, mutants at both levels, the bank through global placement with the sign-off tool's early checks, the top's synthesis with its early checks, and the floorplan check.
