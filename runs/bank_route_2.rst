@@ -94,7 +94,7 @@ Wire length is 644,900 um with 648,371 vias. The final stage then wrote the GDS 
 Sign-off
 --------
 
-The first whole sign-off run of the bank (``signoff run signoff/wcc_bank.toml -D work=build/s3_bank``, run ``wcc_bank_s3``) took 43 minutes on 4 jobs. Its verdict was SIGNOFF FAIL, most of it because the pending list still held rows for checks that now pass (gatesim, equiv, rtl, structure, crossings, placement, macros, antenna, power, drc, corners, parasitics), which the tool rejects. The list now holds only what fails. The checks that passed are lock, size, design, exceptions, constrained, sdc, bench, coverage and mutants, and with the stale rows gone also the twelve above. The DRC deck found no violation in the windows it ran.
+The first whole sign-off run of the bank (``signoff run signoff/wcc_bank.toml -D work=build/s3_bank``, run ``wcc_bank_s3``) took 43 minutes on 4 jobs. Its verdict was SIGNOFF FAIL, most of it because the pending list still held rows for checks that now pass (gatesim, equiv, rtl, structure, crossings, placement, macros, antenna, power, drc, corners, parasitics), which the tool rejects. With the list cut down to what fails, the run was repeated with ``--record`` (run ``wcc_bank_s3r``, 34 minutes on 6 jobs), which wrote ``runs/signoff.csv``. Its verdict is SIGNOFF OPEN: 20 checks pass, antenna is not applicable to the kit, and grid, routing, ir, lvs, slack, clocks and electrical are open, each on the pending list. The DRC deck found no violation in the windows it ran.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +120,29 @@ Routed repair
 -------------
 
 ``make bank-repair`` (``flow/scripts/routed_repair.tcl``) repairs on the routed block with extracted parasitics. On this block it found 94 slew and 2 capacitance violations and 1,750 failing setup endpoints, brought setup to +0.7 ps by its own estimate, and added 1,087 hold buffers. It then took up the wires of the 4,030 nets that those changes touched, but the detailed route read the guides of every net and started on the whole block, with 1.7 million violations at 60% of its first pass, so it was stopped. The routed database above is unchanged, and the stage does not work yet.
+
+Own checks
+----------
+
+``make checks CHECK_LEVEL=bank BANK_CHECK_ODB=build/s3_bank/results/asap7/wcc_bank/base/6_final.odb`` ran on the routed bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan
+     - passed (utilization within 46 to 60%, pins, SRAM pin edges, layers M2 to M5, 4 chains)
+   * - slvt
+     - passed, 5.57% SLVT (2,718 of 48,759 logic cells), against 25%
+   * - cells
+     - failed, 48,759 logic cells against a ceiling of 44,000 (twice the planned 22,000); the six SRAMs are as planned
+   * - scan-shift
+     - passed, all four chains (2,560 and 2,561 flip-flops) shift through the routed netlist
+
+The cell count grew from 38,558 at synthesis by the tree, 5,160 hold cells after the tree, and repair buffers. It stays a listed miss.
+
+Supply grid
+-----------
+
+The grid check (``check_power_grid`` in sign-off) lists the M1 and M2 rails of the rows between the SRAM columns, at x = 19.3 to 27.2 um and 48 to 56 um, as cut off, together with the M3 and M4 pads of the via stacks on the M5 straps at x = 22.9, 28.3, 33.7, 39.1, 44.5 and 49.9 um, over the whole height. The same list comes from the floorplan database, before any cell is placed, so the fault lies in the grid script and not in routing. Every M5 strap, those at 22.89 um and 28.29 um included, is a pin of the block, and the rows between the SRAM columns do carry their V1 arrays and their stacks from M2 to M5, so the break has not been found by reading the shapes. The check caps its lists at 10,000 entries, so the full extent is not known.

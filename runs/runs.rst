@@ -119,7 +119,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - ``bank-route-2``
      - 4181fa4
      - bank
-     - GDS and sign-off (``wcc_bank_s3``)
+     - GDS and sign-off (``wcc_bank_s3r``, SIGNOFF OPEN)
      - -103.8 routed (-30.9 at global route)
      - -53,560 routed
      - -44.4 at FF routed
@@ -174,3 +174,5 @@ Records
 - ``top_place_4.rst``: the top with the register read crossing's reset removed, placed within the target.
 - ``top_cts_1.rst``: the top with 12 um channels, and its clock tree stage.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.
+
+``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

@@ -8,24 +8,24 @@ The picture shows the top after detailed placement in run `top-place-5` (RTL of 
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. Both levels are placed within 5% of the period. The bank is routed to GDS and has had its first whole sign-off run, which fails on routed timing, slew, three shorts at the tag SRAM and a supply grid that leaves the rows between the SRAM columns cut off. The top's clock tree stage stops in hold repair, so the top has no route yet. The figures below come from commits 6ef7354 to 4181fa4 and the flow files committed after them, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. Both levels are placed within 5% of the period. The bank is routed to GDS, and its whole sign-off run says SIGNOFF OPEN: 20 checks pass, and routed timing, slew, three shorts at the tag SRAM and a supply grid that leaves the rows between the SRAM columns cut off are open (run `wcc_bank_s3r`, figures in `runs/signoff.csv`). The top's clock tree stage stops in hold repair, so the top has no route yet. The figures below come from commits 6ef7354 to 4181fa4 and the flow files committed after them, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -103.8 ps after routing (1,815 endpoints) | `bank-route-2`, sign-off run `wcc_bank_s3` (runs/bank_route_2.rst) | placement target met; open after routing |
+| Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -103.8 ps after routing (1,815 endpoints) | `bank-route-2`, sign-off run `wcc_bank_s3r` (runs/bank_route_2.rst) | placement target met; open after routing |
 | Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | 0.0 ps after placement with ideal clocks; -124.5 ps after the tree before repair | `top-place-5`, `top-cts-1` (runs/top_cts_1.rst) | placement target met; open after the tree |
-| Hold at SS and FF | met | bank after routing: -28.1 ps at SS, -44.4 ps at FF (1,154 endpoints); top: -547.9 ps left when hold repair stopped | `wcc_bank_s3`, `top-cts-1` | open |
+| Hold at SS and FF | met | bank after routing: -28.1 ps at SS, -44.4 ps at FF (1,154 endpoints); top: -547.9 ps left when hold repair stopped | `wcc_bank_s3r`, `top-cts-1` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
-| Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates; 48,759 placed after routing | `bank-route-2`, signoff size | within the limit, 1.75 times the plan |
+| Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates at synthesis; 48,759 after routing, over the own check's ceiling of 44,000 | `bank-route-2`, signoff size, `make checks` | synthesis within the limit; routed count over the own ceiling |
 | Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates | `top-place-5`, signoff size | within the limit, 2.7 times the plan |
-| Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3` | open |
+| Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3r` | open |
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
-| Bank DRC and LVS | clean | DRC deck clean in the windows it ran; one short (VSS to a signal net) and three M4 shorts at the tag SRAM | `wcc_bank_s3` | open |
-| SLVT share | at most 25% per level | bank 3.4%, top 11.9%, placed databases before clock gating | `make checks` (runs/own_checks.rst) | met before routing |
-| Scan | 22 chains, none ending on a synchronizer | all 22 chains shift in simulation, placed databases before clock gating | `make checks` | met before routing |
-| Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | not computed: the bank's grid is not in one piece | `wcc_bank_s3` | open |
-| Power | not specified | bank 44.4 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s3` | estimate |
+| Bank DRC and LVS | clean | DRC deck clean in the windows it ran; one short (VSS to a signal net) and three M4 shorts at the tag SRAM | `wcc_bank_s3r` | open |
+| SLVT share | at most 25% per level | bank 5.57% routed; top 11.9% on a placed database before clock gating | `make checks` (runs/bank_route_2.rst, runs/own_checks.rst) | met so far |
+| Scan | 22 chains, none ending on a synchronizer | the bank's 4 chains shift through its routed netlist; all 22 shifted on placed databases before clock gating | `make checks` | met so far |
+| Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | not computed: the bank's grid is not in one piece | `wcc_bank_s3r` | open |
+| Power | not specified | bank 44.4 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s3r` | estimate |
 | Halt after a warning | within 5 core cycles | checked in every cycle of a write burst | bench `+test=warn` | met at RTL |
 | Coverage | 90% of lines and branches | top 100% and 99.48%, bank 100% and 100% | signoff coverage (doc/testbench.rst) | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, bank 28/30 and 20/20 | signoff mutants in CI | met |
