@@ -93,3 +93,8 @@ Detailed routing
 
 The first detailed route of this database stopped after 20 minutes of its first pass, with 19,070 violations at 90% and 19.7 GB in use, and left no log of its end. Started again with 8 threads from the global route, its first pass ended with 23,507 violations and its second with 9,438. It was still in its third pass when this record was written, so the bank has no routed database, GDS or sign-off run yet.
 
+
+Outcome
+-------
+
+The detailed route was restarted once and stopped in its third pass with 9,393 violations, after about 90 minutes on 8 threads. The bank was placed again at a lower density and routed in run ``bank-route-2`` (Bank routing 2).
