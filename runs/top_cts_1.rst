@@ -68,7 +68,15 @@ After the balance, setup was -124.5 ps and hold -570.5 ps. Hold repair, allowed 
     1124.99 source latency u_channel0.u_evict.q[88]$_DFF_P_/CLK ^
     -460.33 target latency u_channel0.u_evict.q[6]$_DFF_P_/CLK ^
 
-The stage's registers sit behind their own clock gates, so the spread lies in the trees that the builder grew below them or in the west channel tap's clones that feed them. Which of these it is has not been traced yet, and that is the next step, ahead of global routing. Among the registers of the top region, those that no clock gate drives arrive about 98 ps before the gated ones (596 ps against 694 ps), which the tree builder's level balancing did not remove.
+The tree stage was run again to write the balanced tree before repair (``4_1_balanced.odb``, on a floorplan with the later sensor LEF, whose placement came out the same, 0.0 ps), and the worst hold path was traced there:
+
+::
+
+    46.3  216.7 ^ clone_2_clk_west_channel_tap/Y (BUFx12f_ASAP7_75t_L)
+   886.2 1102.9 ^ clone_1_u_channel0.u_evict.u_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+    64.7 1167.6 ^ u_channel0.u_evict.q[591]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The placer split the west channel stage: ``q[591]`` sits at x = 382.6 um, just inside the top region, while ``q[6]`` sits in the channel at x = 192.6 um. The tree builder then cloned the stage's clock gate for the distant group, and the clone drives its registers 190 um away with no tree below it (886 ps on one arc), as it does with a cloned tap. The fix is for the next pass: keep each channel stage inside its channel, or split its clock gate by zone in the trunk hook before the tree is built, so that every gated net that the builder is given lies in one zone. Among the registers of the top region, those that no clock gate drives arrive about 98 ps before the gated ones (596 ps against 694 ps), which the tree builder's level balancing did not remove.
 
 Sensor pins
 -----------

@@ -291,6 +291,9 @@ report_clock_skew
 report_wns -max
 report_worst_slack -min
 
+# Keep the balanced tree before repair, for tracing the clock paths
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
 # Repair setup, then hold, and legalize the repair
 # Hold repair may use the kit's delay cells, each with a free site on either side for the router.
 repair_timing_helper -setup
