@@ -32,7 +32,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. Global placement of the top stops near 20% overflow and reverts to its best iteration (runs/top_place_4.rst). Registers of the west channel stage arrive up to 665 ps apart after the top's tree, which is what stops its hold repair, and the cause is not yet traced (runs/top_cts_1.rst). M6 over the inner banks overflowed in the trial global route of `top-place-2`, which the plan foresaw, and the later placements have not been routed. The routed repair stage (`make bank-repair`) rerouted the whole bank instead of the changed nets and was stopped. The bank's supply grid leaves the rows between its SRAM columns cut off, for a reason not yet found. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. Global placement of the top stops near 20% overflow and reverts to its best iteration (runs/top_place_4.rst). Registers of the west channel stage arrive up to 665 ps apart after the top's tree, which stops its hold repair: the placer split the stage between the channel and the top region, and the tree builder's clone of its clock gate drives the distant half with no tree (runs/top_cts_1.rst). M6 over the inner banks overflowed in the trial global route of `top-place-2`, which the plan foresaw, and the later placements have not been routed. The routed repair stage (`make bank-repair`) rerouted the whole bank instead of the changed nets and was stopped. The bank's supply grid leaves the rows between its SRAM columns cut off, for a reason not yet found. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
