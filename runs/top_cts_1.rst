@@ -82,3 +82,8 @@ Sensor pins
 -----------
 
 The pin access step before global routing still stops on the sensor (``[ERROR DRT-0073] No access point for u_sensor/level[0]``), although the sensor sits on the 0.048 um track grid and its LEF now leaves M4 open under the M5 pins. The LEF's M5 obstruction also covered the pins' surroundings, so a via's M5 enclosure could not fit. The LEF now leaves M5 open beside those pins as well. That change came after this floorplan and is not yet tested.
+
+Trial global route
+------------------
+
+A global route of the ``top-place-5`` database without its tree, with M6 kept at 90% and the other layers' reserves as configured (``read_db``, ``flow/scripts/grt_layers.tcl``, then ``global_route -congestion_iterations 30`` on 4 threads), reported the sensor's missing access point and went on. It was still removing overflow after 18 of its 30 rip-up passes, about two hours in, and was stopped for the end of the session, so no overflow figure exists and M6 over the inner banks is still unjudged.
