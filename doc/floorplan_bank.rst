@@ -137,7 +137,9 @@ The die width is 2 x 1.35 + 32 x 5.4 um, so the pattern maps onto itself when th
 
 The top's ``VDD`` stacks stand at y = 2.7 + 10.8 k um and its ``VSS`` stacks at y = 8.1 + 10.8 k um, k = 0 to 15, on every strap of the bank. That gives 512 stacks a net, and the bank's own IR-drop run takes exactly these points as its sources, so that the drop along a strap between two stacks is charged to the bank's 1%.
 
-The grid is built by ``flow/scripts/pdn.tcl``, which takes the layer, width, pitch and first position from ``PDN_STRAP_*``.
+No row lies under column A, so its straps (``VDD`` at 1.35, 6.75 and 12.15 um, ``VSS`` at 4.05, 9.45 and 14.85 um) touch only the M4 supply pins of the two column A SRAMs. Without more, they would form a piece of the grid of their own, and the grid check would then judge every row of the block cut off from it, as it did in run ``bank-route-2``. Two M4 bars in the 1.824 um gap between those SRAMs bridge them: ``VDD`` at y = 85.452 um from x = 1.35 to 22.95 um and ``VSS`` at y = 85.74 um from x = 4.05 to 20.25 um, each joined by single vias to its net's straps over column A and to the first strap of its net over the rows. The bars are 24 nm wide and lie on M4 tracks between the rails. They are drawn before the grid generator runs, which then takes them as obstructions.
+
+The grid is built by ``flow/scripts/pdn.tcl``, which takes the layer, width, pitch and first position from ``PDN_STRAP_*`` and adds the bridge.
 
 Clock tree
 ----------
@@ -199,4 +201,4 @@ Timing views
 Layout pictures
 ---------------
 
-``make bank-picture`` writes three pictures of ``3_place.odb``: ``bank_cells.png`` with the placed cells, ``bank_grid.png`` with the grid and pins, and ``bank_rudy.png`` with the estimated routing demand. ``make bank-picture-routed`` writes ``bank_routed.png`` of ``6_final.odb`` with the signal wires. No routed picture is in the repository yet, because the bank's detailed routing has not finished.
+``make bank-picture`` writes three pictures of ``3_place.odb``: ``bank_cells.png`` with the placed cells, ``bank_grid.png`` with the grid and pins, and ``bank_rudy.png`` with the estimated routing demand. ``make bank-picture-routed`` writes ``doc/images/bank_routed.png`` of ``6_final.odb`` with the signal wires.
