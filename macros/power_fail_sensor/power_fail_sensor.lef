@@ -63,72 +63,72 @@ MACRO power_fail_sensor
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 12.180 0.024 12.420 ;
+      LAYER M4 ;
+        RECT 0.000 12.288 0.240 12.312 ;
     END
   END level[0]
   PIN level[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 12.564 0.024 12.804 ;
+      LAYER M4 ;
+        RECT 0.000 12.672 0.240 12.696 ;
     END
   END level[1]
   PIN level[2]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 12.948 0.024 13.188 ;
+      LAYER M4 ;
+        RECT 0.000 13.056 0.240 13.080 ;
     END
   END level[2]
   PIN level[3]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 13.332 0.024 13.572 ;
+      LAYER M4 ;
+        RECT 0.000 13.440 0.240 13.464 ;
     END
   END level[3]
   PIN level[4]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 13.716 0.024 13.956 ;
+      LAYER M4 ;
+        RECT 0.000 13.824 0.240 13.848 ;
     END
   END level[4]
   PIN level[5]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 14.100 0.024 14.340 ;
+      LAYER M4 ;
+        RECT 0.000 14.208 0.240 14.232 ;
     END
   END level[5]
   PIN level[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 14.484 0.024 14.724 ;
+      LAYER M4 ;
+        RECT 0.000 14.592 0.240 14.616 ;
     END
   END level[6]
   PIN level[7]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 14.868 0.024 15.108 ;
+      LAYER M4 ;
+        RECT 0.000 14.976 0.240 15.000 ;
     END
   END level[7]
   PIN warn
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
-      LAYER M5 ;
-        RECT 0.000 15.252 0.024 15.492 ;
+      LAYER M4 ;
+        RECT 0.000 15.360 0.240 15.384 ;
     END
   END warn
 
@@ -162,17 +162,15 @@ MACRO power_fail_sensor
       RECT 0.000 0.000 15.000 24.000 ;
     LAYER M3 ;
       RECT 0.000 0.000 15.000 24.000 ;
-    # M4 and M5 stay open beside the M5 pins for 0.24 um from the west edge, so that a via can take
-    # each M5 pin down to an M4 wire in the halo's corridor. Over the whole cell, the M5 pins had no
-    # access point (DRT-0073).
+    # Every signal pin is an M4 bar 0.24 um long at the west edge, on the 0.384 um pitch of the M4 tracks
+    # when the origin is on the 0.048 um grid, and M4 stays open over their band for their 0.24 um. Outputs on M5
+    # at the edge had no access point (DRT-0073).
     LAYER M4 ;
-      RECT 0.000 0.000 15.000 11.980 ;
-      RECT 0.240 11.980 15.000 15.692 ;
-      RECT 0.000 15.692 15.000 24.000 ;
+      RECT 0.000 0.000 15.000 9.936 ;
+      RECT 0.240 9.936 15.000 15.432 ;
+      RECT 0.000 15.432 15.000 24.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 15.000 11.980 ;
-      RECT 0.240 11.980 15.000 15.692 ;
-      RECT 0.000 15.692 15.000 24.000 ;
+      RECT 0.000 0.000 15.000 24.000 ;
     LAYER M6 ;
       RECT 0.000 0.000 15.000 24.000 ;
     LAYER M7 ;
