@@ -7,13 +7,29 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/wcc_top/base
 # Yosys maps flops to DFFHQx4, which has no scan twin, and the platform resets the list, so it is set here.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The top reads a copy of the bank's LEF without its M5 obstruction. The global router takes a hard
+# macro's M5 obstruction as a loss of about 45% of the M6 tracks above it, and the floorplan closes M5
+# over each bank with a routing blockage instead (flow/wcc_top/bank_obstructions.tcl). The copy is
+# replaced only when its content changes, so that the flow does not start again for a new date alone.
+TOP_BANK_VIEWS := $(or $(BANK_VIEWS),$(CURDIR)/build/views)
+TOP_BANK_LEF := $(TOP_WORK)/wcc_bank_top.lef
+
 TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
-	DONT_USE_CELLS="$(TOP_DONT_USE)" $(if $(BANK_VIEWS),BANK_VIEWS=$(BANK_VIEWS))
+	DONT_USE_CELLS="$(TOP_DONT_USE)" BANK_VIEWS=$(TOP_BANK_VIEWS) TOP_BANK_LEF=$(TOP_BANK_LEF)
+
+.PHONY: top-bank-lef
+top-bank-lef:
+	@mkdir -p $(TOP_WORK)
+	awk '/^  OBS/ {obs = 1} obs && /^  END/ {obs = 0} obs && /LAYER/ {skip = ($$2 == "M5")} !(obs && skip)' \
+		$(TOP_BANK_VIEWS)/wcc_bank.lef > $(TOP_BANK_LEF).new
+	@if awk '/^  OBS/ {obs = 1} obs && /LAYER M5/ {found = 1} END {exit !found}' $(TOP_BANK_LEF).new; then \
+		echo "bank LEF copy still has an M5 obstruction"; exit 1; fi
+	@if cmp -s $(TOP_BANK_LEF).new $(TOP_BANK_LEF); then rm $(TOP_BANK_LEF).new; else mv $(TOP_BANK_LEF).new $(TOP_BANK_LEF); fi
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-picture top-refresh top-clean top-early-placed check-floorplan-top
 
-top-synth:
+top-synth: top-bank-lef
 	$(TOP_FLOW_MAKE) synth
 
 # The flow tracks files, not settings, so a changed setting or hook rebuilds from the floorplan.
@@ -23,24 +39,25 @@ top-refresh:
 		$(TOP_FLOW_MAKE) clean_floorplan; \
 	fi
 
-top-floorplan: top-refresh
+top-floorplan: top-bank-lef top-refresh
 	$(TOP_FLOW_MAKE) floorplan
 
-top-place: top-refresh
+top-place: top-bank-lef top-refresh
 	$(TOP_FLOW_MAKE) place
 
 # The clock and route stages take no refresh, so that a changed clock hook reruns only the tree once
 # the flow's clean_cts target has removed it.
-top-cts:
+top-cts: top-bank-lef
 	$(TOP_FLOW_MAKE) cts
 
-top-global-route:
+top-global-route: top-bank-lef
 	$(TOP_FLOW_MAKE) grt
 
-top-route:
-	$(TOP_FLOW_MAKE) route
+# The detailed route runs on 8 threads, and its result repeats only at that count.
+top-route: top-bank-lef
+	$(TOP_FLOW_MAKE) NUM_CORES=8 route
 
-top-final:
+top-final: top-bank-lef
 	$(TOP_FLOW_MAKE) finish gds
 
 top-clean:

@@ -63,3 +63,6 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 }
 puts [format "sensor pin corridor on M4 and M5 from %.3f to %.3f um" \
   [expr {$corridor_low / double($dbu)}] [expr {$corridor_high / double($dbu)}]]
+
+# close M5 over the banks
+source [file join [file dirname [info script]] bank_obstructions.tcl]
