@@ -83,7 +83,11 @@ Macros
      - 881.52, 93.168
      - west
 
-Soft placement blockages cover both strip ends (``TOP_BLOCKED_ENDS``), so that the top's own logic stays out of them during global placement while repair and clock buffers can still be placed there. The clock trunk hook removes them before the tree is built. With only the east end blocked, global placement stopped near 20% overflow with flip-flops of bank 0's channel stage over the bank, and detailed placement failed. With both ends blocked, the APB slave still lands in the west strip and the west channel once it is legalized (run ``top-place-4``). The channel stages of the outer banks are placed in the channels by the timing-driven placer.
+A soft placement blockage covers the east end (``TOP_BLOCKED_ENDS``), so that the top's own logic stays out of it during global placement while repair and clock buffers can still be placed there. The clock trunk hook removes it before the tree is built. The west strip is left open for the APB slave beside its pins.
+
+Each outer bank's channel stage belongs in its channel, but the timing-driven placer put the west stage's whole response half and half of its evict half in the top region, 190 um from the rest of the stage (run ``top-place-5``). The stage's clock gates then drove registers on both sides of bank 1, and the tree left 665 ps of skew between them. A fence in global placement diverged (GPL-0305). So ``flow/wcc_top/channel_pull.tcl`` runs right after global placement, ahead of the scan stitch, and lays every cell of ``u_channel0`` and ``u_channel3`` out again in its channel's rows, evenly and in the order of the cells' height. The stage fills about half of the channel's rows, and detailed placement legalizes it there. Moving only the stray cells at their own height left bands of the channel too full to legalize (DPL-0036).
+
+Every link between a channel stage and the top region crosses an inner bank, about 190 um of M6, which a channel flip-flop cannot drive within the slew limit. Left to slew repair, each link got about four buffers along the wire, nearly 7,000 in all, most of them over the banks, where no rows are, and detailed placement could not legalize them. Before slew repair, ``flow/wcc_top/link_buffers.tcl`` removes the buffers that global placement's own repair left over the banks and drives each link with one ``BUFx6f`` beside its driver (``TOP_LINK_BUFFER``), in the channel for the links toward the top region and in the top region for those toward the channel. Slew repair then found 316 misses and added 484 buffers (run ``top-place-6``). The flow estimates signal wires with the average of M4 to M6 (``flow/wcc_top/parasitics.tcl``) in place of the platform's M2 to M7, because the top's long nets run on M6. Before each detailed placement, ``flow/wcc_top/bank_evacuate.tcl`` moves any cell that repair left over a bank to the nearest rows east or west of it, at its own height.
 
 Every bank's pins face the top region, so one pin placement serves all four. In the top region a 12 um band at the south is left for the media registers under the media pins. The staging SRAMs stand on that band, and the wear SRAMs stand above them in two columns. The band above the wear SRAMs and the area beside both SRAM groups, next to the inner banks' pin edges, are left for the host registers, the router and the bank links. The SRAM pins all face the central gap, which runs north to south from the media band to the host band.
 
@@ -128,12 +132,17 @@ Pins
      - M4
      - y = 4 to 85.5
 
+Bank routing blockages
+----------------------
+
+The bank's LEF closes M1 to M5 over the whole bank with one obstruction per layer. The global router takes a hard macro's M5 obstruction as a loss of about 45% of the M6 tracks above it as well, and M6 is the only east-west layer over the banks. In trial global routes of the ``top-place-5`` placement (run record Top bank blockage trial), the router counted 2.51 million M6 track edges over the die with the bank's own LEF, 4.31 million without its M5 obstruction, and 4.33 million with the banks taken out. The top therefore reads a copy of the bank's LEF without the M5 obstruction (``make top-bank-lef`` writes it into the top's work folder), and ``flow/wcc_top/bank_obstructions.tcl`` closes M5 over each bank with a routing blockage of the same box in the floorplan. With only M6's 10% reserve and no rip-up pass, the first route overflowed by 556,000 with the bank's own LEF and by 36,000 with the copy and the blockages. Sign-off reads the bank's own LEF and GDS.
+
 Sensor keep-out
 ---------------
 
 The sensor has a 4 um halo on every side, from 877.52 to 900.52 um in x and 89.168 to 121.168 um in y. ``flow/wcc_top/keepouts.tcl`` runs before the taps and gives the sensor an instance halo, which the row cutter takes, and a placement blockage of the same box, so no row, tap or cell lies in it. The same script puts routing blockages on M1 to M7 over the halo and the sensor. On M4 and M5 it leaves one corridor open at the west side, from the halo's edge to the sensor's signal pins, over the pins' band from 102.65 to 109.16 um in y. The corridor ends at the pins.
 
-The sensor's views are in ``macros/power_fail_sensor/``. Its signal pins lie on M4 (inputs) and M5 (outputs) tracks at its west edge when its origin is on a 0.048 um grid, which the macro placement keeps. Its supply pins are M8 bars, each within M8's maximum width of 2 um. The ``VSS`` bar lies under a ``VSS`` strap of the top's M8 grid, and the five ``VDD_PFS`` bars lie under the sensor's own bump.
+The sensor's views are in ``macros/power_fail_sensor/``. Its signal pins, inputs and outputs alike, are M4 bars 0.24 um long at its west edge, 0.384 um apart, which lie on M4 tracks when its origin is on a 0.048 um grid, as the macro placement keeps it. Its obstruction leaves M4 open over the pins' band for their length. Outputs on M5 at the edge had no access point for the router (DRT-0073). Its supply pins are M8 bars, each within M8's maximum width of 2 um. The ``VSS`` bar lies under a ``VSS`` strap of the top's M8 grid, and the five ``VDD_PFS`` bars lie under the sensor's own bump.
 
 Power grid
 ----------

@@ -2,9 +2,10 @@
 include = "signoff/wcc_top.limits.toml"
 design = "designs/wcc_top.json"
 
-# work folder of the top, and the bank views folder, for a run on views other than the routed bank's
+# work folders of the top and the bank, and the bank views folder, for a run on other builds than the default
 [vars]
 work = "build/wcc_top"
+bank = "build/wcc_bank"
 views = "build/views"
 
 [files]
@@ -42,7 +43,7 @@ model = ["macros/fakeram/fakeram_256x64.v"]
 [[macro]]
 name = "wcc_bank"
 lef = "$views/wcc_bank.lef"
-gds = "build/wcc_bank/results/asap7/wcc_bank/base/6_final.gds"
+gds = "$bank/results/asap7/wcc_bank/base/6_final.gds"
 lib = { slow = "$views/wcc_bank_SS.lib", typical = "$views/wcc_bank_TT.lib", fast = "$views/wcc_bank_FF.lib" }
 
 # power-fail sensor, a black box

@@ -305,7 +305,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(HOLD_DELAY_PADDING)]} {
   set_placement_padding -masters $::env(HOLD_DELAY_CELLS) -left $::env(HOLD_DELAY_PADDING) -right $::env(HOLD_DELAY_PADDING)
 }
-detailed_placement
+source $::env(TOP_FLOW_DIR)/bank_evacuate.tcl
+detailed_placement {*}$::env(TOP_DPL_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
 report_wns -max

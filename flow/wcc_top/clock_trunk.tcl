@@ -255,7 +255,8 @@ puts "clock trunk: [expr {[llength $::clock_trunk_srams] / 2}] SRAM clock pins h
 
 # Legalize the trunk, then let the tree builder work below the core tap and on apb_clk only.
 global_connect
-detailed_placement
+source $::env(TOP_FLOW_DIR)/bank_evacuate.tcl
+detailed_placement {*}$::env(TOP_DPL_ARGS)
 set_wire_rc -clock -layer M5
 set clock_nets [list clk_core {*}[lmap tap $::clock_trunk_zone_taps {string range $tap 0 end-4}] {*}$::clock_trunk_apb_taps]
 

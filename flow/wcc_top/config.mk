@@ -6,10 +6,14 @@ export PLATFORM = asap7
 
 TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW := $(TOP_ROOT)/flow/wcc_top
+export TOP_FLOW_DIR := $(TOP_FLOW)
 SENSOR_VIEWS := $(TOP_ROOT)/macros/power_fail_sensor
 
 # Hardened bank views. Override BANK_VIEWS to run on a stand-in before the bank's abstract exists.
+# The flow reads the bank's LEF through a copy without its M5 obstruction (flow/top.mk), and
+# bank_obstructions.tcl closes M5 over each bank with a routing blockage instead.
 BANK_VIEWS ?= $(TOP_ROOT)/build/views
+TOP_BANK_LEF ?= $(BANK_VIEWS)/wcc_bank.lef
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -25,7 +29,7 @@ export SYNTH_ARGS = -noabc
 # macros
 TOP_SRAMS = fakeram7_256x32 fakeram7_64x256
 export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
-                         $(BANK_VIEWS)/wcc_bank.lef \
+                         $(TOP_BANK_LEF) \
                          $(SENSOR_VIEWS)/power_fail_sensor.lef
 export ADDITIONAL_LIBS = $(foreach sram,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib) \
                          $(BANK_VIEWS)/wcc_bank_SS.lib \
@@ -87,7 +91,7 @@ export SCAN_FLOP_REPLACE = SDFHx\1_ASAP7_75t_\2
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_ENABLE_PIN = SE
 export SCAN_IN_PIN = SI
-export POST_GLOBAL_PLACE_TCL = $(SHARED_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/channel_pull.tcl
 export SCAN_CHAINS = 16 core_clk 17 core_clk 18 core_clk 19 core_clk 20 core_clk 21 apb_clk
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
@@ -99,15 +103,29 @@ export SCAN_NO_END_PATTERN = *meta*
 export PLACE_DENSITY = 0.60
 
 # Strip ends kept free of the top's logic during global placement
-# With only the east end blocked, global placement stopped near 20% overflow with 19 flops of bank 0's
-# channel stage over the bank, and detailed placement failed. With the west strip blocked too, the APB
-# slave still lands in the west strip and the west channel once it is legalized.
-export TOP_BLOCKED_ENDS ?= west east
+# Before the channel stages were pulled into their channels, global placement with only the east end
+# blocked stopped near 20% overflow with 19 flops of bank 0's channel stage over the bank. The west strip
+# is now left open for the APB slave beside its pins.
+export TOP_BLOCKED_ENDS ?= east
 
 # Global placement stops at 10% overflow by default, which leaves cells of the outer banks' buses
 # over the inner banks, half a bank from the nearest row. Run it further so that they reach the channels.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
+
+# A strong buffer beside the driver of every link between a channel stage and the top region, ahead of
+# slew repair (link_buffers.tcl)
+export PRE_RESIZE_TCL = $(TOP_FLOW)/link_buffers.tcl
+export TOP_LINK_BUFFER = BUFx6f_ASAP7_75t_L
+
+# Wire estimates for placement and the tree (parasitics.tcl)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
+
+# Repair can still put a buffer over a bank, where no rows are. Before every detailed placement of the top,
+# bank_evacuate.tcl moves such cells to the nearest rows east or west of the bank.
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/bank_evacuate.tcl
+export TOP_BANK_ROW_HALO = $(MACRO_ROWS_HALO_X)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {40 40}
+export TOP_DPL_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 20
 export HOLD_SLACK_MARGIN = 5
@@ -140,3 +158,13 @@ export TOP_BANK_SLOW_LIB = $(BANK_VIEWS)/wcc_bank_SS.lib
 # The router keeps 10% of M6 in reserve, and more on the lower layers, where the top region's pins are.
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW_DIR)/grt_layers.tcl
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.1 M7 0.2
+
+# The flow's repair after global routing legalizes with the default limit of 500 sites, which cannot move a
+# buffer from over a bank to a row. Setup and hold are repaired after the tree and on the routed block.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final report
+# The flow's own drop analysis stops on M8 and M9, which the platform gives no resistance (PSM-0021).
+# Static IR drop is judged by the sign-off run from the bumps.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -6,7 +6,8 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # legalize the repaired cells
-detailed_placement
+source $::env(TOP_FLOW_DIR)/bank_evacuate.tcl
+detailed_placement {*}$::env(TOP_DPL_ARGS)
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
