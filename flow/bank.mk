@@ -33,10 +33,13 @@ bank-cts:
 bank-route:
 	$(BANK_MAKE) HOLD_SLACK_MARGIN=-100 do-route
 
-# Repair slew, capacitance, setup and hold on the routed block with extracted parasitics, and route the
-# changed nets and those with violations again. The database before the repair stays as 5_route_before_repair.odb.
+# Repair slew, capacitance, setup and hold on the routed block, and route only the nets that the repair changed.
+# It starts from the route stage's own database, 5_3_fillcell.odb, which stays as it is, and writes the 5_route.odb
+# that bank-final reads. BANK_REPAIR_SPEF names a sign-off run's parasitics folder of this layout to time it with.
+BANK_REPAIR_SPEF ?=
 bank-repair:
-	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_TOP)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_TOP)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+	  REPAIR_SPEF_DIR=$(if $(BANK_REPAIR_SPEF),$(abspath $(BANK_REPAIR_SPEF))) REPAIR_SETUP_MARGIN=10 REPAIR_HOLD_MARGIN=5
 
 bank-final:
 	$(BANK_MAKE) do-finish do-gds
