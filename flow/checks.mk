@@ -78,3 +78,48 @@ check-scan-shift:
 check-reset-x:
 	@$(call check_run,reset-x,900,env CHECK_ROOT=$(CHECK_ROOT) CHECK_WORK=$(CHECK_SCRATCH)/reset_x \
 	  $(CHECK_ROOT)/scripts/check_reset_x.sh)
+
+# flat timing of the top with each bank's netlist and parasitics, a session for each corner and mode
+FLAT_TOP_RESULTS ?= $(CHECK_ROOT)/build/wcc_top/results/asap7/wcc_top/base
+FLAT_BANK_RESULTS ?= $(CHECK_ROOT)/build/wcc_bank/results/asap7/wcc_bank/base
+FLAT_OUT ?= $(CHECK_ROOT)/build/flat_timing
+FLAT_TOP_ODB ?= $(FLAT_TOP_RESULTS)/6_final.odb
+FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+FLAT_BANK_ODB ?= $(FLAT_BANK_RESULTS)/6_final.odb
+FLAT_BANK_SPEF ?= $(FLAT_BANK_RESULTS)/6_final.spef
+FLAT_SRAMS = fakeram7_256x32 fakeram7_64x256 fakeram_256x128 fakeram_256x64
+FLAT_SENSOR = $(CHECK_ROOT)/macros/power_fail_sensor/power_fail_sensor
+
+# Return one of the top flow's settings, which hold the cell libraries of all three threshold voltages.
+flat_setting = $$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHECK_ROOT)/flow/wcc_top/config.mk \
+  print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+
+.PHONY: flat-timing
+
+# The SRAMs have a typical view only, which both corners take.
+flat-timing:
+	@set -o pipefail; \
+	platform=$(call flat_setting,PLATFORM_DIR); \
+	srams="$(foreach sram,$(FLAT_SRAMS),$$platform/lib/NLDM/$(sram).lib)"; \
+	slow_libs="$(call flat_setting,WC_NLDM_LIB_FILES) $$srams $(FLAT_SENSOR)_SS.lib"; \
+	fast_libs="$(call flat_setting,BC_NLDM_LIB_FILES) $$srams $(FLAT_SENSOR)_FF.lib"; \
+	rm -rf $(FLAT_OUT)/wcc_top.v $(FLAT_OUT)/wcc_bank.v $(FLAT_OUT)/*_func $(FLAT_OUT)/*_shift $(FLAT_OUT)/*.log; \
+	mkdir -p $(FLAT_OUT); \
+	for database in $(FLAT_TOP_ODB) $(FLAT_BANK_ODB); do \
+	  ( $(call check_run,flat-timing,900,env FLAT_OUT=$(FLAT_OUT) FLAT_ODB=$$database \
+	    $(OPENROAD_CHECK) $(CHECK_ROOT)/scripts/flat_timing.tcl) ) || exit 1; \
+	done; \
+	failed=""; \
+	for corner in slow fast; do \
+	  libs=$$slow_libs; \
+	  if [ $$corner = fast ]; then libs=$$fast_libs; fi; \
+	  for mode in func shift; do \
+	    ( $(call check_run,flat-timing,3600,env FLAT_OUT=$(FLAT_OUT) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
+	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+	      sta -no_init -no_splash -exit -threads 4 $(CHECK_ROOT)/scripts/flat_timing.tcl) ) 2>&1 \
+	      | tee $(FLAT_OUT)/$${corner}_$$mode.log || failed="$$failed $${corner}_$$mode"; \
+	  done; \
+	done; \
+	cat $(FLAT_OUT)/*_*/summary.txt 2>/dev/null; \
+	if [ -n "$$failed" ]; then echo "CHECK FAIL flat-timing:$$failed"; exit 1; fi; \
+	echo "CHECK PASS flat-timing"
