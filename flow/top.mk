@@ -27,7 +27,7 @@ top-bank-lef:
 		echo "bank LEF copy still has an M5 obstruction"; exit 1; fi
 	@if cmp -s $(TOP_BANK_LEF).new $(TOP_BANK_LEF); then rm $(TOP_BANK_LEF).new; else mv $(TOP_BANK_LEF).new $(TOP_BANK_LEF); fi
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-picture top-refresh top-clean top-early-placed check-floorplan-top
+.PHONY: top-synth top-floorplan top-place top-cts top-cts-resume top-global-route top-route top-final top-picture top-refresh top-clean top-early-placed check-floorplan-top
 
 top-synth: top-bank-lef
 	$(TOP_FLOW_MAKE) synth
@@ -49,6 +49,11 @@ top-place: top-bank-lef top-refresh
 # the flow's clean_cts target has removed it.
 top-cts: top-bank-lef
 	$(TOP_FLOW_MAKE) cts
+
+# Resume the clock tree stage at its repair, from the balanced tree that the stage keeps as 4_1_balanced.odb
+top-cts-resume: top-bank-lef
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/wcc_top/cts_resume.tcl RUN_LOG_NAME_STEM=4_1_cts_resume
+	$(TOP_FLOW_MAKE) do-4_cts
 
 top-global-route: top-bank-lef
 	$(TOP_FLOW_MAKE) grt
