@@ -163,12 +163,10 @@ MACRO power_fail_sensor
     LAYER M3 ;
       RECT 0.000 0.000 15.000 24.000 ;
     # Every signal pin is an M4 bar 0.24 um long at the west edge, on the 0.384 um pitch of the M4 tracks
-    # when the origin is on the 0.048 um grid, and M4 stays open over their band for their 0.24 um. Outputs on M5
-    # at the edge had no access point (DRT-0073).
+    # when the origin is on the 0.048 um grid, under the M4 obstruction. Outputs on M5 at the edge had no
+    # access point (DRT-0073), and with M4 open over the pins' band neither had the clock input.
     LAYER M4 ;
-      RECT 0.000 0.000 15.000 9.936 ;
-      RECT 0.240 9.936 15.000 15.432 ;
-      RECT 0.000 15.432 15.000 24.000 ;
+      RECT 0.000 0.000 15.000 24.000 ;
     LAYER M5 ;
       RECT 0.000 0.000 15.000 24.000 ;
     LAYER M6 ;
