@@ -240,7 +240,7 @@ The top's registers that the placer puts outside the top region get a tap of the
 
 The tree builder takes its wire estimate from M5 and builds the core tree from BUFx12f cells, in clusters of at most 20 sinks within 20 um. The SRAM clock pins are taken off the tree before it is built and then hung on the nearest leaf, so that each SRAM is clocked with the registers around it rather than on a macro tree of its own.
 
-``flow/wcc_top/clock_balance.tcl`` then balances the zone taps and the banks against the top's registers at the slow corner. The core group is every register below the core tap and its clones. Within it, the registers that no clock gate drives must arrive within 10 ps of the gated ones, and a delay ahead of the core tap alone brings them there. Each zone tap's registers must arrive within 10 ps of the core group's. A bank's registers are clocked later than its clock pin by the bank's insertion delay, which the hook takes from the bank's slow view as the midpoint of the rising edges of its two clock tree paths. Each bank clock pin must therefore arrive that much ahead of the mean arrival at the top's registers, within ``TOP_BANK_CLOCK_TOLERANCE`` (10 ps). Where a bank pin or a zone is early, the hook adds BUFx2 delay cells ahead of that branch's last driver. Where one is late, it adds them ahead of the core tap and its clones together, which delays the whole core group. The hook then reads the constraints again, so that the port delays count from the registers' mean arrival, and repairs setup and hold.
+``flow/wcc_top/clock_balance.tcl`` then balances the zone taps and the banks against the top's registers at the slow corner. The core group is every register below the core tap and its clones. Within it, the registers that no clock gate drives must arrive within 10 ps of the gated ones, and a delay ahead of the core tap alone brings them there. Each zone tap's registers must arrive within 10 ps of the core group's. A bank's registers are clocked later than its clock pin by the bank's insertion delay, which the hook takes from the bank's slow view as the midpoint of the rising edges of its two clock tree paths. Each bank clock pin must therefore arrive that much ahead of the mean arrival at the top's registers, within ``TOP_BANK_CLOCK_TOLERANCE`` (10 ps). Where a bank pin or a zone is early, the hook adds BUFx2 delay cells ahead of that branch's last driver. Where one is late, it adds them ahead of the core tap and its clones together, which delays the whole core group. The hook then reads the constraints again, so that the port delays count from the registers' mean arrival, keeps the balanced tree as ``4_1_balanced.odb``, and repairs setup and hold (``flow/wcc_top/clock_repair.tcl``). Hold repair can reach the repair's buffer limit (RSZ-0060). The stage then goes on with the hold misses that remain and reports them. ``make top-cts-resume`` runs the repair again from ``4_1_balanced.odb`` without building the tree again.
 
 Constraints
 -----------

@@ -36,7 +36,7 @@ Results
 Sign-off
 --------
 
-``signoff run signoff/wcc_bank.toml -D work=build/s4_bank --record`` (run ``wcc_bank_s4r``) took 58 minutes at ``-j 3``. Its verdict was SIGNOFF FAIL with 20 checks passed, but grid, routing, ir and lvs failed only because every item of theirs passed while ``signoff/pending`` still listed them as open. Those rows are gone, and a second recorded run (``wcc_bank_s4r2``) on the same layout gives the verdict in ``runs/signoff.csv``.
+``signoff run signoff/wcc_bank.toml -D work=build/s4_bank --record`` (run ``wcc_bank_s4r``) took 58 minutes at ``-j 3``. Its verdict was SIGNOFF FAIL with 20 checks passed, but grid, routing, ir and lvs failed only because every item of theirs passed while ``signoff/pending`` still listed them as open. Those rows are gone, and the second recorded run on the same layout (``wcc_bank_s4r2``, 51 minutes) says SIGNOFF OPEN with 24 checks passed and slack, clocks and electrical open, with the same figures. Its main figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1

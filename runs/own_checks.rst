@@ -155,7 +155,7 @@ Each check was run once on a bad input, made as a doctored copy of a database or
 Not checked
 -----------
 
-- Flat timing of both levels with extracted parasitics has no script yet.
+- Flat timing (``make flat-timing``, ``scripts/flat_timing.tcl``) has a script, which failed as it should on a missing bank SPEF (``CHECK FAIL flat-timing: no bank SPEF``), on the top's SPEF read onto the banks (1,148,536 reader warnings) and without an SRAM view (the top did not link). Its development runs used the routed bank of ``bank-route-2`` and a top whose parasitics were estimated from placement, so they give no flat timing result. It has not run on a routed top.
 - No level is routed, so the sensor's wiring and the scan shift on the final netlists have not been run.
 - Clock arrival at the port registers is judged by the sign-off ``clocks`` check, so the project has no script of its own for it. Insertion delay and skew are read from the clock tree reports of each level's flow.
 - The netlists that were shifted have no clock gates of the design yet. One added gate was shifted through, as listed above.

@@ -160,6 +160,39 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 42,904 at synthesis
      - 908 x 175 die
+   * - ``bank-route-3``
+     - 4181fa4 (RTL), 7db8617 (grid bridge)
+     - bank
+     - GDS and sign-off (``wcc_bank_s4r2``)
+     - -77.2 routed (-25.1 at global route)
+     - -39,050 routed
+     - -46.4 at FF routed
+     - 0
+     - 0 router violations; deck clean
+     - 38,558 at synthesis
+     - 175.5 x 171.18 die
+   * - ``top-place-6``
+     - 4181fa4 (RTL), 64af27c
+     - top
+     - detailed placement
+     - -49.4
+     - -89
+     - not run
+     - not run
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
+   * - ``top-cts-2``
+     - 4181fa4 (RTL), af742a1
+     - top
+     - clock tree and repair, hold repair at its buffer limit
+     - 0.0
+     - 0
+     - -129.6 left
+     - not run
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
 
 Records
 -------
@@ -173,6 +206,9 @@ Records
 - ``top_place_3.rst``: the clock-gated top with its channel stages.
 - ``top_place_4.rst``: the top with the register read crossing's reset removed, placed within the target.
 - ``top_cts_1.rst``: the top with 12 um channels, and its clock tree stage.
+- ``bank_route_3.rst``: the bank with its grid bridged over SRAM column A, routed clean, and its sign-off.
+- ``top_bank_blockage_trial.rst``: why M6 overflowed over the inner banks, and the bank LEF copy for the top.
+- ``top_route_1.rst``: the top with its channel stages in the channels and its links buffered at their drivers, its clock tree and route.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

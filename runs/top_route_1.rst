@@ -1,0 +1,37 @@
+Top routing 1
+=============
+
+The top of commit 4181fa4's RTL (42,904 cells at synthesis, signoff size) was built from synthesis in ``build/s4_top1`` with the flow files of commits 64af27c to aafdd42, on the bank views of ``bank-route-2`` (``build/s3/views``). The placement is run ``top-place-6``, its clock tree stage ``top-cts-2``, and its global and detailed route ``top-route-1``.
+
+Placement
+---------
+
+Four changes from ``top-place-5`` reach placement: the channel stages are laid out in their channels after global placement, each link between a stage and the top region gets a ``BUFx6f`` beside its driver, signal wires are estimated on M4 to M6, and cells that repair leaves over a bank are moved to the nearest rows (Floorplan of the top, Macros). Global placement again stopped near its overflow target and reverted to its best iteration, at 18.4%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Channel stage pull
+     - 1,862 cells a stage laid out in 634 rows; 631 of the west stage's and 1,217 of the east stage's came from outside the channel
+   * - Link buffers
+     - 3,654 buffers of global placement removed from over the banks; 1,888 links of the west stage and 1,915 of the east stage driven by ``BUFx6f``
+   * - Slew repair
+     - 316 slew and 14 capacitance misses, 484 buffers (6,963 buffers on 1,842 nets without the link buffers)
+   * - Detailed placement
+     - 1,018 cells moved off the banks first, then no failure, largest move 16.1 um
+   * - Setup after placement and repair, ideal clocks
+     - -49.4 ps, TNS -88.8 ps
+
+Clock tree
+----------
+
+The balance converged in 36 rounds. At the slow corner the top's registers arrive at 550.5 ps on average, the zone taps' registers at 544.3 to 555.8 ps, and the bank clock pins at 219.0 to 235.4 ps against a target of 228.9 ps. At the fast corner the registers arrive at 334.5 ps on average. The ungated registers of the core group arrive at 474.6 ps and the gated ones at 553.2 ps, and the hook cannot move one against the other.
+
+Setup repair brought -15.2 ps to +1.7 ps with one cell swapped. Hold repair started from -118.8 ps on 8,627 endpoints, most of them scan inputs, and stopped at the repair's buffer limit (RSZ-0060) after 12,588 buffers with -129.6 ps left, which failed the stage after 46 minutes. The repair after the balance now reports the misses that remain instead, and ``make top-cts-resume`` ran it again from the balanced tree (``4_1_balanced.odb``): setup 0.0 ps, hold -129.6 ps at the fast corner with placement parasitics.
+
+Global route
+------------
+
+The flow's pin access stopped on the sensor's clock input (DRT-0073), whose M4 pin the LEF of commit d2355bc left open in its obstruction. Before the global route, this run's tree database had the sensor master's M4 obstruction made whole, as the LEF of commit aafdd42 now draws it, by a one-time database edit (``dbBox_create`` on the master), and pin access then passed. A rebuild from the committed files reads that LEF directly. The global route stage skips the flow's repair (``SKIP_INCREMENTAL_REPAIR``).
