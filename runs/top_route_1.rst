@@ -35,3 +35,5 @@ Global route
 ------------
 
 The flow's pin access stopped on the sensor's clock input (DRT-0073), whose M4 pin the LEF of commit d2355bc left open in its obstruction. Before the global route, this run's tree database had the sensor master's M4 obstruction made whole, as the LEF of commit aafdd42 now draws it, by a one-time database edit (``dbBox_create`` on the master), and pin access then passed. A rebuild from the committed files reads that LEF directly. The global route stage skips the flow's repair (``SKIP_INCREMENTAL_REPAIR``).
+
+With the bank LEF copy the router counted 4.31 million M6 track edges, against 2.51 million in ``top-place-5``. After five rip-up passes the congestion report listed about 10,000 gcells. Over the inner banks only 873 (bank 1) and 1,107 (bank 2) remained, with an overflow of about one track each. The rest lay in the top region, on its horizontal layers, and nearly all of it in the central gap between the SRAM columns, at x = 430 to 480 um, where a gcell edge has 8 tracks. The nets there are the banks' response data into the router (``bank_rsp_data``, about a third of the entries), the staging SRAM's read data, the request data from the host pins and the taken data. The SRAM columns in the middle of the top region close M1 to M4 to the east-west traffic between the inner banks' pin edges and the router, which must then pass through the gap or over the SRAMs on M6. Moving the SRAMs to the north and south ends of the top region, out of the path between the two inner banks, is the change that the figures point to.
