@@ -75,3 +75,22 @@ Routed repair
 -------------
 
 The rewritten routed repair (``make bank-repair``, on a copy in ``build/s4_bank_eco`` with the flow's own extraction on 8 threads) started from setup -75.9 ps, hold -38.6 ps at FF, 321 slew misses. It changed 2,668 cells and took up the wires of 5,461 nets (5,736 nets with 66,713 of about 558,000 guides left to route), but the first pass of its detailed route reported 1,199,009 violations at 30% and was stopped. On a copy of ``bank-route-2`` the same script had reported 3,913 at 30%. The cause is not found, so the stage stays open and the bank's timing misses stand.
+
+Own checks
+----------
+
+``make checks CHECK_LEVEL=bank`` on the routed database of ``bank-route-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan
+     - passed
+   * - SLVT share
+     - 5.59% of 48,780 logic cells (2,728 SLVT, 46,052 LVT), against 25%; passed
+   * - Cells
+     - 48,780 logic cells, over the ceiling of 44,000; failed
+   * - Scan shift
+     - the bank's 4 chains shift through the routed netlist; passed
