@@ -193,6 +193,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 42,904 at synthesis
      - 908 x 175 die
+   * - ``top-route-1``
+     - 4181fa4 (RTL), aafdd42
+     - top
+     - global route, stopped without converging
+     - n/a
+     - n/a
+     - -129.6 left from the tree
+     - about 31,000, 90% of it in the top region
+     - not run
+     - 65,526 on the tree database
+     - 908 x 175 die
 
 Records
 -------

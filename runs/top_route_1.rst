@@ -37,3 +37,58 @@ Global route
 The flow's pin access stopped on the sensor's clock input (DRT-0073), whose M4 pin the LEF of commit d2355bc left open in its obstruction. Before the global route, this run's tree database had the sensor master's M4 obstruction made whole, as the LEF of commit aafdd42 now draws it, by a one-time database edit (``dbBox_create`` on the master), and pin access then passed. A rebuild from the committed files reads that LEF directly. The global route stage skips the flow's repair (``SKIP_INCREMENTAL_REPAIR``).
 
 With the bank LEF copy the router counted 4.31 million M6 track edges, against 2.51 million in ``top-place-5``. After five rip-up passes the congestion report listed about 10,000 gcells. Over the inner banks only 873 (bank 1) and 1,107 (bank 2) remained, with an overflow of about one track each. The rest lay in the top region, on its horizontal layers, and nearly all of it in the central gap between the SRAM columns, at x = 430 to 480 um, where a gcell edge has 8 tracks. The nets there are the banks' response data into the router (``bank_rsp_data``, about a third of the entries), the staging SRAM's read data, the request data from the host pins and the taken data. The SRAM columns in the middle of the top region close M1 to M4 to the east-west traffic between the inner banks' pin edges and the router, which must then pass through the gap or over the SRAMs on M6. Moving the SRAMs to the north and south ends of the top region, out of the path between the two inner banks, is the change that the figures point to.
+
+The route did not converge. Two global routes ran from the same tree database on 4 threads: the flow's own (30 rip-up passes a round, congestion not allowed) and one with 10 passes a round and congestion allowed, so that a detailed route could follow. Each round ended with the router taking the non-default rule off more clock nets and starting another round. The congestion reports that the rounds wrote every five passes list 7,500 to 8,100 gcells, and the total overflow in them stayed between 30,796 and 36,863 over two hours, of which 28,528 to 34,577 in the top region. Both routes were stopped after about 2 h 10 min and 1 h 50 min. The top has no detailed route or GDS from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report
+     - Time
+     - Gcells listed
+     - Overflow
+     - In the top region
+   * - Flow's route, pass 5
+     - 20:21
+     - 8,133
+     - 32,470
+     - 29,614
+   * - Flow's route, pass 15
+     - 20:46
+     - 7,561
+     - 34,764
+     - 32,720
+   * - Flow's route, pass 25
+     - 21:20
+     - 7,554
+     - 36,863
+     - 34,577
+   * - Flow's route, second round, pass 10
+     - 21:57
+     - 7,934
+     - 30,796
+     - 28,528
+   * - Route with congestion allowed, third round, pass 5
+     - 21:45
+     - 8,010
+     - 30,960
+     - 28,732
+
+Own checks on the tree
+----------------------
+
+``make checks CHECK_LEVEL=top`` on the tree database (``4_cts.odb``) with the routed bank of ``bank-route-3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan
+     - passed, 22 scan chains stitched
+   * - SLVT share
+     - 5.09% of 65,526 logic cells (3,338 SLVT), against 25%; passed
+   * - Cells
+     - 65,526 logic cells at the top, over its ceiling of 32,000, and 260,646 in the design, over 208,000; failed. The count includes 12,588 hold buffers and 3,803 link buffers.
+   * - Sensor
+     - failed, because no signal net is routed yet

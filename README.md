@@ -8,12 +8,12 @@ The picture shows the top after detailed placement in run `top-place-5` (RTL of 
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation (run `bank-route-3`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup, hold, slew and five clock pins' slew stay open (run `wcc_bank_s4r2`, figures in `runs/signoff.csv`). The top is placed within 5% of the period and its clock tree is built and balanced (runs `top-place-6`, `top-cts-2`), but hold repair stops at the repair's buffer limit with -129.6 ps left, and its global route is the next step (runs/top_route_1.rst). The figures below come from commits 6ef7354 to aafdd42 and the flow files committed with them, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation (run `bank-route-3`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup, hold, slew and five clock pins' slew stay open (run `wcc_bank_s4r2`, figures in `runs/signoff.csv`). The top is placed within 5% of the period and its clock tree is built and balanced (runs `top-place-6`, `top-cts-2`), but hold repair stops at the repair's buffer limit with -129.6 ps left, and its global route does not converge: about 31,000 tracks of overflow stay in the top region's central gap between its SRAM columns (run `top-route-1`, runs/top_route_1.rst). The top has no GDS yet. The figures below come from commits 6ef7354 to aafdd42 and the flow files committed with them, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -77.2 ps after routing (1,528 endpoints) | `bank-route-3`, sign-off run `wcc_bank_s4r` (runs/bank_route_3.rst) | placement target met; open after routing |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -49.4 ps after placement with ideal clocks; 0.0 ps after the tree and repair, placement parasitics | `top-place-6`, `top-cts-2` (runs/top_route_1.rst) | placement target met; not routed |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -49.4 ps after placement with ideal clocks; 0.0 ps after the tree and repair, placement parasitics | `top-place-6`, `top-cts-2` (runs/top_route_1.rst) | placement target met; global route does not converge |
 | Hold at SS and FF | met | bank after routing: -24.3 ps at SS, -46.4 ps at FF (1,131 endpoints); top after the tree: -129.6 ps left when hold repair reached its buffer limit | `wcc_bank_s4r`, `top-cts-2` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
@@ -32,7 +32,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. Global placement of the top stops near 18% overflow and reverts to its best iteration, and the channel stages are laid out in their channels by script afterwards, since a fence diverged (runs/top_route_1.rst). The top's ungated registers arrive about 79 ps before its gated ones, which the balance cannot move apart, and most of the top's 8,627 hold misses after the tree are scan inputs; hold repair reaches its buffer limit. The global router takes a hard macro's M5 obstruction as a loss of M6 tracks above it, so the top reads a copy of the bank's LEF without it and blocks M5 by routing blockages instead (runs/top_bank_blockage_trial.rst). The routed repair stage (`make bank-repair`) now routes only the changed nets in its global route, but its detailed route still reported 1.2 million violations in its first pass on `bank-route-3` and was stopped. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top region's SRAM columns stand in the path of the east-west traffic between the inner banks' pin edges and the router, and the top's global route leaves about 31,000 tracks of overflow in the gap between them; moving them to the north and south ends of the top region is the next floorplan change. Global placement of the top stops near 18% overflow and reverts to its best iteration, and the channel stages are laid out in their channels by script afterwards, since a fence diverged (runs/top_route_1.rst). The top's ungated registers arrive about 79 ps before its gated ones, which the balance cannot move apart, and most of the top's 8,627 hold misses after the tree are scan inputs; hold repair reaches its buffer limit. The global router takes a hard macro's M5 obstruction as a loss of M6 tracks above it, so the top reads a copy of the bank's LEF without it and blocks M5 by routing blockages instead (runs/top_bank_blockage_trial.rst). The routed repair stage (`make bank-repair`) now routes only the changed nets in its global route, but its detailed route still reported 1.2 million violations in its first pass on `bank-route-3` and was stopped. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
