@@ -18,11 +18,11 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
 | Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates at synthesis; 48,780 after routing, over the own check's ceiling of 44,000 | `bank-route-3`, signoff size, `make checks` | synthesis within the limit; routed count over the own ceiling |
-| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates | `top-place-5`, signoff size | within the limit, 2.7 times the plan |
+| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates at synthesis; 65,526 after the tree, with 12,588 hold buffers, over the own check's ceiling of 32,000 | `top-place-6`, `top-cts-2`, signoff size, `make checks` | synthesis within the limit; count after the tree over the own ceiling |
 | Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3r` | open |
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
 | Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s4r` | met |
-| SLVT share | at most 25% per level | bank 5.59% routed; top 11.9% on a placed database before clock gating | `make checks` (runs/bank_route_3.rst, runs/own_checks.rst) | met so far |
+| SLVT share | at most 25% per level | bank 5.59% routed; top 5.09% after the tree | `make checks` (runs/bank_route_3.rst, runs/top_route_1.rst) | met so far |
 | Scan | 22 chains, none ending on a synchronizer | the bank's 4 chains shift through its routed netlist; all 22 shifted on placed databases before clock gating | `make checks` | met so far |
 | Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.53% on VDD, 0.75% on VSS from the 512 stack points a net; top not computed | `wcc_bank_s4r` | bank met; top open |
 | Power | not specified | bank 44.4 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s4r` | estimate |
