@@ -92,3 +92,5 @@ Own checks on the tree
      - 65,526 logic cells at the top, over its ceiling of 32,000, and 260,646 in the design, over 208,000; failed. The count includes 12,588 hold buffers and 3,803 link buffers.
    * - Sensor
      - failed, because no signal net is routed yet
+   * - Scan shift
+     - all 22 chains shift through the tree database's netlist with the routed bank's, every bit equal; passed

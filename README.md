@@ -23,7 +23,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
 | Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s4r` | met |
 | SLVT share | at most 25% per level | bank 5.59% routed; top 5.09% after the tree | `make checks` (runs/bank_route_3.rst, runs/top_route_1.rst) | met so far |
-| Scan | 22 chains, none ending on a synchronizer | the bank's 4 chains shift through its routed netlist; all 22 shifted on placed databases before clock gating | `make checks` | met so far |
+| Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the top's netlist after the tree with the routed bank's | `make checks` (runs/top_route_1.rst) | met so far |
 | Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.53% on VDD, 0.75% on VSS from the 512 stack points a net; top not computed | `wcc_bank_s4r` | bank met; top open |
 | Power | not specified | bank 44.4 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s4r` | estimate |
 | Halt after a warning | within 5 core cycles | checked in every cycle of a write burst | bench `+test=warn` | met at RTL |
