@@ -184,7 +184,7 @@ Constraints
 Scan
 ----
 
-After the floorplan, ``flow/scripts/scan_swap.tcl`` rebuilds every ``DFFHQNx*`` as the ``SDFHx*`` of the same drive, because the kit's ``scan_replace`` fails on ASAP7. After global placement, ``flow/scripts/scan_stitch.tcl`` cuts the flops into four bands of equal count from south to north and stitches each band into one chain. A chain runs west through the upper half of its band and back east through the lower half, so both of its ends lie near the scan pins. The flops have only an inverted output, so every chain inverts at each stage. No chain ends on a synchronizer's first stage.
+After the floorplan, ``flow/scripts/scan_swap.tcl`` rebuilds every ``DFFHQNx*`` as the ``SDFHx*`` of the same drive, because the kit's ``scan_replace`` fails on ASAP7. After global placement, ``flow/scripts/scan_stitch.tcl`` cuts the flops into four bands of equal count from south to north and stitches each band into one chain. A chain runs west through the upper half of its band and back east through the lower half, so both of its ends lie near the scan pins. The flops have only an inverted output, so every chain inverts at each stage. No chain ends on a synchronizer's first stage. After the tree is built, ``flow/scripts/scan_reorder.tcl`` orders the inside of each chain again, leaf net by leaf net of the tree, and keeps each chain's flops and both of its ends, because a hop between leaf nets sees their skew and both branches' derates. On the placement of run ``bank-route-3`` it cut the hops between leaf nets from 8,322 to 1,146, the endpoints that missed hold after the tree from 6,035 to 2,686, and the hold buffers from 5,160 to 1,890 (run ``bank-route-4``).
 
 Routing
 -------

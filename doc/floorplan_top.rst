@@ -72,12 +72,12 @@ Macros
      - west
    * - Staging SRAMs (``fakeram7_64x256``)
      - MY and R0
-     - 404.75, 14.16 and 448, 14.16
+     - 406.75, 2.16 and 450, 2.16
      - toward a 10 um central gap
    * - Wear SRAMs (``fakeram7_256x32``)
-     - MY (west column), R0 (east column)
-     - columns at 428.64 and 449, rows at 64.99 and 108.96
-     - toward a 12 um central gap
+     - MY (west pair), R0 (east pair)
+     - 406.28, 430.64, 451 and 475.36, all at 131.328
+     - toward the center, the inner pair across a 12 um gap and each outer one across a 16 um gap
    * - ``u_sensor``
      - R0
      - 881.52, 93.168
@@ -89,7 +89,7 @@ Each outer bank's channel stage belongs in its channel, but the timing-driven pl
 
 Every link between a channel stage and the top region crosses an inner bank, about 190 um of M6, which a channel flip-flop cannot drive within the slew limit. Left to slew repair, each link got about four buffers along the wire, nearly 7,000 in all, most of them over the banks, where no rows are, and detailed placement could not legalize them. Before slew repair, ``flow/wcc_top/link_buffers.tcl`` removes the buffers that global placement's own repair left over the banks and drives each link with one ``BUFx6f`` beside its driver (``TOP_LINK_BUFFER``), in the channel for the links toward the top region and in the top region for those toward the channel. Slew repair then found 316 misses and added 484 buffers (run ``top-place-6``). The flow estimates signal wires with the average of M4 to M6 (``flow/wcc_top/parasitics.tcl``) in place of the platform's M2 to M7, because the top's long nets run on M6. Before each detailed placement, ``flow/wcc_top/bank_evacuate.tcl`` moves any cell that repair left over a bank to the nearest rows east or west of it, at its own height.
 
-Every bank's pins face the top region, so one pin placement serves all four. In the top region a 12 um band at the south is left for the media registers under the media pins. The staging SRAMs stand on that band, and the wear SRAMs stand above them in two columns. The band above the wear SRAMs and the area beside both SRAM groups, next to the inner banks' pin edges, are left for the host registers, the router and the bank links. The SRAM pins all face the central gap, which runs north to south from the media band to the host band.
+Every bank's pins face the top region, so one pin placement serves all four. The inner banks' pins are spread evenly over the full height of their edges, and their buses cross the top region from east to west on M2, M4 and M6. The SRAMs block M1 to M4, so they stand at the ends of the region: the staging SRAMs on its south edge under the media pins, and the wear SRAMs in a row on its north edge under the host pins, whose M5 and M7 wires pass over them. The middle of the region, from 49 to 129 um, is open on every layer for the router, the host registers and the bank links. Every SRAM's pins face the region's center line. With the wear SRAMs stacked in two columns above the staging SRAMs, the buses had to cross the region through the 12 um gap between the columns, and global routing kept about 31,000 tracks of overflow there (run ``top-route-1``).
 
 Pins
 ----
@@ -240,7 +240,9 @@ The top's registers that the placer puts outside the top region get a tap of the
 
 The tree builder takes its wire estimate from M5 and builds the core tree from BUFx12f cells, in clusters of at most 20 sinks within 20 um. The SRAM clock pins are taken off the tree before it is built and then hung on the nearest leaf, so that each SRAM is clocked with the registers around it rather than on a macro tree of its own.
 
-``flow/wcc_top/clock_balance.tcl`` then balances the zone taps and the banks against the top's registers at the slow corner. The core group is every register below the core tap and its clones. Within it, the registers that no clock gate drives must arrive within 10 ps of the gated ones, and a delay ahead of the core tap alone brings them there. Each zone tap's registers must arrive within 10 ps of the core group's. A bank's registers are clocked later than its clock pin by the bank's insertion delay, which the hook takes from the bank's slow view as the midpoint of the rising edges of its two clock tree paths. Each bank clock pin must therefore arrive that much ahead of the mean arrival at the top's registers, within ``TOP_BANK_CLOCK_TOLERANCE`` (10 ps). Where a bank pin or a zone is early, the hook adds BUFx2 delay cells ahead of that branch's last driver. Where one is late, it adds them ahead of the core tap and its clones together, which delays the whole core group. The hook then reads the constraints again, so that the port delays count from the registers' mean arrival, keeps the balanced tree as ``4_1_balanced.odb``, and repairs setup and hold (``flow/wcc_top/clock_repair.tcl``). Hold repair can reach the repair's buffer limit (RSZ-0060). The stage then goes on with the hold misses that remain and reports them. ``make top-cts-resume`` runs the repair again from ``4_1_balanced.odb`` without building the tree again.
+``flow/wcc_top/clock_balance.tcl`` then balances the tree at the slow corner. The tree builder balances the registers behind one clock gate among themselves, but not the gates against each other or against the registers that no gate drives. On the first balanced tree (run ``top-cts-2``) the host intake registers arrived 148 ps after the registers' mean, the ungated ones 76 ps before it, and the arrivals of the 228 groups spread over 300 ps. So the port registers missed their 30 ps window, and hops between groups missed hold. ``flow/wcc_top/clock_groups.tcl`` first takes each clock gate's registers and each leaf net of ungated registers as one group, and adds BUFx2 delay cells ahead of the gate, or ahead of the ungated registers on that leaf net, to every group that arrives more than ``TOP_CLOCK_GROUP_TOLERANCE`` (15 ps) before the latest group. A tighter tolerance made single cells overshoot, and the latest group then moved up in every round.
+
+The hook then balances the zone taps and the banks against the top's registers. The core group is every register below the core tap and its clones. Each zone tap's registers must arrive within 10 ps of the core group's. A bank's registers are clocked later than its clock pin by the bank's insertion delay, which the hook takes from the bank's slow view as the midpoint of the rising edges of its two clock tree paths. Each bank clock pin must therefore arrive that much ahead of the mean arrival at the top's registers, within ``TOP_BANK_CLOCK_TOLERANCE`` (10 ps). Where a bank pin or a zone is early, the hook adds BUFx2 delay cells ahead of that branch's last driver. Where one is late, it adds them ahead of the core tap and its clones together, which delays the whole core group. The hook then orders the scan chains again (below), reads the constraints again, so that the port delays count from the registers' mean arrival, keeps the balanced tree as ``4_1_balanced.odb``, and repairs setup and hold (``flow/wcc_top/clock_repair.tcl``). Hold repair can reach the repair's buffer limit (RSZ-0060). The stage then goes on with the hold misses that remain and reports them. ``make top-cts-resume`` runs the repair again from ``4_1_balanced.odb`` without building the tree again.
 
 Constraints
 -----------
@@ -292,7 +294,7 @@ Port delays count from the mean clock arrival of ``at_mean_arrival``, with a min
 Scan
 ----
 
-The shared hooks make scan flops of the plain flops after the floorplan and stitch the top's six chains after global placement, five on ``core_clk`` (chains 16 to 20) and one on ``apb_clk`` (chain 21). Chains 0 to 15 pass straight from the scan ports to the banks' scan pins.
+The shared hooks make scan flops of the plain flops after the floorplan and stitch the top's six chains after global placement, five on ``core_clk`` (chains 16 to 20) and one on ``apb_clk`` (chain 21). Chains 0 to 15 pass straight from the scan ports to the banks' scan pins. Once the tree is built, ``flow/scripts/scan_reorder.tcl`` orders the inside of each chain again, leaf net by leaf net of the tree, nearest first, and keeps each chain's flops and both of its ends. On the tree of run ``top-cts-2``, every scan hop within one leaf net met hold by more than 20 ps, and about half of the hops between leaf nets missed it by more than 50 ps. The reorder cut the hops between leaf nets from 12,943 to 1,818 and those missing hold by 50 ps or more from 6,574 to 928.
 
 Checking the floorplan
 ----------------------

@@ -77,6 +77,9 @@ foreach entry $::detached_macro_clocks {
   puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Order the scan chains again by leaf net of the tree
+source $::env(SHARED_FLOW_DIR)/scan_reorder.tcl
+
 # Read the constraints again with the tree in place
 # The port delays then count from the registers' mean clock arrival, which only exists now.
 set ::clock_tree_built 1

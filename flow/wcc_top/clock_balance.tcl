@@ -176,9 +176,7 @@ proc bank_insertion {lib_file} {
 # the tree builder adds to drive the clock gates. Each zone tap's registers must arrive with the core
 # group, and each bank clock pin ahead of the registers' mean by the bank's own insertion delay. An early
 # branch gets BUFx2 delay cells ahead of its last driver, and a late one delays the whole core group
-# instead. The ungated and gated registers of the core group are reported apart; the tree builder
-# balances them by the number of levels, and hold repair covers what remains, since a delay ahead of the
-# core tap moves both.
+# instead. The ungated and gated registers of the core group are reported apart.
 set corner slow
 set tolerance $::env(TOP_BANK_CLOCK_TOLERANCE)
 set delay_cell $::env(TOP_DELAY_BUFFER)
@@ -212,6 +210,9 @@ foreach tap $::clock_trunk_zone_taps {
   }
   dict set zone_sinks $tap $sinks
 }
+# Bring the clock gates' groups and the ungated leaf nets to one arrival first
+source $::env(TOP_FLOW_DIR)/clock_groups.tcl
+
 for {set round 0} {$round < 60} {incr round} {
   set mean [register_mean $corner]
   set core_mean [group_mean $core_sinks $corner]
@@ -289,6 +290,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_clock_skew
 report_wns -max
+report_worst_slack -min
+
+# Order the scan chains again by leaf net of the tree, so that few scan hops cross between branches
+source $::env(SHARED_FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
 report_worst_slack -min
 
 # Keep the balanced tree before repair, for tracing the clock paths

@@ -149,6 +149,7 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 export TOP_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export TOP_BANK_CLOCK_TOLERANCE = 10
+export TOP_CLOCK_GROUP_TOLERANCE = 15
 
 # The bank clock pins are balanced against the insertion delay in the bank's slow view.
 export TOP_BANK_SLOW_LIB = $(BANK_VIEWS)/wcc_bank_SS.lib

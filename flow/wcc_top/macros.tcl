@@ -64,28 +64,31 @@ set top_x1 [expr {[[[lindex $banks 2] getBBox] xMin] / double($dbu)}]
 set top_center [expr {($top_x0 + $top_x1) / 2.0}]
 puts [format "top region %.3f to %.3f um, %.3f wide" $top_x0 $top_x1 [expr {$top_x1 - $top_x0}]]
 
-# Put the staging SRAMs above a band for the media registers, pins facing a central gap.
-set media_band 12.0
+# Put the staging SRAMs on the south edge of the top region, under the media pins, and the wear SRAMs on its
+# north edge, so that the region's middle stays open on M2 and M4 for the inner banks' buses. With both
+# stacked in a column at the center, the buses crossed the region through a 12 um gap, and global routing
+# kept about 31,000 tracks of overflow there.
 set staging_gap 10.0
 set staging_master [[lindex $staging_srams 0] getMaster]
 set staging_width [expr {[$staging_master getWidth] / double($dbu)}]
-set staging_height [expr {[$staging_master getHeight] / double($dbu)}]
-set staging_y [expr {$core_y0 + $media_band}]
-put [lindex $staging_srams 0] [expr {$top_center - $staging_gap / 2 - $staging_width}] $staging_y MY
-put [lindex $staging_srams 1] [expr {$top_center + $staging_gap / 2}] $staging_y R0
+put [lindex $staging_srams 0] [expr {$top_center - $staging_gap / 2 - $staging_width}] $core_y0 MY
+put [lindex $staging_srams 1] [expr {$top_center + $staging_gap / 2}] $core_y0 R0
 
-# Stack the wear SRAMs in two columns above staging, pins facing a central gap.
+# Lay the wear SRAMs in a row with their pins toward the center, an inner pair facing each other and an
+# outer SRAM on each side whose pins face the back of the inner one across a gap for its logic.
 set wear_gap 12.0
-set wear_spacing 2.0
+set wear_outer_gap 16.0
 set wear_master [[lindex $wear_srams 0] getMaster]
 set wear_width [expr {[$wear_master getWidth] / double($dbu)}]
 set wear_height [expr {[$wear_master getHeight] / double($dbu)}]
-set wear_y0 [expr {$staging_y + $staging_height + 4.0}]
-set wear_y1 [expr {$wear_y0 + $wear_height + $wear_spacing}]
-put [lindex $wear_srams 0] [expr {$top_center - $wear_gap / 2 - $wear_width}] $wear_y0 MY
-put [lindex $wear_srams 1] [expr {$top_center - $wear_gap / 2 - $wear_width}] $wear_y1 MY
-put [lindex $wear_srams 2] [expr {$top_center + $wear_gap / 2}] $wear_y0 R0
-put [lindex $wear_srams 3] [expr {$top_center + $wear_gap / 2}] $wear_y1 R0
+set track_grid 0.048
+set wear_y [expr {floor(($core_y1 - $wear_height) / $track_grid) * $track_grid}]
+set inner_west [expr {$top_center - $wear_gap / 2 - $wear_width}]
+set inner_east [expr {$top_center + $wear_gap / 2}]
+put [lindex $wear_srams 0] [expr {$inner_west - $wear_outer_gap - $wear_width}] $wear_y MY
+put [lindex $wear_srams 1] $inner_west $wear_y MY
+put [lindex $wear_srams 2] $inner_east $wear_y R0
+put [lindex $wear_srams 3] [expr {$inner_east + $wear_width + $wear_outer_gap}] $wear_y R0
 
 # Center the sensor in the east end. Its ground pin goes under a VSS strap of the M8 grid in pdn.tcl,
 # whose straps repeat every 10.8 um with VDD 2.7 um and VSS 8.1 um above the core's south edge.
@@ -100,7 +103,6 @@ set sensor_y [expr {$vss_strap_y - $sensor_ground_pin_center}]
 
 # Snap the sensor to the 0.048 um grid of the M4 and M5 tracks, on which its signal pins then sit.
 # Off that grid, its M5 pins had no access point (DRT-0073).
-set track_grid 0.048
 set sensor_x [expr {round($sensor_x / $track_grid) * $track_grid}]
 set sensor_y [expr {round($sensor_y / $track_grid) * $track_grid}]
 put $sensor $sensor_x $sensor_y R0

@@ -1,0 +1,124 @@
+# Clock gate group balance
+
+# The tree builder balances the registers behind one clock gate among themselves, but not the gates against
+# each other or against the ungated registers. On the first balanced tree the host intake registers arrived
+# 148 ps after the registers' mean and the ungated ones 76 ps before it, so port registers missed their
+# 30 ps window and scan hops between groups missed hold. Every group that arrives early gets BUFx2 delay
+# cells, ahead of its clock gate or, for ungated registers, ahead of their pins on each leaf net, until all
+# groups are within the tolerance of the latest. Uses tree_sinks and delay_count of clock_balance.tcl.
+# A group is corrected only when it is early by more than the tolerance, which is near one delay cell's
+# delay. With 10 ps, each round's single cells overshot and moved the latest group up by 7 to 15 ps.
+set group_tolerance $::env(TOP_CLOCK_GROUP_TOLERANCE)
+set group_step 18.0
+set group_corner slow
+
+# Return the measured clock arrival of every core_clk register, by clock pin name, at a corner in ps.
+proc register_arrivals {corner} {
+  lassign [::clock_arrival::measure core_clk] clock_name pins means
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return [list $arrivals [expr {[dict get $means $corner] * 1e12}]]
+}
+
+# Add a delay cell ahead of clock pins that share a net. The pins are database terminals, since the
+# escaped names of generated instances do not match as patterns.
+proc add_group_delay {iterms cell_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  set net [[lindex $iterms 0] getNet]
+  set index [incr ::clock_group_delay_count]
+  set inst [odb::dbInst_create $block $master clk_group_delay_$index]
+  set output_net [odb::dbNet_create $block clk_group_delay_net_$index]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+set ::clock_group_delay_count 0
+
+# Collect the groups of core_clk registers: one for each clock gate, and one for each leaf net of ungated
+# registers
+lassign [register_arrivals $group_corner] register_pins register_mean
+set groups [dict create]
+set gated_pins [dict create]
+foreach inst [$block getInsts] {
+  set gated_clock [$inst findITerm GCLK]
+  if {$gated_clock eq "NULL" || [$gated_clock getNet] eq "NULL"} {
+    continue
+  }
+  set sinks [lmap pin [tree_sinks [$gated_clock getNet] 1] {expr {[dict exists $register_pins $pin] ? $pin : [continue]}}]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  dict set groups [$inst getName] [list [list [$inst findITerm CLK]] $sinks]
+  foreach pin $sinks {
+    dict set gated_pins $pin 1
+  }
+}
+set ungated_by_net [dict create]
+foreach pin [dict keys $register_pins] {
+  if {![dict exists $gated_pins $pin]} {
+    set split [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+    dict lappend ungated_by_net [[$iterm getNet] getName] [list $pin $iterm]
+  }
+}
+dict for {net_name entries} $ungated_by_net {
+  dict set groups "leaf $net_name" [list [lmap entry $entries {lindex $entry 1}] [lmap entry $entries {lindex $entry 0}]]
+}
+if {[dict size $gated_pins] == 0} {
+  error "clock groups: no register behind a clock gate matched the measured arrivals"
+}
+puts "clock groups: [dict size $groups] groups, [dict size $gated_pins] gated and [expr {[dict size $register_pins] - [dict size $gated_pins]}] ungated registers"
+
+# Delay the early groups toward the latest
+set group_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  lassign [register_arrivals $group_corner] register_pins register_mean
+  set group_means [dict create]
+  dict for {name entry} $groups {
+    set total 0.0
+    foreach pin [lindex $entry 1] {
+      set total [expr {$total + [dict get $register_pins $pin]}]
+    }
+    dict set group_means $name [expr {$total / [llength [lindex $entry 1]]}]
+  }
+  set sorted [lsort -real -stride 2 -index 1 -decreasing $group_means]
+  set target [lindex $sorted 1]
+  set early 0
+  set shortfall_sum 0.0
+  dict for {name mean} $group_means {
+    if {$mean < $target - $group_tolerance} {
+      incr early
+      set shortfall_sum [expr {$shortfall_sum + $target - $mean}]
+    }
+  }
+  puts [format "clock groups %d: latest %s at %.1f ps, %s at %.1f, %s at %.1f; register mean %.1f ps; %d groups early by %.1f ps on average" \
+    $round [lindex $sorted 0] $target [lindex $sorted 2] [lindex $sorted 3] [lindex $sorted 4] [lindex $sorted 5] \
+    $register_mean $early [expr {$early ? $shortfall_sum / $early : 0.0}]]
+  if {$early == 0} {
+    break
+  }
+  dict for {name mean} $group_means {
+    set shortfall [expr {$target - $mean}]
+    if {$shortfall <= $group_tolerance} {
+      continue
+    }
+    set delay_iterms [lindex [dict get $groups $name] 0]
+    for {set count 0} {$count < [delay_count $shortfall $group_step]} {incr count} {
+      add_group_delay $delay_iterms $delay_cell
+      incr group_buffers
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "clock groups: $group_buffers delay cells added"
