@@ -294,7 +294,7 @@ Port delays count from the mean clock arrival of ``at_mean_arrival``, with a min
 Scan
 ----
 
-The shared hooks make scan flops of the plain flops after the floorplan and stitch the top's six chains after global placement, five on ``core_clk`` (chains 16 to 20) and one on ``apb_clk`` (chain 21). Chains 0 to 15 pass straight from the scan ports to the banks' scan pins. Once the tree is built, ``flow/scripts/scan_reorder.tcl`` orders the inside of each chain again, leaf net by leaf net of the tree, nearest first, and keeps each chain's flops and both of its ends. On the tree of run ``top-cts-2``, every scan hop within one leaf net met hold by more than 20 ps, and about half of the hops between leaf nets missed it by more than 50 ps. The reorder cut the hops between leaf nets from 12,943 to 1,818 and those missing hold by 50 ps or more from 6,574 to 928.
+The shared hooks make scan flops of the plain flops after the floorplan and stitch the top's six chains after global placement, five on ``core_clk`` (chains 16 to 20) and one on ``apb_clk`` (chain 21). Chains 0 to 15 pass straight from the scan ports to the banks' scan pins. Once the tree is built, ``flow/scripts/scan_reorder.tcl`` orders the inside of each chain again, leaf net by leaf net of the tree, nearest first, and keeps each chain's flops and both of its ends. On the balanced tree of run ``top-cts-2``, before hold repair, all 3,012 scan hops within one leaf net met hold, and 6,574 of the 12,943 hops between leaf nets missed it. The reorder cut the hops between leaf nets to 1,818 and those that missed hold to 928.
 
 Checking the floorplan
 ----------------------

@@ -1,10 +1,9 @@
 # Scan chain reorder after the clock tree
 
 # The chains are stitched by location before the tree exists. Once it is built, a hop between flops on
-# different leaf nets of the tree sees their skew and both branches' derates, and on the top's first tree
-# about half of those hops missed hold by more than 50 ps, while every hop within a leaf net passed by more
-# than 20 ps. Each chain keeps its flops, its first flop and its last flop, and its interior is ordered
-# again leaf net by leaf net.
+# different leaf nets of the tree sees their skew and both branches' derates. On the top's first tree about
+# half of those hops missed hold, and every hop within a leaf net met it. Each chain keeps its flops, its
+# first flop and its last flop, and its interior is ordered again leaf net by leaf net.
 set block [ord::get_db_block]
 
 # Return the flop whose scan output reaches a scan input, through buffers, or "" for a port.

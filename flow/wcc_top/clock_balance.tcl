@@ -210,6 +210,9 @@ foreach tap $::clock_trunk_zone_taps {
   }
   dict set zone_sinks $tap $sinks
 }
+# Keep the tree as built, for trying balance changes without building it again
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # Bring the clock gates' groups and the ungated leaf nets to one arrival first
 source $::env(TOP_FLOW_DIR)/clock_groups.tcl
 

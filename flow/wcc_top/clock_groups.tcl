@@ -5,7 +5,7 @@
 # 148 ps after the registers' mean and the ungated ones 76 ps before it, so port registers missed their
 # 30 ps window and scan hops between groups missed hold. Every group that arrives early gets BUFx2 delay
 # cells, ahead of its clock gate or, for ungated registers, ahead of their pins on each leaf net, until all
-# groups are within the tolerance of the latest. Uses tree_sinks and delay_count of clock_balance.tcl.
+# groups are within the tolerance of the latest group that has no delay cell. Uses tree_sinks and delay_count of clock_balance.tcl.
 # A group is corrected only when it is early by more than the tolerance, which is near one delay cell's
 # delay. With 10 ps, each round's single cells overshot and moved the latest group up by 7 to 15 ps.
 set group_tolerance $::env(TOP_CLOCK_GROUP_TOLERANCE)
@@ -23,8 +23,8 @@ proc register_arrivals {corner} {
   return [list $arrivals [expr {[dict get $means $corner] * 1e12}]]
 }
 
-# Add a delay cell ahead of clock pins that share a net. The pins are database terminals, since the
-# escaped names of generated instances do not match as patterns.
+# Add a delay cell ahead of clock pins that share a net, and return its input. The pins are database
+# terminals, since the escaped names of generated instances do not match as patterns.
 proc add_group_delay {iterms cell_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell_name]
@@ -42,6 +42,7 @@ proc add_group_delay {iterms cell_name} {
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  return [$inst findITerm A]
 }
 set ::clock_group_delay_count 0
 
@@ -82,6 +83,7 @@ puts "clock groups: [dict size $groups] groups, [dict size $gated_pins] gated an
 
 # Delay the early groups toward the latest
 set group_buffers 0
+set delayed [dict create]
 for {set round 0} {$round < 6} {incr round} {
   lassign [register_arrivals $group_corner] register_pins register_mean
   set group_means [dict create]
@@ -92,8 +94,19 @@ for {set round 0} {$round < 6} {incr round} {
     }
     dict set group_means $name [expr {$total / [llength [lindex $entry 1]]}]
   }
+  # Aim at the latest group that has no delay cell yet. A group that a round's cells carried past it is
+  # not followed, since on a heavily loaded leaf the cells overshot by up to 77 ps.
   set sorted [lsort -real -stride 2 -index 1 -decreasing $group_means]
-  set target [lindex $sorted 1]
+  set target ""
+  foreach {name mean} $sorted {
+    if {![dict exists $delayed $name]} {
+      set target $mean
+      break
+    }
+  }
+  if {$target eq ""} {
+    set target [lindex $sorted 1]
+  }
   set early 0
   set shortfall_sum 0.0
   dict for {name mean} $group_means {
@@ -102,8 +115,8 @@ for {set round 0} {$round < 6} {incr round} {
       set shortfall_sum [expr {$shortfall_sum + $target - $mean}]
     }
   }
-  puts [format "clock groups %d: latest %s at %.1f ps, %s at %.1f, %s at %.1f; register mean %.1f ps; %d groups early by %.1f ps on average" \
-    $round [lindex $sorted 0] $target [lindex $sorted 2] [lindex $sorted 3] [lindex $sorted 4] [lindex $sorted 5] \
+  puts [format "clock groups %d: target %.1f ps; latest %s at %.1f ps, %s at %.1f, %s at %.1f; register mean %.1f ps; %d groups early by %.1f ps on average" \
+    $round $target [lindex $sorted 0] [lindex $sorted 1] [lindex $sorted 2] [lindex $sorted 3] [lindex $sorted 4] [lindex $sorted 5] \
     $register_mean $early [expr {$early ? $shortfall_sum / $early : 0.0}]]
   if {$early == 0} {
     break
@@ -113,9 +126,18 @@ for {set round 0} {$round < 6} {incr round} {
     if {$shortfall <= $group_tolerance} {
       continue
     }
-    set delay_iterms [lindex [dict get $groups $name] 0]
-    for {set count 0} {$count < [delay_count $shortfall $group_step]} {incr count} {
-      add_group_delay $delay_iterms $delay_cell
+    # Grow each group's chain at its input end. The first cell of a leaf net's chain drives all of its
+    # registers, and a BUFx2 there overshot by up to 77 ps, so that one is a tree buffer.
+    set count [delay_count $shortfall $group_step]
+    if {![dict exists $delayed $name]} {
+      set delay_iterms [lindex [dict get $groups $name] 0]
+      set cell [expr {[string match "leaf *" $name] ? [lindex $::env(TOP_TREE_BUFFERS) 0] : $delay_cell}]
+      dict set delayed $name [add_group_delay $delay_iterms $cell]
+      incr group_buffers
+      incr count -1
+    }
+    for {} {$count > 0} {incr count -1} {
+      dict set delayed $name [add_group_delay [list [dict get $delayed $name]] $delay_cell]
       incr group_buffers
     }
   }
