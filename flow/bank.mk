@@ -13,7 +13,7 @@ BANK_MAKE = mkdir -p $(BANK_WORK) && cd $(BANK_WORK) && \
     NUM_CORES=$(or $(NUM_CORES),4) \
     DONT_USE_CELLS="$(BANK_DONT_USE)"
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-repair bank-final bank-views bank-signoff bank-picture bank-picture-routed bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-repair bank-final bank-vt-eco bank-views bank-signoff bank-picture bank-picture-routed bank-clean
 
 bank-synth:
 	$(BANK_MAKE) synth

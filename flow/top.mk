@@ -27,7 +27,7 @@ top-bank-lef:
 		echo "bank LEF copy still has an M5 obstruction"; exit 1; fi
 	@if cmp -s $(TOP_BANK_LEF).new $(TOP_BANK_LEF); then rm $(TOP_BANK_LEF).new; else mv $(TOP_BANK_LEF).new $(TOP_BANK_LEF); fi
 
-.PHONY: top-synth top-floorplan top-place top-cts top-cts-resume top-global-route top-route top-final top-picture top-refresh top-clean top-early-placed check-floorplan-top
+.PHONY: top-synth top-floorplan top-place top-cts top-cts-resume top-global-route top-route top-final top-vt-eco top-picture top-refresh top-clean top-early-placed check-floorplan-top
 
 top-synth: top-bank-lef
 	$(TOP_FLOW_MAKE) synth
@@ -64,6 +64,14 @@ top-route: top-bank-lef
 
 top-final: top-bank-lef
 	$(TOP_FLOW_MAKE) finish gds
+
+# Swap threshold voltage flavours on the routed top (flow/scripts/vt_eco.tcl) and write its final views and
+# GDS again, each time from the filled database as routed
+top-vt-eco: top-bank-lef
+	test -f $(TOP_RESULTS)/6_1_fill_routed.odb || cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=6_0_vt_eco \
+	  VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_GUARD=40 VT_ECO_HOLD_FLOOR=15
+	$(TOP_FLOW_MAKE) do-6_report do-gds
 
 top-clean:
 	rm -rf $(TOP_WORK)

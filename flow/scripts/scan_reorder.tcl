@@ -5,6 +5,7 @@
 # half of those hops missed hold, and every hop within a leaf net met it. Each chain keeps its flops, its
 # first flop and its last flop, and its interior is ordered again leaf net by leaf net.
 set block [ord::get_db_block]
+source [file join $::env(SHARED_FLOW_DIR) scan_order.tcl]
 
 # Return the flop whose scan output reaches a scan input, through buffers, or "" for a port.
 proc scan_source_flop {iterm} {
@@ -126,12 +127,14 @@ foreach first $starts {
     lappend group_items [list $key [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
 
-  # Visit the groups nearest first from the first flop, and each group's flops nearest first from where
-  # the chain stands
+  # Visit the groups in the stitch's own band order of their centers, and each group's flops nearest
+  # first from where the chain stands. Visiting the groups nearest first left far groups to the end, and
+  # the hops back to them missed setup by up to 317 ps.
   lassign [scan_center $first] x y
   set order [list $first]
-  foreach group [scan_nearest_order $group_items $x $y] {
-    set items [lmap inst [dict get $groups [lindex $group 0]] {list $inst {*}[scan_center $inst]}]
+  set bin_width [expr {$::env(SCAN_BIN_UM) * [$block getDbUnitsPerMicron]}]
+  foreach group [scan_band_order [lmap item $group_items {list [lindex $item 1] [lindex $item 2] [lindex $item 0]}] $bin_width] {
+    set items [lmap inst [dict get $groups [lindex $group 2]] {list $inst {*}[scan_center $inst]}]
     foreach item [scan_nearest_order $items $x $y] {
       lappend order [lindex $item 0]
       lassign $item inst x y

@@ -245,29 +245,26 @@ for {set round 0} {$round < 60} {incr round} {
     }
   }
   puts $line
-  # Correct only the largest miss in each round, by half of it, because every delay also moves the
-  # register mean and the load on the trunk nets that the other branches share.
-  set worst_pins {}
-  set worst_shortfall 0.0
+  # A late branch delays the whole core group, by half of the largest such miss, and nothing else moves in
+  # that round, because the delay moves the register mean and with it every bank's target. Otherwise each
+  # early branch gets half of its own miss. Correcting only the largest miss of all took 36 rounds.
+  set late_shortfall 0.0
   foreach {branch shortfall} $late {
-    if {$shortfall > $worst_shortfall} {
-      set worst_pins [lmap tap $core_taps {string cat $tap /A}]
-      set worst_shortfall $shortfall
-      set worst_stem clk_core_delay
-    }
+    set late_shortfall [expr {max($late_shortfall, $shortfall)}]
   }
-  foreach {pin_names shortfall} $early {
-    if {$shortfall > $worst_shortfall} {
-      set worst_pins $pin_names
-      set worst_shortfall $shortfall
-      set worst_stem [string map {/A {} _driver {}} [lindex $pin_names 0]]_delay
+  if {$late_shortfall > 0} {
+    for {set count 0} {$count < [delay_count [expr {$late_shortfall / 2}] $delay_step]} {incr count} {
+      add_delay [lmap tap $core_taps {string cat $tap /A}] $delay_cell clk_core_delay
     }
-  }
-  if {$worst_pins eq {}} {
+  } elseif {[llength $early] > 0} {
+    foreach {pin_names shortfall} $early {
+      set stem [string map {/A {} _driver {}} [lindex $pin_names 0]]_delay
+      for {set count 0} {$count < [delay_count [expr {$shortfall / 2}] $delay_step]} {incr count} {
+        add_delay $pin_names $delay_cell $stem
+      }
+    }
+  } else {
     break
-  }
-  for {set count 0} {$count < [delay_count [expr {$worst_shortfall / 2}] $delay_step]} {incr count} {
-    add_delay $worst_pins $delay_cell $worst_stem
   }
   estimate_parasitics -placement
 }

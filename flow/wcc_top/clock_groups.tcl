@@ -5,7 +5,7 @@
 # 148 ps after the registers' mean and the ungated ones 76 ps before it, so port registers missed their
 # 30 ps window and scan hops between groups missed hold. Every group that arrives early gets BUFx2 delay
 # cells, ahead of its clock gate or, for ungated registers, ahead of their pins on each leaf net, until all
-# groups are within the tolerance of the latest group that has no delay cell. Uses tree_sinks and delay_count of clock_balance.tcl.
+# groups are within the tolerance of the target set below. Uses tree_sinks and delay_count of clock_balance.tcl.
 # A group is corrected only when it is early by more than the tolerance, which is near one delay cell's
 # delay. With 10 ps, each round's single cells overshot and moved the latest group up by 7 to 15 ps.
 set group_tolerance $::env(TOP_CLOCK_GROUP_TOLERANCE)
@@ -94,14 +94,21 @@ for {set round 0} {$round < 6} {incr round} {
     }
     dict set group_means $name [expr {$total / [llength [lindex $entry 1]]}]
   }
-  # Aim at the latest group that has no delay cell yet. A group that a round's cells carried past it is
-  # not followed, since on a heavily loaded leaf the cells overshot by up to 77 ps.
+  # Aim at the latest groups without a delay cell that hold 5% of the registers together. A group that a
+  # round's cells carried past the target is not followed, since on a heavily loaded leaf the cells
+  # overshot by up to 77 ps. The few registers behind the core register block's gates arrive 100 to 240 ps
+  # after the rest, and aiming at them cost 3,663 delay cells; they are left late and their hold paths
+  # repaired.
   set sorted [lsort -real -stride 2 -index 1 -decreasing $group_means]
   set target ""
+  set covered 0
   foreach {name mean} $sorted {
     if {![dict exists $delayed $name]} {
-      set target $mean
-      break
+      incr covered [llength [lindex [dict get $groups $name] 1]]
+      if {$covered >= 0.05 * [dict size $register_pins]} {
+        set target $mean
+        break
+      }
     }
   }
   if {$target eq ""} {
@@ -127,9 +134,12 @@ for {set round 0} {$round < 6} {incr round} {
       continue
     }
     # Grow each group's chain at its input end. The first cell of a leaf net's chain drives all of its
-    # registers, and a BUFx2 there overshot by up to 77 ps, so that one is a tree buffer.
+    # registers, and a BUFx2 there overshot by up to 77 ps, so that one is a tree buffer. A group's first
+    # round covers only 60% of its miss, since a cell behind a slow leaf net takes up to twice its step and
+    # a group carried past the target cannot be brought back.
     set count [delay_count $shortfall $group_step]
     if {![dict exists $delayed $name]} {
+      set count [delay_count [expr {0.6 * $shortfall}] $group_step]
       set delay_iterms [lindex [dict get $groups $name] 0]
       set cell [expr {[string match "leaf *" $name] ? [lindex $::env(TOP_TREE_BUFFERS) 0] : $delay_cell}]
       dict set delayed $name [add_group_delay $delay_iterms $cell]

@@ -10,6 +10,10 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Order the scan chains again, with the current reorder script
+source $::env(SHARED_FLOW_DIR)/scan_reorder.tcl
+estimate_parasitics -placement
+
 source $::env(TOP_FLOW_DIR)/clock_repair.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
