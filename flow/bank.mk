@@ -45,9 +45,11 @@ bank-final:
 	$(BANK_MAKE) do-finish do-gds
 
 # Swap threshold voltage flavours on the routed block, which moves no wire, and write the final views and
-# GDS again. The ECO starts each time from the filled database as routed, kept as 6_1_fill_routed.odb.
+# GDS again. The ECO starts each time from the filled database as routed, kept as 6_1_fill_routed.odb, and
+# from the final report's extraction of it.
 bank-vt-eco:
 	test -f $(BANK_RESULTS_DIR)/6_1_fill_routed.odb || cp $(BANK_RESULTS_DIR)/6_1_fill.odb $(BANK_RESULTS_DIR)/6_1_fill_routed.odb
+	test -f $(BANK_RESULTS_DIR)/6_1_fill_routed.spef || cp $(BANK_RESULTS_DIR)/6_final.spef $(BANK_RESULTS_DIR)/6_1_fill_routed.spef
 	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_TOP)/flow/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=6_0_vt_eco \
 	  VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_GUARD=40 VT_ECO_HOLD_FLOOR=15
 	$(BANK_MAKE) do-6_report do-gds

@@ -66,9 +66,10 @@ top-final: top-bank-lef
 	$(TOP_FLOW_MAKE) finish gds
 
 # Swap threshold voltage flavours on the routed top (flow/scripts/vt_eco.tcl) and write its final views and
-# GDS again, each time from the filled database as routed
+# GDS again, each time from the filled database as routed and the final report's extraction of it
 top-vt-eco: top-bank-lef
 	test -f $(TOP_RESULTS)/6_1_fill_routed.odb || cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
+	test -f $(TOP_RESULTS)/6_1_fill_routed.spef || cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_1_fill_routed.spef
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=6_0_vt_eco \
 	  VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_GUARD=40 VT_ECO_HOLD_FLOOR=15
 	$(TOP_FLOW_MAKE) do-6_report do-gds

@@ -10,11 +10,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
 
-# Extract the routed block with the platform's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill_eco.spef
-read_spef $::env(RESULTS_DIR)/6_1_fill_eco.spef
+# Annotate the final report's extraction of the routed block
+# Extracting in this session would write the wires back in another order, and 13 M2 segments of that
+# order were lost between the final DEF and the GDS (sign-off's gds/wires check).
+read_spef $::env(RESULTS_DIR)/6_1_fill_routed.spef
 
 # margins in ps, the constraints' unit
 set setup_margin $::env(VT_ECO_SETUP_MARGIN)
