@@ -72,8 +72,8 @@ bank-views-placed:
 # every level from a clean checkout: layouts, the bank's routed views, sign-off in both modes, then the own checks
 .PHONY: signoff
 signoff:
-	$(MAKE) bank-place bank-cts bank-route bank-final bank-views
-	$(MAKE) top-place top-cts top-route top-final
+	$(MAKE) bank-place bank-cts bank-route bank-final bank-vt-eco bank-views
+	$(MAKE) top-place top-cts top-global-route top-route top-final top-vt-eco
 	signoff run signoff/wcc_bank.toml --out build/signoff/wcc_bank
 	signoff run signoff/wcc_top.toml --out build/signoff/wcc_top
 	$(MAKE) checks CHECK_LEVEL=bank

@@ -72,12 +72,12 @@ Macros
      - west
    * - Staging SRAMs (``fakeram7_64x256``)
      - MY and R0
-     - 396.75, 2.16 and 460, 2.16
-     - toward a 30 um central gap
+     - 406.75, 2.16 and 450, 2.16
+     - toward a 10 um central gap
    * - Wear SRAMs (``fakeram7_256x32``)
      - MY (west pair), R0 (east pair)
-     - 396.28, 424.64, 457 and 485.36, all at 131.328
-     - toward the center, the inner pair across a 24 um gap and each outer one across a 20 um gap
+     - 406.28, 430.64, 451 and 475.36, all at 131.328
+     - toward the center, the inner pair across a 12 um gap and each outer one across a 16 um gap
    * - ``u_sensor``
      - R0
      - 881.52, 93.168
@@ -89,7 +89,7 @@ Each outer bank's channel stage belongs in its channel, but the timing-driven pl
 
 Every link between a channel stage and the top region crosses an inner bank, about 190 um of M6, which a channel flip-flop cannot drive within the slew limit. Left to slew repair, each link got about four buffers along the wire, nearly 7,000 in all, most of them over the banks, where no rows are, and detailed placement could not legalize them. Before slew repair, ``flow/wcc_top/link_buffers.tcl`` removes the buffers that global placement's own repair left over the banks and drives each link with one ``BUFx6f`` beside its driver (``TOP_LINK_BUFFER``), in the channel for the links toward the top region and in the top region for those toward the channel. Slew repair then found 316 misses and added 484 buffers (run ``top-place-6``). The flow estimates signal wires with the average of M4 to M6 (``flow/wcc_top/parasitics.tcl``) in place of the platform's M2 to M7, because the top's long nets run on M6. Before each detailed placement, ``flow/wcc_top/bank_evacuate.tcl`` moves any cell that repair left over a bank to the nearest rows east or west of it, at its own height.
 
-Every bank's pins face the top region, so one pin placement serves all four. The inner banks' pins are spread evenly over the full height of their edges, and their buses cross the top region from east to west on M2, M4 and M6. The SRAMs block M1 to M4, so they stand at the ends of the region: the staging SRAMs on its south edge under the media pins, and the wear SRAMs in a row on its north edge under the host pins, whose M5 and M7 wires pass over them. The middle of the region, from 49 to 129 um, is open on every layer for the router, the host registers and the bank links. Every SRAM's pins face the region's center line, and the gaps in front of the pins hold the SRAMs' own logic. With the wear SRAMs stacked in two columns above the staging SRAMs, the buses had to cross the region through the 12 um gap between the columns, and global routing kept about 31,000 tracks of overflow there (run ``top-route-1``). With the SRAMs at the ends but the staging SRAMs only 10 um apart, the staging logic spread east of the east SRAM, M6 over that SRAM overflowed, and 22,000 tracks of overflow remained after five rip-up passes, three quarters of them between x = 450 and 500 um (run ``top-route-2``).
+Every bank's pins face the top region, so one pin placement serves all four. The inner banks' pins are spread evenly over the full height of their edges, and their buses cross the top region from east to west on M2, M4 and M6. The SRAMs block M1 to M4, so they stand at the ends of the region: the staging SRAMs on its south edge under the media pins, and the wear SRAMs in a row on its north edge under the host pins, whose M5 and M7 wires pass over them. The middle of the region, from 49 to 129 um, is open on every layer for the router, the host registers and the bank links. Every SRAM's pins face the region's center line, and the gaps in front of the pins hold the SRAMs' own logic. With the wear SRAMs stacked in two columns above the staging SRAMs, the buses had to cross the region through the 12 um gap between the columns, and global routing kept about 31,000 tracks of overflow there (run ``top-route-1``). With the SRAMs at the ends, 22,000 tracks of overflow remained after five rip-up passes, three quarters of them between x = 450 and 500 um, at and beside the east staging and wear SRAMs (run ``top-route-2``). Wider pin gaps (30 um between the staging SRAMs, 24 and 20 um between the wear SRAMs) narrowed the strips beside the SRAMs to 22 um and doubled the overflow to 46,000 tracks (run ``top-route-3``), so the gaps are back at 10, 12 and 16 um. The top region does not hold the top's routing at its present width and cell count, and the top has no detailed route yet.
 
 Pins
 ----

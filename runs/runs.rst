@@ -204,6 +204,94 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 65,526 on the tree database
      - 908 x 175 die
+   * - ``top-place-7``
+     - 4181fa4 (RTL), a982146 (SRAMs at the region's ends)
+     - top
+     - detailed placement
+     - -49.6
+     - -76
+     - not run
+     - not run
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
+   * - ``top-cts-3``
+     - 4181fa4 (RTL), a982146 (group balance, scan reorder)
+     - top
+     - clock tree and repair
+     - -310.1 (long scan hops)
+     - -352
+     - -19.5 left, 6,384 buffers
+     - not run
+     - not run
+     - 60,591 on the tree database
+     - 908 x 175 die
+   * - ``top-cts-3b``
+     - 4181fa4 (RTL), repair of ``top-cts-3`` with the band-order reorder
+     - top
+     - clock tree repair again
+     - -17.5
+     - -49
+     - -11.4 left, 8,678 buffers
+     - not run
+     - not run
+     - 62,879 on the tree database
+     - 908 x 175 die
+   * - ``top-route-2``
+     - 4181fa4 (RTL), a982146
+     - top
+     - global route, stopped without converging
+     - n/a
+     - n/a
+     - from the tree
+     - 21,931 after five passes, 76% at x = 450 to 500 um
+     - not run
+     - 60,591 on the tree database
+     - 908 x 175 die
+   * - ``bank-route-4``
+     - 4181fa4 (RTL), a982146 (scan reorder), threshold voltage ECO of the next commits
+     - bank
+     - GDS and sign-off (``wcc_bank_s5r``)
+     - -23.9 routed (-16.6 at global route)
+     - -48 routed
+     - -49.2 at FF routed
+     - 0
+     - 0 router violations; deck clean
+     - 45,508 routed
+     - 175.5 x 171.18 die
+   * - ``top-place-8``
+     - 4181fa4 (RTL), 10535c9 (wider SRAM pin gaps)
+     - top
+     - detailed placement
+     - -285.1 (scan output 8), -27.4 on functional paths
+     - -477
+     - not run
+     - not run
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
+   * - ``top-cts-4``
+     - 4181fa4 (RTL), 10535c9
+     - top
+     - clock tree and repair
+     - -107.2 (scan output 8)
+     - -187
+     - -9.0 left, 5,163 buffers
+     - not run
+     - not run
+     - 58,786 on the tree database
+     - 908 x 175 die
+   * - ``top-route-3``
+     - 4181fa4 (RTL), 10535c9
+     - top
+     - global route, stopped without converging
+     - n/a
+     - n/a
+     - from the tree
+     - 46,291 after five passes
+     - not run
+     - 58,786 on the tree database
+     - 908 x 175 die
 
 Records
 -------
@@ -220,6 +308,8 @@ Records
 - ``bank_route_3.rst``: the bank with its grid bridged over SRAM column A, routed clean, and its sign-off.
 - ``top_bank_blockage_trial.rst``: why M6 overflowed over the inner banks, and the bank LEF copy for the top.
 - ``top_route_1.rst``: the top with its channel stages in the channels and its links buffered at their drivers, its clock tree and route.
+- ``top_route_2.rst``: the top with its SRAMs at the ends of the top region, the clock gate group balance, the scan reorder after the tree, and two global routes that do not converge.
+- ``bank_route_4.rst``: the bank with its scan chains reordered after the tree, the threshold voltage ECO, and its sign-off.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

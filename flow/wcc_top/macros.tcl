@@ -67,9 +67,9 @@ puts [format "top region %.3f to %.3f um, %.3f wide" $top_x0 $top_x1 [expr {$top
 # Put the staging SRAMs on the south edge of the top region, under the media pins, and the wear SRAMs on its
 # north edge, so that the region's middle stays open on M2 and M4 for the inner banks' buses. With both
 # stacked in a column at the center, the buses crossed the region through a 12 um gap, and global routing
-# kept about 31,000 tracks of overflow there. The gaps that the SRAM pins face hold their logic: with the
-# staging SRAMs 10 um apart, that logic spread east of them, and M6 over the east SRAM overflowed.
-set staging_gap 30.0
+# kept about 31,000 tracks of overflow there. Gaps of 30 um between the staging SRAMs and of 24 and 20 um
+# between the wear SRAMs narrowed the strips beside them and doubled the overflow.
+set staging_gap 10.0
 set staging_master [[lindex $staging_srams 0] getMaster]
 set staging_width [expr {[$staging_master getWidth] / double($dbu)}]
 put [lindex $staging_srams 0] [expr {$top_center - $staging_gap / 2 - $staging_width}] $core_y0 MY
@@ -77,8 +77,8 @@ put [lindex $staging_srams 1] [expr {$top_center + $staging_gap / 2}] $core_y0 R
 
 # Lay the wear SRAMs in a row with their pins toward the center, an inner pair facing each other and an
 # outer SRAM on each side whose pins face the back of the inner one across a gap for its logic.
-set wear_gap 24.0
-set wear_outer_gap 20.0
+set wear_gap 12.0
+set wear_outer_gap 16.0
 set wear_master [[lindex $wear_srams 0] getMaster]
 set wear_width [expr {[$wear_master getWidth] / double($dbu)}]
 set wear_height [expr {[$wear_master getHeight] / double($dbu)}]

@@ -4,35 +4,35 @@ The four-bank wear-aware durable write-combining cache of a storage-class-memory
 
 ![The top strip after placement](doc/images/top_placed.png)
 
-The picture shows the top after detailed placement in run `top-place-5` (RTL of commit 4181fa4): the four banks in a row with banks 2 and 3 mirrored, the top region between the inner banks with its wear and staging SRAMs, the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` after routing.
+The picture shows the top after detailed placement in run `top-place-7` (RTL of commit 4181fa4, flow files of commit a982146): the four banks in a row with banks 2 and 3 mirrored, the top region between the inner banks with its wear SRAMs on its north edge and its staging SRAMs on its south edge, the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` after routing.
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation (run `bank-route-3`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup, hold, slew and five clock pins' slew stay open (run `wcc_bank_s4r2`, figures in `runs/signoff.csv`). The top is placed within 5% of the period and its clock tree is built and balanced (runs `top-place-6`, `top-cts-2`), but hold repair stops at the repair's buffer limit with -129.6 ps left, and its global route does not converge: about 31,000 tracks of overflow stay in the top region's central gap between its SRAM columns (run `top-route-1`, runs/top_route_1.rst). The top has no GDS yet. The figures below come from commits 6ef7354 to aafdd42 and the flow files committed with them, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top is placed, and its clock tree is built and balanced with the groups behind its clock gates brought to one arrival and its scan chains ordered by leaf net, which cut its hold buffers from 12,588 to 5,163 (run `top-cts-4`). Its global route does not converge: with the SRAMs moved to the ends of the top region, 21,931 tracks of overflow remain after five rip-up passes, at and beside the east SRAMs, and the top region's logic stands packed in its middle after a global placement that stops at 19% overflow (runs `top-route-2` and `top-route-3`, run record Top routing 2). The top has no GDS yet, so flat timing and the top's whole sign-off have not run, and RTL freeze is not declared. The figures below come from commits 4181fa4 (RTL) to the flow files of 10535c9, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -77.2 ps after routing (1,528 endpoints) | `bank-route-3`, sign-off run `wcc_bank_s4r` (runs/bank_route_3.rst) | placement target met; open after routing |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -49.4 ps after placement with ideal clocks; 0.0 ps after the tree and repair, placement parasitics | `top-place-6`, `top-cts-2` (runs/top_route_1.rst) | placement target met; global route does not converge |
-| Hold at SS and FF | met | bank after routing: -24.3 ps at SS, -46.4 ps at FF (1,131 endpoints); top after the tree: -129.6 ps left when hold repair reached its buffer limit | `wcc_bank_s4r`, `top-cts-2` | open |
+| Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -23.9 ps after routing and the threshold voltage ECO (5 endpoints) | `bank-route-4`, sign-off run `wcc_bank_s5r` (runs/bank_route_4.rst) | placement target met; open after routing |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -49.6 ps after placement with ideal clocks; -17.5 ps after the tree and repair on that placement; the top is not routed | `top-place-7`, `top-cts-3b` (runs/top_route_2.rst) | placement target met; global route does not converge |
+| Hold at SS and FF | met | bank after routing: -25.5 ps at SS, -49.2 ps at FF (394 endpoints); top after the tree: -9.0 ps left after 5,163 hold buffers | `wcc_bank_s5r`, `top-cts-4` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
-| Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates at synthesis; 48,780 after routing, over the own check's ceiling of 44,000 | `bank-route-3`, signoff size, `make checks` | synthesis within the limit; routed count over the own ceiling |
-| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates at synthesis; 65,526 after the tree, with 12,588 hold buffers, over the own check's ceiling of 32,000 | `top-place-6`, `top-cts-2`, signoff size, `make checks` | synthesis within the limit; count after the tree over the own ceiling |
+| Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates at synthesis; 45,508 after routing, over the own check's ceiling of 44,000 | `bank-route-4`, signoff size, `make checks` | synthesis within the limit; routed count over the own ceiling |
+| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates at synthesis; 58,786 after the tree, with 5,163 hold buffers and 1,192 group delay cells, over the own check's ceiling of 32,000 | `top-cts-4`, signoff size, `make checks` | synthesis within the limit; count after the tree over the own ceiling |
 | Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3r` | open |
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
-| Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s4r` | met |
-| SLVT share | at most 25% per level | bank 5.59% routed; top 5.09% after the tree | `make checks` (runs/bank_route_3.rst, runs/top_route_1.rst) | met so far |
+| Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s5r` | met |
+| SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.65% after the tree | `make checks` (runs/bank_route_4.rst, runs/top_route_2.rst) | met so far |
 | Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the top's netlist after the tree with the routed bank's | `make checks` (runs/top_route_1.rst) | met so far |
-| Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.53% on VDD, 0.75% on VSS from the 512 stack points a net; top not computed | `wcc_bank_s4r` | bank met; top open |
-| Power | not specified | bank 44.4 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s4r` | estimate |
+| Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.45% on VDD, 0.70% on VSS from the 512 stack points a net; top not computed | `wcc_bank_s5r` | bank met; top open |
+| Power | not specified | bank 44.3 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s5r` | estimate |
 | Halt after a warning | within 5 core cycles | checked in every cycle of a write burst | bench `+test=warn` | met at RTL |
 | Coverage | 90% of lines and branches | top 100% and 99.48%, bank 100% and 100% | signoff coverage (doc/testbench.rst) | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, bank 28/30 and 20/20 | signoff mutants in CI | met |
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top region's SRAM columns stand in the path of the east-west traffic between the inner banks' pin edges and the router, and the top's global route leaves about 31,000 tracks of overflow in the gap between them; moving them to the north and south ends of the top region is the next floorplan change. Global placement of the top stops near 18% overflow and reverts to its best iteration, and the channel stages are laid out in their channels by script afterwards, since a fence diverged (runs/top_route_1.rst). The top's ungated registers arrive about 79 ps before its gated ones, which the balance cannot move apart, and most of the top's 8,627 hold misses after the tree are scan inputs; hold repair reaches its buffer limit. The global router takes a hard macro's M5 obstruction as a loss of M6 tracks above it, so the top reads a copy of the bank's LEF without it and blocks M5 by routing blockages instead (runs/top_bank_blockage_trial.rst). The routed repair stage (`make bank-repair`) now routes only the changed nets in its global route, but its detailed route still reported 1.2 million violations in its first pass on `bank-route-3` and was stopped. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay well above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's global route does not converge on either floorplan tried: 21,931 tracks of overflow after five rip-up passes with the SRAMs at the ends of the top region and 10 um pin gaps, and 46,291 with wider gaps, which were then taken back (run record Top routing 2). Global placement of the top stops near 19% overflow and reverts to its best iteration, which leaves the top region's logic packed in its middle, and the channel stages are laid out in their channels by script afterwards, since a fence diverged. The top region (140 um) holds 59,000 cells after the tree against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the tree of `top-cts-3` the host intake registers sat at the late end and missed hold by 94 ps at the slow corner before repair; whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die, which hold repair covers with delay cells. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`), which could place hold and slew buffers on the routed bank, still reroutes far more than the changed nets and was stopped on `bank-route-3`. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
@@ -63,6 +63,7 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Ve
 | `make model` | Runs both protocol models (about 3 minutes) |
 | `make bank-place` | Synthesizes, floorplans and places the bank into `build/wcc_bank/` |
 | `make bank-cts`, `bank-route`, `bank-final`, `bank-views` | Builds the bank's clock tree, routing, GDS and routed views, each from the stage before |
+| `make bank-vt-eco`, `top-vt-eco` | Swaps cell flavours on the routed level for setup and hold, which moves no wire, and writes its final database and GDS again |
 | `make bank-repair` | Repairs the routed bank with extracted parasitics and routes the changed nets again; its detailed route does not converge yet (runs/bank_route_3.rst) |
 | `make bank-views-placed` | Writes the bank's LEF and Liberty views from its placed database into `build/views/` |
 | `make top-place` | Synthesizes, floorplans and places the top into `build/wcc_top/` |
