@@ -292,6 +292,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 58,786 on the tree database
      - 908 x 175 die
+   * - ``top-place-9``
+     - 4181fa4 (RTL), 6e2c6c9, ``GPL_ROUTABILITY_DRIVEN = 0``
+     - top
+     - global placement only, trial
+     - n/a
+     - n/a
+     - not run
+     - diverged at 19.3% placement overflow
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
 
 Records
 -------

@@ -75,6 +75,8 @@ The tree of ``top-cts-4``, on the placement with the wider gaps, was built with 
    * - After repair
      - setup -107.2 ps (TNS -186.9 ps), hold -9.0 ps, 58,786 cells
 
+All 22 scan chains shift through the netlist of this tree database together with the routed bank of ``bank-route-4``, both with their chains reordered (``make check-scan-shift``, 3,434 edges, every bit compared equal). The SLVT share is 5.65%, and the cell count (58,786, and 240,818 for the design) exceeds the own ceilings of 32,000 and 208,000.
+
 The setup miss is the scan output of chain 8 in functional mode, which runs from bank 2's west edge across bank 1 and bank 0 to the west edge. It was already the worst path after placement (-285.1 ps), where the functional paths missed by at most 27.4 ps (bank 0 into its channel stage). ``top-place-7`` ended at -49.6 ps.
 
 The reorder of ``top-cts-3`` visited the groups nearest first, which left far groups to the end of a chain, and the hops back to them missed setup by up to 317 ps (``u_channel3.u_response.q[337]``, scan input). The reorder now visits the groups in the stitch's own band order, and ``make top-cts-resume`` applies it again from the balanced tree. The balance loop of the bank pins and zones took 31 rounds, correcting only the largest miss each round. It now corrects every early branch in a round.
@@ -104,6 +106,6 @@ The overflow left the middle of the top region. It now sits at the SRAMs: south 
 
 ``top-place-8`` widened the staging gap to 30 um and the wear SRAMs' gaps to 24 and 20 um, which left 22 um between the SRAMs and the inner banks. Its global route (``top-route-3``, from the tree of ``top-cts-4``) had 46,291 tracks of overflow after five rip-up passes, twice that of ``top-route-2``: 22,000 south of y = 50 um, 13,000 between y = 75 and 100 um, and again three quarters between x = 450 and 500 um. It was stopped, and the gaps are back at 10, 12 and 16 um.
 
-The placement picture of ``top-place-7`` (doc/images/top_placed.png) shows the top region's logic packed in a block in the middle and around the staging SRAMs' gap, while the strips beside the SRAMs and between the wear SRAMs stay nearly empty. Global placement stopped at 19.4% overflow and reverted to its best iteration, so the cells stood on top of each other in that block and detailed placement only spread them locally. The overflow follows that block.
+The placement picture of ``top-place-7`` (doc/images/top_placed.png) shows the top region's logic packed in a block in the middle and around the staging SRAMs' gap, while the strips beside the SRAMs and between the wear SRAMs stay nearly empty. Global placement stopped at 19.4% overflow and reverted to its best iteration, so the cells stood on top of each other in that block and detailed placement only spread them locally. The overflow follows that block. A trial of the same floorplan without routability-driven placement (``top-place-9``, ``GPL_ROUTABILITY_DRIVEN = 0``, stopped after global placement) diverged the same way: at iteration 340 the wire length rose by 28.6% within ten iterations (GPL-0324), and the placer went back to iteration 327 at 19.3% overflow. So the divergence does not come from the routability loop. The top's 8,503 um2 of cells would fit in the top region alone at the target density of 0.60, and the divergence most likely sets in where the placer pushes cells out of the packed block toward the channels, across the banks, which have no rows. That was not traced.
 
 Neither floorplan routes. The top region, 140 um wide, holds 59,000 cells after the tree against the 16,000 planned, and the buses of all four banks meet in it. What is open for the next placement is a global placement that converges in the top region, so that its logic also fills the strips beside the SRAMs, and for the next floorplan a wider top region or SRAMs outside the path of the buses altogether. Carrying the outer banks' data in two beats has no room in their 12-cycle write acknowledgement (Specification, Top).

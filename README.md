@@ -23,7 +23,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
 | Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s5r` | met |
 | SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.65% after the tree | `make checks` (runs/bank_route_4.rst, runs/top_route_2.rst) | met so far |
-| Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the top's netlist after the tree with the routed bank's | `make checks` (runs/top_route_1.rst) | met so far |
+| Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the top's netlist after the tree, with the chains reordered by leaf net at both levels, and the routed bank's netlist | `make checks` on `top-cts-4` with `bank-route-4` (runs/top_route_2.rst) | met so far |
 | Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.45% on VDD, 0.70% on VSS from the 512 stack points a net; top not computed | `wcc_bank_s5r` | bank met; top open |
 | Power | not specified | bank 44.3 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s5r` | estimate |
 | Halt after a warning | within 5 core cycles | checked in every cycle of a write burst | bench `+test=warn` | met at RTL |
@@ -32,7 +32,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's global route does not converge on either floorplan tried: 21,931 tracks of overflow after five rip-up passes with the SRAMs at the ends of the top region and 10 um pin gaps, and 46,291 with wider gaps, which were then taken back (run record Top routing 2). Global placement of the top stops near 19% overflow and reverts to its best iteration, which leaves the top region's logic packed in its middle, and the channel stages are laid out in their channels by script afterwards, since a fence diverged. The top region (140 um) holds 59,000 cells after the tree against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the tree of `top-cts-3` the host intake registers sat at the late end and missed hold by 94 ps at the slow corner before repair; whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die, which hold repair covers with delay cells. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`), which could place hold and slew buffers on the routed bank, still reroutes far more than the changed nets and was stopped on `bank-route-3`. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's global route does not converge on either floorplan tried: 21,931 tracks of overflow after five rip-up passes with the SRAMs at the ends of the top region and 10 um pin gaps, and 46,291 with wider gaps, which were then taken back (run record Top routing 2). Global placement of the top diverges near 19% overflow and reverts to its best iteration, with routability-driven placement or without it (trial `top-place-9`), which leaves the top region's logic packed in its middle, and the channel stages are laid out in their channels by script afterwards, since a fence diverged. The top region (140 um) holds 59,000 cells after the tree against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the tree of `top-cts-3` the host intake registers sat at the late end and missed hold by 94 ps at the slow corner before repair; whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die, which hold repair covers with delay cells. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`), which could place hold and slew buffers on the routed bank, still reroutes far more than the changed nets and was stopped on `bank-route-3`. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
