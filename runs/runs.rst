@@ -303,6 +303,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 42,904 at synthesis
      - 908 x 175 die
+   * - ``top-place-10``
+     - 4181fa4 (RTL), 6e2c6c9, ``PLACE_DENSITY = 0.80``
+     - top
+     - global placement only, trial
+     - n/a
+     - n/a
+     - not run
+     - stopped at 19.2% placement overflow
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
 
 Records
 -------

@@ -106,6 +106,6 @@ The overflow left the middle of the top region. It now sits at the SRAMs: south 
 
 ``top-place-8`` widened the staging gap to 30 um and the wear SRAMs' gaps to 24 and 20 um, which left 22 um between the SRAMs and the inner banks. Its global route (``top-route-3``, from the tree of ``top-cts-4``) had 46,291 tracks of overflow after five rip-up passes, twice that of ``top-route-2``: 22,000 south of y = 50 um, 13,000 between y = 75 and 100 um, and again three quarters between x = 450 and 500 um. It was stopped, and the gaps are back at 10, 12 and 16 um.
 
-The placement picture of ``top-place-7`` (doc/images/top_placed.png) shows the top region's logic packed in a block in the middle and around the staging SRAMs' gap, while the strips beside the SRAMs and between the wear SRAMs stay nearly empty. Global placement stopped at 19.4% overflow and reverted to its best iteration, so the cells stood on top of each other in that block and detailed placement only spread them locally. The overflow follows that block. A trial of the same floorplan without routability-driven placement (``top-place-9``, ``GPL_ROUTABILITY_DRIVEN = 0``, stopped after global placement) diverged the same way: at iteration 340 the wire length rose by 28.6% within ten iterations (GPL-0324), and the placer went back to iteration 327 at 19.3% overflow. So the divergence does not come from the routability loop. The top's 8,503 um2 of cells would fit in the top region alone at the target density of 0.60, and the divergence most likely sets in where the placer pushes cells out of the packed block toward the channels, across the banks, which have no rows. That was not traced.
+The placement picture of ``top-place-7`` (doc/images/top_placed.png) shows the top region's logic packed in a block in the middle and around the staging SRAMs' gap, while the strips beside the SRAMs and between the wear SRAMs stay nearly empty. Global placement stopped at 19.4% overflow and reverted to its best iteration, so the cells stood on top of each other in that block and detailed placement only spread them locally. The overflow follows that block. A trial of the same floorplan without routability-driven placement (``top-place-9``, ``GPL_ROUTABILITY_DRIVEN = 0``, stopped after global placement) diverged the same way: at iteration 340 the wire length rose by 28.6% within ten iterations (GPL-0324), and the placer went back to iteration 327 at 19.3% overflow. So the divergence does not come from the routability loop. The top's 8,503 um2 of cells would fit in the top region alone at the target density of 0.60, and the divergence most likely sets in where the placer pushes cells out of the packed block toward the channels, across the banks, which have no rows. That was not traced. A second trial at a target density of 0.80 (``top-place-10``, routability-driven, stopped after global placement) also ended at 19.2% overflow. Since the top's cells would fit at either density, the overflow that stays is most likely the outer banks' channel stages and link cells, which global placement holds over the banks between their two ends, and which ``channel_pull.tcl`` moves only afterwards. Placing those cells in their channels before global placement is the next trial.
 
 Neither floorplan routes. The top region, 140 um wide, holds 59,000 cells after the tree against the 16,000 planned, and the buses of all four banks meet in it. What is open for the next placement is a global placement that converges in the top region, so that its logic also fills the strips beside the SRAMs, and for the next floorplan a wider top region or SRAMs outside the path of the buses altogether. Carrying the outer banks' data in two beats has no room in their 12-cycle write acknowledgement (Specification, Top).
