@@ -64,32 +64,32 @@ Macros
      - Pin edge
    * - ``u_bank0``, ``u_bank1``
      - R0
-     - 12, 2.16 and 197.5, 2.16
+     - 12, 2.16 and 199.5, 2.16
      - east
    * - ``u_bank2``, ``u_bank3``
      - MY
-     - 513, 2.16 and 698.5, 2.16
+     - 515, 2.16 and 702.5, 2.16
      - west
    * - Staging SRAMs (``fakeram7_64x256``)
      - MY and R0
-     - 406.75, 2.16 and 450, 2.16
-     - toward a 10 um central gap
+     - 389, 2.16 and 467.75, 2.16
+     - toward the center, each 14 um from its inner bank
    * - Wear SRAMs (``fakeram7_256x32``)
      - MY (west pair), R0 (east pair)
-     - 406.28, 430.64, 451 and 475.36, all at 131.328
-     - toward the center, the inner pair across a 12 um gap and each outer one across a 16 um gap
+     - 389, 409.36, 472.28 and 492.64, all at 131.328
+     - toward the center, the SRAM beside each lane across a 12 um gap to the back of the other
    * - ``u_sensor``
      - R0
-     - 881.52, 93.168
+     - 885.504, 93.168
      - west
 
 A soft placement blockage covers the east end (``TOP_BLOCKED_ENDS``), so that the top's own logic stays out of it during global placement while repair and clock buffers can still be placed there. The clock trunk hook removes it before the tree is built. The west strip is left open for the APB slave beside its pins.
 
-Each outer bank's channel stage belongs in its channel, but the timing-driven placer put the west stage's whole response half and half of its evict half in the top region, 190 um from the rest of the stage (run ``top-place-5``). The stage's clock gates then drove registers on both sides of bank 1, and the tree left 665 ps of skew between them. A fence in global placement diverged (GPL-0305). So ``flow/wcc_top/channel_pull.tcl`` runs right after global placement, ahead of the scan stitch, and lays every cell of ``u_channel0`` and ``u_channel3`` out again in its channel's rows, evenly and in the order of the cells' height. The stage fills about half of the channel's rows, and detailed placement legalizes it there. Moving only the stray cells at their own height left bands of the channel too full to legalize (DPL-0036).
+Each outer bank's channel stage belongs in its channel, but the timing-driven placer put the west stage's whole response half and half of its evict half in the top region, 190 um from the rest of the stage (run ``top-place-5``). The stage's clock gates then drove registers on both sides of bank 1, and the tree left 665 ps of skew between them. A fence in global placement diverged (GPL-0305). So ``flow/wcc_top/channel_place.tcl`` lays every cell of ``u_channel0`` and ``u_channel3`` out in its channel's rows before global placement, evenly and in the order of the height of the bank pins on its nets (a cell without one takes the mean height of the stage cells that it shares nets with). The cells stay FIRM through global placement, and ``flow/wcc_top/channel_pull.tcl`` releases them afterwards, ahead of the scan stitch. The stage fills about half of the channel's rows, and detailed placement legalizes it there. Moving only the stray cells at their own height left bands of the channel too full to legalize (DPL-0036).
 
 Every link between a channel stage and the top region crosses an inner bank, about 190 um of M6, which a channel flip-flop cannot drive within the slew limit. Left to slew repair, each link got about four buffers along the wire, nearly 7,000 in all, most of them over the banks, where no rows are, and detailed placement could not legalize them. Before slew repair, ``flow/wcc_top/link_buffers.tcl`` removes the buffers that global placement's own repair left over the banks and drives each link with one ``BUFx6f`` beside its driver (``TOP_LINK_BUFFER``), in the channel for the links toward the top region and in the top region for those toward the channel. Slew repair then found 316 misses and added 484 buffers (run ``top-place-6``). The flow estimates signal wires with the average of M4 to M6 (``flow/wcc_top/parasitics.tcl``) in place of the platform's M2 to M7, because the top's long nets run on M6. Before each detailed placement, ``flow/wcc_top/bank_evacuate.tcl`` moves any cell that repair left over a bank to the nearest rows east or west of it, at its own height.
 
-Every bank's pins face the top region, so one pin placement serves all four. The inner banks' pins are spread evenly over the full height of their edges, and their buses cross the top region from east to west on M2, M4 and M6. The SRAMs block M1 to M4, so they stand at the ends of the region: the staging SRAMs on its south edge under the media pins, and the wear SRAMs in a row on its north edge under the host pins, whose M5 and M7 wires pass over them. The middle of the region, from 49 to 129 um, is open on every layer for the router, the host registers and the bank links. Every SRAM's pins face the region's center line, and the gaps in front of the pins hold the SRAMs' own logic. With the wear SRAMs stacked in two columns above the staging SRAMs, the buses had to cross the region through the 12 um gap between the columns, and global routing kept about 31,000 tracks of overflow there (run ``top-route-1``). With the SRAMs at the ends, 22,000 tracks of overflow remained after five rip-up passes, three quarters of them between x = 450 and 500 um, at and beside the east staging and wear SRAMs (run ``top-route-2``). Wider pin gaps (30 um between the staging SRAMs, 24 and 20 um between the wear SRAMs) narrowed the strips beside the SRAMs to 22 um and doubled the overflow to 46,000 tracks (run ``top-route-3``), so the gaps are back at 10, 12 and 16 um. The top region does not hold the top's routing at its present width and cell count, and the top has no detailed route yet.
+Every bank's pins face the top region, so one pin placement serves all four. The inner banks' pins are spread evenly over the full height of their edges, and their buses cross the top region from east to west on M2, M4 and M6. About 5,400 nets cross the region's middle and about 3,200 its edges (from the nets' bounding boxes on the placement of ``top-place-12``). The SRAMs block M1 to M4, so they stand at the north and south ends of the region, beside its east and west edges, and leave the middle columns, from 422 to 468 um, open on every layer over the full height. A 14 um lane (``TOP_SRAM_LANE``) between each SRAM and its inner bank carries the turns of the roughly 500 bank pins beside the SRAM on M3 and M5, about 510 tracks. Every SRAM's pins face the region's center, and the gap in front of the pins holds the SRAM's own logic. With the wear SRAMs stacked in two columns above the staging SRAMs, the buses had to cross the region through the 12 um gap between the columns, and global routing kept about 31,000 tracks of overflow there (run ``top-route-1``). With both SRAM rows in the middle columns, 22,000 tracks of overflow remained after five rip-up passes, in the middle band and over the SRAMs, where only M6 runs east and west (run ``top-route-2``), and wider pin gaps doubled it (run ``top-route-3``). With the SRAMs beside the lanes and the cells spread at a target density of 0.45, a trial global route before the tree left 373 tracks of overflow after five passes, against 1,147 for the middle rows at the same density (run record Top routing 3).
 
 Pins
 ----

@@ -56,4 +56,4 @@ The sensor's warning halts intake within five core cycles and starts a flush of 
 Test
 ----
 
-In ``shift`` mode, hold ``scan_mode`` and ``scan_en`` at 1 and shift at up to 100 MHz. There are 22 chains, four in each bank and six at the top, with their ports ``scan_in[21:0]`` and ``scan_out[21:0]`` on the west edge. Chain 21 is clocked by ``apb_clk`` and the others by ``clk``. In functional mode tie ``scan_mode`` and ``scan_en`` to 0.
+In ``shift`` mode, hold ``scan_mode`` and ``scan_en`` at 1 and shift at up to 100 MHz. There are 22 chains, four in each bank and six at the top, with their ports ``scan_in[21:0]`` and ``scan_out[21:0]`` on the west edge. Chain 21 is clocked by ``apb_clk`` and the others by ``clk``. In functional mode tie ``scan_mode`` and ``scan_en`` to 0. The scan outputs are then held at 0 and carry no timing path.

@@ -326,4 +326,4 @@ The sensor ``power_fail_sensor`` (instance ``u_sensor``) is clocked by ``apb_clk
 Scan
 ----
 
-With ``scan_mode`` 1 the reset synchronizers are bypassed and the clock gates are held open. With ``scan_en`` 1 as well, every flip-flop shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 are four chains of each bank (bank ``b`` has chains ``4b`` to ``4b+3``), chains 16 to 20 are the top's ``clk`` chains and chain 21 is its ``apb_clk`` chain. In functional mode both are 0.
+With ``scan_mode`` 1 the reset synchronizers are bypassed and the clock gates are held open. With ``scan_en`` 1 as well, every flip-flop shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 are four chains of each bank (bank ``b`` has chains ``4b`` to ``4b+3``), chains 16 to 20 are the top's ``clk`` chains and chain 21 is its ``apb_clk`` chain. In functional mode both are 0, and every ``scan_out`` bit is held at 0, because the layout gates each chain's end with ``scan_mode`` beside its pin.

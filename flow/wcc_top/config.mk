@@ -76,6 +76,7 @@ export PRE_TAPCELL_TCL = $(TOP_FLOW)/keepouts.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/bumps.tcl
 export MACRO_ROWS_HALO_X = 2
+export TOP_SRAM_LANE = 14
 export MACRO_ROWS_HALO_Y = 2
 
 # routing layers
@@ -91,6 +92,7 @@ export SCAN_FLOP_REPLACE = SDFHx\1_ASAP7_75t_\2
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_ENABLE_PIN = SE
 export SCAN_IN_PIN = SI
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/channel_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/channel_pull.tcl
 export SCAN_CHAINS = 16 core_clk 17 core_clk 18 core_clk 19 core_clk 20 core_clk 21 apb_clk
 export SCAN_IN_PORT = scan_in
@@ -100,7 +102,10 @@ export SCAN_BIN_UM = 10
 export SCAN_NO_END_PATTERN = *meta*
 
 # placement
-export PLACE_DENSITY = 0.60
+# The top region's cells fill about 40% of its rows before the tree. At a target density of 0.60 global
+# placement packed them into the region's middle, and global routing overflowed there (run top-route-4).
+# At 0.45 they spread over the whole region, the strips beside the SRAMs included.
+export PLACE_DENSITY = 0.45
 
 # Strip ends kept free of the top's logic during global placement
 # Before the channel stages were pulled into their channels, global placement with only the east end
@@ -111,6 +116,11 @@ export TOP_BLOCKED_ENDS ?= east
 # Global placement stops at 10% overflow by default, which leaves cells of the outer banks' buses
 # over the inner banks, half a bank from the nearest row. Run it further so that they reach the channels.
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.05
+
+# Timing-driven global placement weights nets by a trial repair and keeps its buffers. On the links across
+# the inner banks that left about 3,700 buffers over the banks, where no rows are. Its repair is only a
+# trial here, and slew repair adds the buffers later.
+export GPL_KEEP_OVERFLOW = 0
 
 # A strong buffer beside the driver of every link between a channel stage and the top region, ahead of
 # slew repair (link_buffers.tcl)
@@ -156,9 +166,12 @@ export TOP_BANK_SLOW_LIB = $(BANK_VIEWS)/wcc_bank_SS.lib
 
 # global route
 # Over the banks, M6 is the only east-west layer, and the outer banks' links fill most of its tracks there.
-# The router keeps 10% of M6 in reserve, and more on the lower layers, where the top region's pins are.
+# The top region's own east-west traffic is bounded by its height, and about 5,400 nets cross its middle.
+# With the SRAMs in the middle columns and half of M2 and 30% of M4 in reserve, that cut held about 6,000
+# tracks, and global routing overflowed there. M2 to M5 keep the reserves with which the bank routes clean
+# (15% on the horizontal layers, 25% on the vertical ones).
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW_DIR)/grt_layers.tcl
-export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.1 M7 0.2
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.1 M7 0.2
 
 # The flow's repair after global routing legalizes with the default limit of 500 sites, which cannot move a
 # buffer from over a bank to a row. Setup and hold are repaired after the tree and on the routed block.

@@ -83,7 +83,12 @@ foreach {stage inner} {u_channel0 1 u_channel3 2} {
 
     # split the net behind its driver
     set driver_inst [$driver getInst]
-    set input [odb::dbNet_create $block "${name}_link"]
+    # name the driver's side uniquely, since a net that reaches both channels is split twice
+    set input_name "${name}_link"
+    if {[$block findNet $input_name] ne "NULL"} {
+      set input_name "${name}_link_$inserted"
+    }
+    set input [odb::dbNet_create $block $input_name]
     set buffer [odb::dbInst_create $block $master "link_buffer_$inserted"]
     $driver disconnect
     $driver connect $input

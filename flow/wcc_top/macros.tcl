@@ -61,35 +61,35 @@ foreach inst $banks x $bank_x orientation $bank_orientation {
 # top region between bank 1 and bank 2
 set top_x0 [expr {[[[lindex $banks 1] getBBox] xMax] / double($dbu)}]
 set top_x1 [expr {[[[lindex $banks 2] getBBox] xMin] / double($dbu)}]
-set top_center [expr {($top_x0 + $top_x1) / 2.0}]
 puts [format "top region %.3f to %.3f um, %.3f wide" $top_x0 $top_x1 [expr {$top_x1 - $top_x0}]]
 
-# Put the staging SRAMs on the south edge of the top region, under the media pins, and the wear SRAMs on its
-# north edge, so that the region's middle stays open on M2 and M4 for the inner banks' buses. With both
-# stacked in a column at the center, the buses crossed the region through a 12 um gap, and global routing
-# kept about 31,000 tracks of overflow there. Gaps of 30 um between the staging SRAMs and of 24 and 20 um
-# between the wear SRAMs narrowed the strips beside them and doubled the overflow.
-set staging_gap 10.0
+# Put the SRAMs at the north and south ends of the top region, beside its east and west edges, a pin
+# lane away from the inner banks, and leave the region's middle columns open on every layer. The bank pins
+# run the full height of both edges, and about 5,400 nets cross the region's middle from east to west.
+# With both SRAM rows in the middle columns (10 um between the staging SRAMs, 12 and 16 um between the
+# wear SRAMs), the nets of the bank pins beside them had only M6 over the SRAMs, and global routing kept
+# over 20,000 tracks of overflow there (runs top-route-2 and 4). Each lane carries the turns of the
+# roughly 500 bank pins beside an SRAM on M3 and M5, about 510 tracks at 14 um.
+set lane $::env(TOP_SRAM_LANE)
 set staging_master [[lindex $staging_srams 0] getMaster]
 set staging_width [expr {[$staging_master getWidth] / double($dbu)}]
-put [lindex $staging_srams 0] [expr {$top_center - $staging_gap / 2 - $staging_width}] $core_y0 MY
-put [lindex $staging_srams 1] [expr {$top_center + $staging_gap / 2}] $core_y0 R0
+put [lindex $staging_srams 0] [expr {$top_x0 + $lane}] $core_y0 MY
+put [lindex $staging_srams 1] [expr {$top_x1 - $lane - $staging_width}] $core_y0 R0
 
-# Lay the wear SRAMs in a row with their pins toward the center, an inner pair facing each other and an
-# outer SRAM on each side whose pins face the back of the inner one across a gap for its logic.
+# Lay the wear SRAMs two on each side with their pins toward the center. The SRAM beside each lane
+# faces the back of the other one across a gap for its logic.
 set wear_gap 12.0
-set wear_outer_gap 16.0
 set wear_master [[lindex $wear_srams 0] getMaster]
 set wear_width [expr {[$wear_master getWidth] / double($dbu)}]
 set wear_height [expr {[$wear_master getHeight] / double($dbu)}]
 set track_grid 0.048
 set wear_y [expr {floor(($core_y1 - $wear_height) / $track_grid) * $track_grid}]
-set inner_west [expr {$top_center - $wear_gap / 2 - $wear_width}]
-set inner_east [expr {$top_center + $wear_gap / 2}]
-put [lindex $wear_srams 0] [expr {$inner_west - $wear_outer_gap - $wear_width}] $wear_y MY
-put [lindex $wear_srams 1] $inner_west $wear_y MY
-put [lindex $wear_srams 2] $inner_east $wear_y R0
-put [lindex $wear_srams 3] [expr {$inner_east + $wear_width + $wear_outer_gap}] $wear_y R0
+set west_outer [expr {$top_x0 + $lane}]
+set east_outer [expr {$top_x1 - $lane - $wear_width}]
+put [lindex $wear_srams 0] $west_outer $wear_y MY
+put [lindex $wear_srams 1] [expr {$west_outer + $wear_width + $wear_gap}] $wear_y MY
+put [lindex $wear_srams 2] [expr {$east_outer - $wear_width - $wear_gap}] $wear_y R0
+put [lindex $wear_srams 3] $east_outer $wear_y R0
 
 # Center the sensor in the east end. Its ground pin goes under a VSS strap of the M8 grid in pdn.tcl,
 # whose straps repeat every 10.8 um with VDD 2.7 um and VSS 8.1 um above the core's south edge.
