@@ -33,7 +33,7 @@ Check details
 
 The SLVT share and the cell counts are taken from the database, where the flow's repair has added its buffers. At the top, the cell count in all adds the bank database's cells once for each bank instance.
 
-The scan shift check traces each chain from ``scan_in[i]`` through buffers, inverters, scan flops and, at the top, the bank instances, whose chains come from the bank database. A fork, a break, a loop or a chain that ends on another port fails the trace. It writes the netlist from the database and simulates it in Icarus with the kit's RVT cell models, to which the LVT and SLVT cells are renamed. Every flip-flop has 20 ps added from clock to output, because the zero-delay clock tree would otherwise let a register on a deeper branch sample its neighbour's new value. Every macro other than the bank is a stub whose outputs are unknown, so a chain that depends on an SRAM or the sensor fails. The shift clock runs at 100 MHz on every clock port that reaches a chain.
+The scan shift check traces each chain from ``scan_in[i]`` through buffers, inverters, scan flops and, at the top, the bank instances, whose chains come from the bank database. It passes a two-input AND whose other input is ``scan_mode`` like a buffer, since the mode is held at 1 while the chains shift, which is how the top gates its scan outputs. With the other input of ``scan_out_gate_0`` moved to ``scan_en`` on a copy of the tree database of ``top-cts-5``, the trace failed as it should (chain 0 forks or breaks after 2,560 flops). A fork, a break, a loop or a chain that ends on another port fails the trace. It writes the netlist from the database and simulates it in Icarus with the kit's RVT cell models, to which the LVT and SLVT cells are renamed. Every flip-flop has 20 ps added from clock to output, because the zero-delay clock tree would otherwise let a register on a deeper branch sample its neighbour's new value. Every macro other than the bank is a stub whose outputs are unknown, so a chain that depends on an SRAM or the sensor fails. The shift clock runs at 100 MHz on every clock port that reaches a chain.
 
 The reset bench is ``tb/reset_x/wcc_reset_x_tb.sv``, with its own models of the sensor (``tb/reset_x/power_fail_sensor.v``, warning unknown until the core reset ends) and of the integrated clock gate (``tb/reset_x/icg_model.v``). The SRAM models are those of ``macros/fakeram``. ``scan_en`` and ``scan_mode`` are held at 0, as the chip holds them in functional mode. After release the valid, ready, select and enable inputs go idle, and the payload inputs stay unknown. The watched outputs are ``host_req_ready``, ``host_rsp_valid``, ``media_wr_valid``, ``apb_pready`` and ``apb_pslverr`` at the ports, the wear table's ``init_done``, and each bank's ``req_credit``, ``rsp_valid``, ``evict_valid``, ``ctrl_ready``, ``ctrl_swept`` and ``ctrl_empty``. The bench also fails if ``host_req_ready`` has not risen 300 cycles after the core reset. It tests for unknown bits by reduction, because Icarus 13 gives ``$isunknown`` of a concatenation as 1 even when every bit is known.
 

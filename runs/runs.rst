@@ -314,6 +314,94 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 42,904 at synthesis
      - 908 x 175 die
+   * - ``top-place-11``
+     - 4181fa4 (RTL), channel stages held in their channels, ``GPL_KEEP_OVERFLOW = 0``
+     - top
+     - global placement, stopped
+     - n/a
+     - n/a
+     - not run
+     - diverged near 19.5% placement overflow
+     - not run
+     - 42,904 at synthesis
+     - 908 x 175 die
+   * - ``top-place-12``
+     - 4181fa4 (RTL), as 11 without timing-driven placement, density 0.60
+     - top
+     - placement, tree
+     - -1,008 after placement (bank 3 reset pin); -234 after the tree
+     - -676
+     - -11.0 after 5,754 buffers
+     - diverged at placement; see ``top-route-4``
+     - not run
+     - 60,986 on the tree database
+     - 908 x 175 die
+   * - ``top-route-4``
+     - 4181fa4 (RTL), ``top-place-12`` with the bank's layer reserves
+     - top
+     - global route, stopped
+     - n/a
+     - n/a
+     - from the tree
+     - 27,708 after five passes (worst 10,142 gcells)
+     - not run
+     - 60,986
+     - 908 x 175 die
+   * - ``top-place-13``
+     - 4181fa4 (RTL), as 11 at density 0.45
+     - top
+     - placement; tree stopped (DPL-0036 in the west channel)
+     - -556 in placement repair (``scan_out[15]``)
+     - n/a
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 908 x 175 die
+   * - ``top-place-14``
+     - 4181fa4 (RTL), as 13 with scan output gates and rows shared by area
+     - top
+     - placement, trial global route; tree stopped (DPL-0036)
+     - -96.2 (bank 0 reset pin)
+     - -96
+     - not run
+     - 1,147 after five passes, before the tree
+     - not run
+     - n/a
+     - 908 x 175 die
+   * - ``top-place-15``
+     - 4181fa4 (RTL), 9741f69: SRAMs beside the region's edges
+     - top
+     - placement, trial global route
+     - -11.0 (bank 0 reset pin)
+     - -11
+     - not run
+     - 373 after five passes, before the tree
+     - not run
+     - n/a
+     - 908 x 175 die
+   * - ``top-cts-5``
+     - 4181fa4 (RTL), 9741f69
+     - top
+     - clock tree and repair
+     - +0.4
+     - 0
+     - -6.8 left, 5,429 buffers
+     - n/a
+     - not run
+     - 60,458 on the tree database
+     - 908 x 175 die
+   * - ``top-route-5``
+     - 4181fa4 (RTL), 9741f69
+     - top
+     - global route, in its rip-up passes
+     - n/a
+     - n/a
+     - from the tree
+     - 2,270 after five passes
+     - not run
+     - 60,458
+     - 908 x 175 die
 
 Records
 -------
@@ -332,6 +420,7 @@ Records
 - ``top_route_1.rst``: the top with its channel stages in the channels and its links buffered at their drivers, its clock tree and route.
 - ``top_route_2.rst``: the top with its SRAMs at the ends of the top region, the clock gate group balance, the scan reorder after the tree, and two global routes that do not converge.
 - ``bank_route_4.rst``: the bank with its scan chains reordered after the tree, the threshold voltage ECO, and its sign-off.
+- ``top_route_3.rst``: the top's global placement stop, its channel stages placed before global placement, the scan output gates, and the SRAMs moved beside the top region's edges, which cut the global route's overflow tenfold.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

@@ -37,6 +37,29 @@ proc only_output {inst} {
   error "[$inst getName] has no output"
 }
 
+# Tell whether a cell is a scan output gate, an AND whose other input is the scan mode port
+# The mode is held at 1 while the chains shift, so the gate passes the chain like a buffer.
+proc mode_gate {inst iterm} {
+  if {![string match AND2x* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {$other eq $iterm || ![$other isInputSignal]} {
+      continue
+    }
+    set net [$other getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $::env(SCAN_MODE_PORT)} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Return the scan targets that a net reaches through buffers and inverters, each as
 # {kind terminal inversions}, where kind is flop, macro or port.
 proc scan_targets {net inversions depth} {
@@ -62,6 +85,9 @@ proc scan_targets {net inversions depth} {
       lappend found [list macro $iterm $inversions]
     } else {
       set kind [pass_kind $master]
+      if {$kind eq "" && [mode_gate $inst $iterm]} {
+        set kind buffer
+      }
       if {$kind ne ""} {
         set out [[only_output $inst] getNet]
         if {$out ne "NULL"} {

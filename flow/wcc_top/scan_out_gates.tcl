@@ -3,7 +3,8 @@
 # Gate every scan output with scan_mode, beside its pin
 # In functional mode scan_mode is held low, so the scan outputs stay low and carry no path. Ungated,
 # the chain ends of banks 2 and 3 drove their pins on the west edge across three banks within a
-# functional cycle and missed setup by up to 634 ps after the tree (run top-place-12).
+# functional cycle, which missed setup by 107 ps after the tree (run top-cts-4) and by 556 ps in the
+# placement repair of run top-place-13.
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set mode_net [[$block findBTerm scan_mode] getNet]

@@ -4,25 +4,25 @@ The four-bank wear-aware durable write-combining cache of a storage-class-memory
 
 ![The top strip after placement](doc/images/top_placed.png)
 
-The picture shows the top after detailed placement in run `top-place-7` (RTL of commit 4181fa4, flow files of commit a982146): the four banks in a row with banks 2 and 3 mirrored, the top region between the inner banks with its wear SRAMs on its north edge and its staging SRAMs on its south edge, the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` after routing.
+The picture shows the top after detailed placement in run `top-place-15` (RTL of commit 4181fa4, flow files of commit 9741f69): the four banks in a row with banks 2 and 3 mirrored, the top region between the inner banks with its wear SRAMs on its north edge and its staging SRAMs on its south edge, each pair beside the region's east and west edges, the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` after routing.
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top is placed, and its clock tree is built and balanced with the groups behind its clock gates brought to one arrival and its scan chains ordered by leaf net, which cut its hold buffers from 12,588 to 5,163 (run `top-cts-4`). Its global route does not converge: with the SRAMs moved to the ends of the top region, 21,931 tracks of overflow remain after five rip-up passes, at and beside the east SRAMs, and the top region's logic stands packed in its middle after a global placement that stops at 19% overflow (runs `top-route-2` and `top-route-3`, run record Top routing 2). The top has no GDS yet, so flat timing and the top's whole sign-off have not run, and RTL freeze is not declared. The figures below come from commits 4181fa4 (RTL) to the flow files of 10535c9, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top's floorplan was changed after a search for why its global route did not converge (run record Top routing 3). The SRAMs now stand at the north and south ends of the top region beside its edges, 14 um from the inner banks, so that the region's middle columns are open on every layer, the channel stages are laid out in their channels before global placement, the cells are spread at a target density of 0.45, and the scan outputs are gated with `scan_mode` beside their pins, which removes their functional-mode paths across three banks. On that floorplan the clock tree meets setup after repair with 5,429 hold buffers and -6.8 ps of hold left (run `top-cts-5`), and global routing kept 2,270 tracks of overflow after five rip-up passes, against 21,931 before (run `top-route-5`), about half of it on M6 over the inner banks. The top has no detailed route or GDS yet, so flat timing and the top's whole sign-off have not run, and RTL freeze is not declared. The figures below come from commit 4181fa4 (RTL) and the flow files up to commit 9741f69, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -23.9 ps after routing and the threshold voltage ECO (5 endpoints) | `bank-route-4`, sign-off run `wcc_bank_s5r` (runs/bank_route_4.rst) | placement target met; open after routing |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -49.6 ps after placement with ideal clocks; -17.5 ps after the tree and repair on that placement; the top is not routed | `top-place-7`, `top-cts-3b` (runs/top_route_2.rst) | placement target met; global route does not converge |
-| Hold at SS and FF | met | bank after routing: -25.5 ps at SS, -49.2 ps at FF (394 endpoints); top after the tree: -9.0 ps left after 5,163 hold buffers | `wcc_bank_s5r`, `top-cts-4` | open |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -11.0 ps after placement with ideal clocks; +0.4 ps after the tree and repair; the top is not routed | `top-place-15`, `top-cts-5` (runs/top_route_3.rst) | placement target met; global route not converged |
+| Hold at SS and FF | met | bank after routing: -25.5 ps at SS, -49.2 ps at FF (394 endpoints); top after the tree: -6.8 ps left after 5,429 hold buffers | `wcc_bank_s5r`, `top-cts-5` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
 | Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates at synthesis; 45,508 after routing, over the own check's ceiling of 44,000 | `bank-route-4`, signoff size, `make checks` | synthesis within the limit; routed count over the own ceiling |
-| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates at synthesis; 58,786 after the tree, with 5,163 hold buffers and 1,192 group delay cells, over the own check's ceiling of 32,000 | `top-cts-4`, signoff size, `make checks` | synthesis within the limit; count after the tree over the own ceiling |
+| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates at synthesis; 60,458 after the tree, with 5,429 hold buffers, over the own check's ceiling of 32,000 | `top-cts-5`, signoff size, `make checks` | synthesis within the limit; count after the tree over the own ceiling |
 | Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3r` | open |
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
 | Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s5r` | met |
-| SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.65% after the tree | `make checks` (runs/bank_route_4.rst, runs/top_route_2.rst) | met so far |
+| SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.66% after the tree (`top-cts-5`) | `make checks` (runs/bank_route_4.rst, runs/top_route_3.rst) | met so far |
 | Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the top's netlist after the tree, with the chains reordered by leaf net at both levels, and the routed bank's netlist | `make checks` on `top-cts-4` with `bank-route-4` (runs/top_route_2.rst) | met so far |
 | Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.45% on VDD, 0.70% on VSS from the 512 stack points a net; top not computed | `wcc_bank_s5r` | bank met; top open |
 | Power | not specified | bank 44.3 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s5r` | estimate |
@@ -32,7 +32,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's global route does not converge on either floorplan tried: 21,931 tracks of overflow after five rip-up passes with the SRAMs at the ends of the top region and 10 um pin gaps, and 46,291 with wider gaps, which were then taken back (run record Top routing 2). Global placement of the top diverges near 19% overflow and reverts to its best iteration, with routability-driven placement or without it (trial `top-place-9`), which leaves the top region's logic packed in its middle, and the channel stages are laid out in their channels by script afterwards, since a fence diverged. The top region (140 um) holds 59,000 cells after the tree against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the tree of `top-cts-3` the host intake registers sat at the late end and missed hold by 94 ps at the slow corner before repair; whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die, which hold repair covers with delay cells. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`), which could place hold and slew buffers on the routed bank, still reroutes far more than the changed nets and was stopped on `bank-route-3`. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's global route has not converged yet: after five rip-up passes 2,270 tracks of overflow remain, about half on M6 over the inner banks, where the outer banks' links fill the only east-west layer, and the rest in the east half of the top region (run `top-route-5`). Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 60,000 cells after the tree against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the tree of `top-cts-3` the host intake registers sat at the late end and missed hold by 94 ps at the slow corner before repair; whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die, which hold repair covers with delay cells. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`), which could place hold and slew buffers on the routed bank, still reroutes far more than the changed nets and was stopped on `bank-route-3`. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
