@@ -398,7 +398,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - from the tree
-     - 2,270 after five passes
+     - 2,270 after five passes, 268 after ten, 849 after fifteen
      - not run
      - 60,458
      - 908 x 175 die

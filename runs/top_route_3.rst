@@ -54,7 +54,7 @@ About 5,400 nets cross the middle of the top region from east to west (counted f
      - 1,147 in all (M6 673, M4 120, M3 114)
    * - ``top-route-5``
      - ``top-place-15``, SRAMs beside the lanes, density 0.45, new reserves, after the tree
-     - 2,270 tracks in 1,970 gcells
+     - 2,270 tracks in 1,970 gcells (268 after ten passes, 849 after fifteen)
 
 ``top-place-14`` moved no SRAM. Its tree stage stopped when detailed placement could not legalize 61 slew buffers at the south end of the west channel (DPL-0036). ``top-place-15`` puts the SRAMs at the north and south ends of the region, beside its east and west edges and 14 um from the inner banks, so that the middle columns from 422 to 468 um are open on every layer over the full height (Floorplan of the top, Macros). Before the tree, its trial global route left 373 tracks of overflow after five passes (M6 335), against 1,147 for ``top-place-14``. The placement meets setup with ideal clocks except on bank 0's reset pin (-11.0 ps).
 
@@ -63,9 +63,9 @@ Clock tree
 
 The tree of ``top-cts-5`` on ``top-place-15`` took 36 minutes. The balance brings the registers to a mean of 604.3 ps at the slow corner, with the bank clock pins at 282.6 to 290.6 ps, and 361.3 ps at the fast corner, with the bank pins at 171.7 to 196.5 ps. The scan reorder cut the hops between leaf nets from 12,921 to 2,063. Before repair 2,393 endpoints missed hold. Repair met setup (+0.4 ps) and inserted 5,429 hold buffers, and -6.8 ps of hold remains. The stage ends with 60,458 cells.
 
-On this database the own checks give: floorplan and SLVT (5.66%) pass; the cell count fails (60,458 at the top, 242,490 for the design, against 32,000 and 208,000); the sensor check fails because no signal net is routed yet; the reset check passes.
+On this database the own checks give: floorplan and SLVT (5.66%) pass; the cell count fails (60,458 at the top, 242,490 for the design, against 32,000 and 208,000); the sensor check fails because no signal net is routed yet; the reset check passes. The scan shift check traces all 22 chains, through the new scan output gates, but fails in simulation: the chains of banks 2 and 3 (8 to 15) shift out unknown values from the first compared bit (``chain 8: after edge 2560 scan_out is x, expected 0``). On ``top-cts-4`` the same check passed. Both paths of chain 8 run through three ``BUFx16f`` repair buffers at each end, whose kit model is a plain buffer, so the cause is still open and is the first item for the next run.
 
 Global route
 ------------
 
-After five rip-up passes, ``top-route-5`` kept 2,270 tracks of overflow in 1,970 gcells, against 21,931 in over 10,000 gcells for ``top-route-2``. About 1,100 of it lies on M6 over the inner banks, spread evenly at about 3.5 tracks a micron of bank width, where the outer banks' links run, and about 960 in the top region between x = 460 and 500 um, mostly between y = 20 and 60 um and around y = 100 um. The route was still in its rip-up passes when this record was written, so whether it converges is open, and the top has no detailed route yet.
+After five rip-up passes, ``top-route-5`` kept 2,270 tracks of overflow in 1,970 gcells, against 21,931 in over 10,000 gcells for ``top-route-2``. About 1,100 of it lies on M6 over the inner banks, spread evenly at about 3.5 tracks a micron of bank width, where the outer banks' links run, and about 960 in the top region between x = 460 and 500 um, mostly between y = 20 and 60 um and around y = 100 um. The overflow stood at 268 tracks in 236 gcells after ten passes and at 849 in 838 gcells after fifteen, so it does not fall steadily. The route was still in its rip-up passes (30 at most) when this record was written, so whether it converges is open, and the top has no detailed route yet.
