@@ -63,7 +63,7 @@ Clock tree
 
 The tree of ``top-cts-5`` on ``top-place-15`` took 36 minutes. The balance brings the registers to a mean of 604.3 ps at the slow corner, with the bank clock pins at 282.6 to 290.6 ps, and 361.3 ps at the fast corner, with the bank pins at 171.7 to 196.5 ps. The scan reorder cut the hops between leaf nets from 12,921 to 2,063. Before repair 2,393 endpoints missed hold. Repair met setup (+0.4 ps) and inserted 5,429 hold buffers, and -6.8 ps of hold remains. The stage ends with 60,458 cells.
 
-On this database the own checks give: floorplan and SLVT (5.66%) pass; the cell count fails (60,458 at the top, 242,490 for the design, against 32,000 and 208,000); the sensor check fails because no signal net is routed yet; the reset check passes. The scan shift check traces all 22 chains, through the new scan output gates, but fails in simulation: the chains of banks 2 and 3 (8 to 15) shift out unknown values from the first compared bit (``chain 8: after edge 2560 scan_out is x, expected 0``). On ``top-cts-4`` the same check passed. Both paths of chain 8 run through three ``BUFx16f`` repair buffers at each end, whose kit model is a plain buffer, so the cause is still open and is the first item for the next run.
+On this database the own checks give: floorplan and SLVT (5.66%) pass; the cell count fails (60,458 at the top, 242,490 for the design, against 32,000 and 208,000); the sensor check fails because no signal net is routed yet; the reset check passes. The scan shift check traces all 22 chains, through the new scan output gates, but fails in simulation: the chains of banks 2 and 3 (8 to 15) shift out unknown values from the first compared bit (``chain 8: after edge 2560 scan_out is x, expected 0``). The other 14 chains, those of banks 0 and 1 and the top's own six, shift with every compared bit equal over 3,434 edges (``SCAN SHIFT FAILED: 8 of 22 chains``). On ``top-cts-4`` all 22 passed. The chains that fail are the only ones whose scan input and output pass through the ``BUFx16f`` repair buffers that now drive the long scan nets, and their clock and mode pins come straight from the same trunk and ports as bank 1's. The kit's model of ``BUFx16f`` is a plain buffer, and no net of the database has two drivers, so the cause is still open and is the first item for the next run.
 
 Global route
 ------------
