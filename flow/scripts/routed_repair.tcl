@@ -348,6 +348,22 @@ proc guide_net {net} {
   }
 }
 
+# Clear the access points that the route stage stored
+# The router's write-back of access points fails on this block when it keeps the old ones beside the new
+# cells (DRT-0300, or a crash in dbITerm::setAccessPoint), so every pin is accessed afresh.
+set pin_access_top 0
+set masters {}
+foreach inst [$block getInsts] {
+  set pin_access_top [expr {max($pin_access_top, [$inst getPinAccessIdx])}]
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  $inst setPinAccessIdx -1
+}
+foreach master [dict values $masters] {
+  for {set index 0} {$index <= $pin_access_top} {incr index} {
+    $master clearPinAccess $index
+  }
+}
+
 # Hold the routed nets and route the others, twice at most
 # The held nets are fixed shapes to the router, so a held wire over a new or resized cell can short its pins
 # for good (about 120 shorts and end-of-line misses on M2 stayed for five passes). Such nets are taken up

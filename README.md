@@ -32,7 +32,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's global route has not converged yet: after fifteen rip-up passes 849 tracks of overflow remain (268 after ten), about half on M6 over the inner banks, where the outer banks' links fill the only east-west layer, and the rest in the east half of the top region (run `top-route-5`). Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 60,000 cells after the tree against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the tree of `top-cts-3` the host intake registers sat at the late end and missed hold by 94 ps at the slow corner before repair; whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die, which hold repair covers with delay cells. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a clean bank. Its earlier reroutes of the whole block came from extracting parasitics inside the session, which rewrites every wire and drops the router's patches. It now reads sign-off's parasitics, holds every untouched net as a fixed wire and routes only the changed ones. On `bank-route-4` its repair reached +10.4 ps of setup and +5.0 ps of hold before routing (45 slew and 951 hold buffers), but detailed routing stayed at about 120 violations, mostly M2 shorts against held wires. A second round, which also takes up the held nets over the edited cells, had not finished at this commit. The scan shift check fails on the tree database of `top-cts-5`: the chains of banks 2 and 3 (8 to 15) shift out unknown values from the first compared bit, while the same check passed on `top-cts-4`. Its cause is not found yet. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's global route has not converged yet: after fifteen rip-up passes 849 tracks of overflow remain (268 after ten), about half on M6 over the inner banks, where the outer banks' links fill the only east-west layer, and the rest in the east half of the top region (run `top-route-5`). Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 60,000 cells after the tree against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the tree of `top-cts-3` the host intake registers sat at the late end and missed hold by 94 ps at the slow corner before repair; whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die, which hold repair covers with delay cells. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a clean bank. Its earlier reroutes of the whole block came from extracting parasitics inside the session, which rewrites every wire and drops the router's patches. It now reads sign-off's parasitics, holds every untouched net as a fixed wire and routes only the changed ones. On `bank-route-4` its repair reached +10.4 ps of setup and +5.0 ps of hold before routing (45 slew and 951 hold buffers). With only the changed nets routed, detailed routing stayed at 119 to 120 violations, mostly M2 shorts against held wires. With the held nets near the edited cells taken up as well (5,326 nets, about 43% of the wire), it fell to 158 violations after 13 passes (2 h 42 min on 4 threads), most of them at the tag SRAM's pins, and then stopped with DRT-0300 while writing pin access points back. Clearing the stored access points first lets pin access finish, but a full detailed route with it has not run, and the stage's second round has never run. The scan shift check fails on the tree database of `top-cts-5`: the chains of banks 2 and 3 (8 to 15) shift out unknown values from the first compared bit, while the same check passed on `top-cts-4`. Its cause is not found yet. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
