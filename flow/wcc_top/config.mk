@@ -170,8 +170,18 @@ export TOP_BANK_SLOW_LIB = $(BANK_VIEWS)/wcc_bank_SS.lib
 # With the SRAMs in the middle columns and half of M2 and 30% of M4 in reserve, that cut held about 6,000
 # tracks, and global routing overflowed there. M2 to M5 keep the reserves with which the bank routes clean
 # (15% on the horizontal layers, 25% on the vertical ones).
+# With 10% of M6 in reserve, global routing after the tree did not converge: its overflow went from 268
+# tracks after ten rip-up passes to 1,088 after twenty and 533 after twenty-five, all of it east-west and
+# all where M6 is the only east-west layer, over the inner banks (about 1,970 nets cross each) and over the
+# SRAMs (run top-route-5). Over the banks and the SRAMs M6 carries straight wires with no pin access, so it
+# keeps no reserve.
 export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW_DIR)/grt_layers.tcl
-export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0.1 M7 0.2
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0 M7 0.2
+
+# A database laid out before scan_out_gates.tcl renamed the chain's last net and buffered the scan outputs is
+# mended before detailed routing (pre_route.tcl). TOP_PORT_BUFFER drives each scan output pin.
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
+export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # The flow's repair after global routing legalizes with the default limit of 500 sites, which cannot move a
 # buffer from over a bank to a row. Setup and hold are repaired after the tree and on the routed block.

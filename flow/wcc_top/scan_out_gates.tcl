@@ -23,10 +23,14 @@ foreach bterm [$block getBTerms] {
   }
 
   # put the gate between the chain's net and the pin
+  # The chain's net gives up the pin's name, which the Verilog writer would join to the pin.
   set pin_net [odb::dbNet_create $block "$::env(SCAN_OUT_PORT)_gated_$index"]
   set gate [odb::dbInst_create $block $gate_master "$::env(SCAN_OUT_PORT)_gate_$index"]
   $bterm disconnect
   $bterm connect $pin_net
+  if {[$chain_net getName] eq [$bterm getName]} {
+    $chain_net rename "$::env(SCAN_OUT_PORT)_chain_$index"
+  }
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $mode_net
   [$gate findITerm Y] connect $pin_net
@@ -43,3 +47,10 @@ if {$gated == 0} {
   error "scan output gates: no $::env(SCAN_OUT_PORT) pins found"
 }
 puts "scan output gates: $gated outputs gated with scan_mode"
+
+# No net may keep a port's name once the port has left it (port_net_names.tcl)
+source $::env(SHARED_FLOW_DIR)/port_net_names.tcl
+
+# Drive each scan output pin with a buffer, since sign-off wants one at every port that switches
+source $::env(SHARED_FLOW_DIR)/port_buffers.tcl
+buffer_output_ports $block $::env(TOP_PORT_BUFFER)
