@@ -33,19 +33,19 @@ bank-cts:
 bank-route:
 	$(BANK_MAKE) HOLD_SLACK_MARGIN=-100 do-route
 
-# Repair slew, capacitance, setup and hold on the routed block, and route only the nets that the repair changed.
+# Repair slew, capacitance, setup and hold on the routed block, and route it again in detail from its guides.
 # It starts from the route stage's own database, 5_3_fillcell.odb, which stays as it is, and writes the 5_route.odb
 # that bank-final reads, so it runs after bank-route and ahead of bank-final and bank-vt-eco. BANK_REPAIR_SPEF names
 # a sign-off run's parasitics folder of this layout (SS.spef and FF.spef). Without it, the layout is extracted first
 # in a session of its own. The threshold voltage ECO's saved start point belongs to the old wires and is removed.
 BANK_REPAIR_SPEF ?=
-BANK_REPAIR_ITERATIONS ?= 12
+BANK_REPAIR_ITERATIONS ?= 64
 BANK_REPAIR_PARASITICS = $(if $(BANK_REPAIR_SPEF),$(abspath $(BANK_REPAIR_SPEF)),$(BANK_RESULTS_DIR)/5_4_parasitics)
 bank-repair:
 	$(if $(BANK_REPAIR_SPEF),,$(BANK_MAKE) run RUN_SCRIPT=$(BANK_TOP)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_extract \
 	  REPAIR_EXTRACT_ONLY=1 REPAIR_SPEF_DIR=$(BANK_REPAIR_PARASITICS))
 	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_TOP)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-	  REPAIR_SPEF_DIR=$(BANK_REPAIR_PARASITICS) REPAIR_SETUP_MARGIN=10 REPAIR_HOLD_MARGIN=5 \
+	  REPAIR_SPEF_DIR=$(BANK_REPAIR_PARASITICS) REPAIR_SETUP_MARGIN=10 REPAIR_HOLD_MARGIN=5 REPAIR_PORT_BUFFER=BUFx4_ASAP7_75t_R \
 	  REPAIR_ROUTE_ITERATIONS=$(BANK_REPAIR_ITERATIONS)
 	rm -f $(BANK_RESULTS_DIR)/6_1_fill_routed.odb $(BANK_RESULTS_DIR)/6_1_fill_routed.spef
 

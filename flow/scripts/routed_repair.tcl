@@ -74,6 +74,11 @@ puts "Routed repair: [dict size $before] cells before the repair"
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
+# Drive each output port that a flip-flop drives through a buffer (port_buffers.tcl)
+# Sign-off wants a buffer or a pad at each port that switches, and the scan stitch ends each chain on its pin.
+source $::env(SHARED_FLOW_DIR)/port_buffers.tcl
+buffer_output_ports $block $::env(REPAIR_PORT_BUFFER)
+
 # Move registers off the clock trunks
 # The tree left a few registers on nets that drive leaf buffers, up to 60 um from the driver, and their clock
 # pins saw 138 ps of slew at the typical corner. Each moves to the nearest leaf buffer on the same net,
@@ -201,153 +206,6 @@ foreach {name net} $dirty {
 }
 log_cmd global_route -end_incremental -allow_congestion -verbose
 
-# Copy a net's wire into special wires
-# The detailed router then keeps the net as a fixed shape. Its patches are not on the wire's paths and are
-# read from the wire's opcodes (14 is a patch, with its four offsets in the next entries).
-proc hold_net {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-
-  # Copy the segments and vias
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        odb::dbSBox_create $swire $via $x $y COREWIRE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
-      }
-    }
-  }
-  odb::delete_dbWirePathItr $paths
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $path_shape
-
-  # Copy the patches at the point before each
-  set offsets {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 0x1f) == 14} {
-      lappend offsets [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-    }
-  }
-  if {[llength $offsets]} {
-    set decoder [odb::new_dbWireDecoder]
-    $decoder begin $wire
-    set point {0 0}
-    set patch 0
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_POINT} {
-        set point [lrange [$decoder getPoint] 0 1]
-      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint_ext] 0 1]
-      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-        lassign $point x y
-        lassign [lindex $offsets $patch] x1 y1 x2 y2
-        odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] \
-          [expr {$x + $x2}] [expr {$y + $y2}] COREWIRE
-        incr patch
-      }
-    }
-    odb::delete_dbWireDecoder $decoder
-  }
-  $net setSpecial
-}
-
-# Give a held net back its own wire alone
-proc release_net {net} {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-}
-
-# Index the edited cells in bins of 2 um, each grown by two tracks
-set margin [expr {2 * [[[[ord::get_db] getTech] findLayer M2] getPitch]}]
-set bin_size 2000
-set cell_bins {}
-foreach name $edited {
-  set box [[$block findInst $name] getBBox]
-  set x1 [expr {[$box xMin] - $margin}]
-  set y1 [expr {[$box yMin] - $margin}]
-  set x2 [expr {[$box xMax] + $margin}]
-  set y2 [expr {[$box yMax] + $margin}]
-  for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
-    for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
-      dict lappend cell_bins $bin_x,$bin_y [list $x1 $y1 $x2 $y2]
-    }
-  }
-}
-
-# Tell whether a held net has a shape on M1 to M3 over an edited cell
-proc over_edited_cell {net cell_bins bin_size} {
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        set level [[$via getBottomLayer] getRoutingLevel]
-      } else {
-        set level [[$sbox getTechLayer] getRoutingLevel]
-      }
-      if {$level < 1 || $level > 3} {
-        continue
-      }
-      set x1 [$sbox xMin]
-      set y1 [$sbox yMin]
-      set x2 [$sbox xMax]
-      set y2 [$sbox yMax]
-      for {set bin_x [expr {$x1 / $bin_size}]} {$bin_x <= $x2 / $bin_size} {incr bin_x} {
-        for {set bin_y [expr {$y1 / $bin_size}]} {$bin_y <= $y2 / $bin_size} {incr bin_y} {
-          if {![dict exists $cell_bins $bin_x,$bin_y]} {
-            continue
-          }
-          foreach box [dict get $cell_bins $bin_x,$bin_y] {
-            lassign $box cell_x1 cell_y1 cell_x2 cell_y2
-            if {$x1 < $cell_x2 && $x2 > $cell_x1 && $y1 < $cell_y2 && $y2 > $cell_y1} {
-              return 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
-# Guide a net on M1 to M5 over the box of its pins, grown by a micron
-# A net that was held has lost its own guides.
-proc guide_net {net} {
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    lappend boxes [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend boxes [$bterm getBBox]
-  }
-  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  set tech [[ord::get_db] getTech]
-  foreach layer_name {M1 M2 M3 M4 M5} {
-    set layer [$tech findLayer $layer_name]
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect [expr {$x1 - 1000}] [expr {$y1 - 1000}] \
-      [expr {$x2 + 1000}] [expr {$y2 + 1000}]] 0
-  }
-}
-
 # Clear the access points that the route stage stored
 # The router's write-back of access points fails on this block when it keeps the old ones beside the new
 # cells (DRT-0300, or a crash in dbITerm::setAccessPoint), so every pin is accessed afresh.
@@ -364,105 +222,36 @@ foreach master [dict values $masters] {
   }
 }
 
-# Hold the routed nets and route the others, twice at most
-# The held nets are fixed shapes to the router, so a held wire over a new or resized cell can short its pins
-# for good (about 120 shorts and end-of-line misses on M2 stayed for five passes). Such nets are taken up
-# before the first route. Any net that the first route's violations still name is taken up for a second.
-set route_minutes 0
-set taken_up {}
-for {set round 1} {$round <= 2} {incr round} {
-
-  # Hold every routed net
-  # The router reads a routed regular net as its own, with all its guides, and from its fourth pass on it
-  # may rip the net up beside a violation. A special net is a fixed shape, so no other wire can move.
-  set kept {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    hold_net $net
-    lappend kept $net
+# Take up every signal wire and route the block again in detail from its guides
+# Holding the unchanged nets as fixed shapes and routing only the changed ones left about 120 shorts against
+# the held wires on M2, and taking up the held nets over the edited cells as well reached 158 violations
+# after 13 passes and then stopped in the write-back of access points (DRT-0300). The unchanged nets keep
+# the guides of the route stage and the changed nets get new ones from the incremental global route, so the
+# detailed route follows the old topology, and slack moves by a few picoseconds only.
+set unguided {}
+set taken_up 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-
-  # Take up the held nets over the edited cells
-  if {$round == 1} {
-    set held {}
-    foreach net $kept {
-      if {[over_edited_cell $net $cell_bins $bin_size]} {
-        release_net $net
-        odb::dbWire_destroy [$net getWire]
-        dict set taken_up [$net getName] 1
-      } else {
-        lappend held $net
-      }
-    }
-    set kept $held
-    puts "Routed repair: [dict size $taken_up] held nets over edited cells taken up"
-  }
-
-  # Drop the held nets' guides, which the router checks against a regular net's pins only (DRT-0218)
-  set kept_length 0
-  foreach net $kept {
-    $net clearGuides
-    incr kept_length [[$net getWire] length]
-  }
-
-  # Count what the detailed router has to do
-  set unrouted 0
-  set guides 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getTermCount] < 2} {
-      continue
-    }
-    incr unrouted
-    incr guides [llength [$net getGuides]]
-  }
-  puts "Routed repair, round $round: [llength $kept] nets held, $unrouted nets to route with $guides guides"
-
-  # Route
-  set drc_report $::env(REPORTS_DIR)/5_4_repair_drc_$round.rpt
-  set route_start [clock seconds]
-  log_cmd detailed_route -output_drc $drc_report -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS) -verbose 1
-  set route_minutes [expr {$route_minutes + ([clock seconds] - $route_start) / 60.0}]
-  set drc [exec cat $drc_report]
-  set violations [regexp -all {violation type:} $drc]
-  puts [format "Routed repair, round %d: detailed route left %d violations, %.1f minutes routed so far" \
-    $round $violations $route_minutes]
-
-  # Give the held nets back their own wires
-  foreach net $kept {
-    release_net $net
-  }
-  set length_after 0
-  foreach net $kept {
-    incr length_after [[$net getWire] length]
-  }
-  if {$length_after != $kept_length} {
-    error "routed repair: the held wires changed during the detailed route"
-  }
-  if {$violations == 0 || $round == 2} {
-    break
-  }
-
-  # Take up every net that a violation names
-  set named 0
-  foreach name [lsort -unique [regexp -all -inline {net:\S+} $drc]] {
-    set net [$block findNet [string range $name 4 end]]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    if {![llength [$net getGuides]]} {
-      guide_net $net
-    }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    if {![dict exists $dirty [$net getName]]} {
-      dict set taken_up [$net getName] 1
-    }
-    incr named
+    incr taken_up
   }
-  puts "Routed repair: $named nets named by violations taken up"
+  if {[$net getTermCount] >= 2 && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
 }
-puts "Routed repair: [dict size $dirty] changed and [dict size $taken_up] unchanged nets routed again"
+puts "Routed repair: $taken_up wires taken up, [llength $unguided] nets without guides"
+if {[llength $unguided]} {
+  error "routed repair: nets without global route guides: [lrange $unguided 0 9]"
+}
+set drc_report $::env(REPORTS_DIR)/5_4_repair_drc.rpt
+set route_start [clock seconds]
+log_cmd detailed_route -output_drc $drc_report -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS) -verbose 1
+set violations [regexp -all {violation type:} [exec cat $drc_report]]
+puts [format "Routed repair: detailed route left %d violations in %.1f minutes" $violations \
+  [expr {([clock seconds] - $route_start) / 60.0}]]
 if {$violations > 0} {
   error "routed repair: the detailed route left $violations violations"
 }
