@@ -91,6 +91,8 @@ Every link between a channel stage and the top region crosses an inner bank, abo
 
 Every bank's pins face the top region, so one pin placement serves all four. The inner banks' pins are spread evenly over the full height of their edges, and their buses cross the top region from east to west on M2, M4 and M6. About 5,400 nets cross the region's middle and about 3,200 its edges (from the nets' bounding boxes on the placement of ``top-place-12``). The SRAMs block M1 to M4, so they stand at the north and south ends of the region, beside its east and west edges, and leave the middle columns, from 422 to 468 um, open on every layer over the full height. A 14 um lane (``TOP_SRAM_LANE``) between each SRAM and its inner bank carries the turns of the roughly 500 bank pins beside the SRAM on M3 and M5, about 510 tracks. Every SRAM's pins face the region's center, and the gap in front of the pins holds the SRAM's own logic. With the wear SRAMs stacked in two columns above the staging SRAMs, the buses had to cross the region through the 12 um gap between the columns, and global routing kept about 31,000 tracks of overflow there (run ``top-route-1``). With both SRAM rows in the middle columns, 22,000 tracks of overflow remained after five rip-up passes, in the middle band and over the SRAMs, where only M6 runs east and west (run ``top-route-2``), and wider pin gaps doubled it (run ``top-route-3``). With the SRAMs beside the lanes and the cells spread at a target density of 0.45, a trial global route before the tree left 373 tracks of overflow after five passes, against 1,147 for the middle rows at the same density (run record Top routing 3).
 
+Over the banks and the SRAMs M6 is the only east-west layer, and it carries only straight wires there, with no pin access. With 10% of it in reserve, global routing after the tree did not converge: its overflow went from 268 tracks after ten rip-up passes to 1,088 after twenty, all of it east-west and all in gcells where only M6 runs that way (run ``top-route-5``). M6 therefore keeps no reserve, and the global route after the tree converges to no overflow after about fifteen passes (runs ``top-route-6`` and ``top-route-7``, run record Top routing 4).
+
 Pins
 ----
 
@@ -295,6 +297,10 @@ Scan
 ----
 
 The shared hooks make scan flops of the plain flops after the floorplan and stitch the top's six chains after global placement, five on ``core_clk`` (chains 16 to 20) and one on ``apb_clk`` (chain 21). Chains 0 to 15 pass straight from the scan ports to the banks' scan pins. Once the tree is built, ``flow/scripts/scan_reorder.tcl`` orders the inside of each chain again, leaf net by leaf net of the tree, nearest first, and keeps each chain's flops and both of its ends. On the balanced tree of run ``top-cts-2``, before hold repair, all 3,012 scan hops within one leaf net met hold, and 6,574 of the 12,943 hops between leaf nets missed it. The reorder cut the hops between leaf nets to 1,818 and those that missed hold to 928.
+
+``flow/wcc_top/scan_out_gates.tcl`` gates each of the 22 scan outputs with ``scan_mode`` beside its pin, so that the outputs are 0 in functional mode, and drives each pin through a ``BUFx4_ASAP7_75t_R`` (``TOP_PORT_BUFFER``), since sign-off wants a buffer at every port that switches. The chain's last net gives up the pin's name: the Verilog writer joins a net that bears a port's name to the port, so a written netlist drove ``scan_out[8]`` to ``scan_out[15]`` from both the gate and the chain, and the scan shift simulation latched unknown values on the chains of banks 2 and 3 (run record Top routing 4). ``flow/scripts/port_net_names.tcl`` renames any such net.
+
+The flow's constraints hold ``scan_en`` and ``scan_mode`` by case analysis, so no repair sees them, and after the tree ``scan_en`` drove 15,965 pins straight from its input buffer. Before global routing, ``flow/wcc_top/pre_grt.tcl`` lifts the case analysis for one slew and capacitance repair, which gives both nets a buffer tree (820 buffers in 117 nets on the tree of ``top-cts-5``, largest fanout 60 afterwards), sets it again and legalizes the new cells only. On an older database the same hook renames the nets and buffers the scan output pins. Unbuffered, ``scan_en`` kept the global route's antenna check busy for over 50 minutes on that one net.
 
 Checking the floorplan
 ----------------------

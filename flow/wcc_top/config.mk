@@ -175,17 +175,22 @@ export TOP_BANK_SLOW_LIB = $(BANK_VIEWS)/wcc_bank_SS.lib
 # all where M6 is the only east-west layer, over the inner banks (about 1,970 nets cross each) and over the
 # SRAMs (run top-route-5). Over the banks and the SRAMs M6 carries straight wires with no pin access, so it
 # keeps no reserve.
-export PRE_GLOBAL_ROUTE_TCL = $(SHARED_FLOW_DIR)/grt_layers.tcl
+# pre_grt.tcl sets the reserves, buffers the scan enable and scan mode nets, and mends a database laid out
+# before scan_out_gates.tcl renamed the chain's last net and buffered the scan outputs. TOP_PORT_BUFFER
+# drives each scan output pin.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
 export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0 M7 0.2
-
-# A database laid out before scan_out_gates.tcl renamed the chain's last net and buffered the scan outputs is
-# mended before detailed routing (pre_route.tcl). TOP_PORT_BUFFER drives each scan output pin.
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
 
 # The flow's repair after global routing legalizes with the default limit of 500 sites, which cannot move a
 # buffer from over a bank to a row. Setup and hold are repaired after the tree and on the routed block.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# GDS
+# The banks' and SRAMs' layouts are not merged into the top's GDS: sign-off reads the bank's GDS from its
+# macro entry, the SRAMs are the kit's black boxes, and the sensor is a black box of its own.
+export GDS_ALLOW_EMPTY = fakeram.*|wcc_bank|power_fail_sensor
 
 # final report
 # The flow's own drop analysis stops on M8 and M9, which the platform gives no resistance (PSM-0021).
