@@ -1,7 +1,7 @@
 Bank routing 5
 ==============
 
-The routed repair stage (``make bank-repair``) ran once more on the route stage's own database of ``bank-route-4`` (``5_3_fillcell.odb``, copied into ``build/s7_bank_eco``) with the parasitics of the sign-off run ``wcc_bank_s5r`` (``BANK_REPAIR_SPEF``). The script is that of the commit after 85bc0da: the repair is unchanged, and in place of holding the untouched nets as fixed wires it takes up every signal wire and routes the whole block again in detail from its guides, the unchanged nets on the route stage's guides and the changed ones on those of the incremental global route. Run ``bank-route-5`` ran on 8 threads.
+The routed repair stage (``make bank-repair``) ran once more on the route stage's own database of ``bank-route-4`` (``5_3_fillcell.odb``, copied into ``build/s7_bank_eco``) with the parasitics of the sign-off run ``wcc_bank_s5r`` (``BANK_REPAIR_SPEF``). The script is that of commit f2fd0e4 without its port buffer step: the repair is unchanged, and in place of holding the untouched nets as fixed wires it takes up every signal wire and routes the whole block again in detail from its guides, the unchanged nets on the route stage's guides and the changed ones on those of the incremental global route. Run ``bank-route-5`` ran on 8 threads.
 
 Result
 ------
@@ -36,8 +36,19 @@ The timing did not survive the route. The worst path runs from ``merge_line[395]
 
 The stage ended with a Tcl error after it had written ``5_route.odb`` and ``5_4_repair.spef``, because its script was edited while it ran. Its database is not used: the bank's recorded figures stay those of ``wcc_bank_s5r`` (Bank routing 4).
 
+Trial of the next repair
+------------------------
+
+The script was then changed so that the repair makes no long net that it cannot price: slew and capacitance repair runs on wires estimated from placement, setup repair on sign-off's parasitics may only resize cells and swap pins, and hold repair keeps its buffers, which stand beside their loads. It also puts a ``BUFx4_ASAP7_75t_L`` at each of the four scan output pins. A trial of the repair alone (``REPAIR_TRIAL=1``, nothing written, ``build/s7_bank_trial``) on the same database gave:
+
+- Slew repair on placement estimates found nothing to repair: the estimates do not show the 218 slew misses of the routed wires, and 207 remained.
+- Setup repair resized 49 cells and swapped pins on 96, and setup went from -59.6 ps to -46.8 ps over 54 endpoints. The threshold voltage swap did not run (the repair's move list names only sizing and pin swaps), so that part is left to the threshold voltage ECO after routing, which took the same layout from -59.6 ps to -23.9 ps in ``bank-route-4``.
+- Hold repair inserted 966 buffers and ended at +5.0 ps at FF and +12.9 ps at SS.
+
+This version has not been routed, because the top's detailed route held the memory that a second route of the bank needs.
+
 What is open
 ------------
 
-- The repair has to price the nets it makes. Either it runs on parasitics estimated from an incremental global route of the edited block, with sign-off's parasitics only for judging, or it is limited to moves that create no net (threshold voltage swaps and sizing) for setup, with hold buffers placed beside their loads.
-- ``scan_out[0]`` to ``scan_out[3]`` are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails (a port with no buffer). The routed repair script now buffers such ports before it repairs (``flow/scripts/port_buffers.tcl``), but this run started before that change.
+- The repair has to price the nets it makes. The trial above makes no long net, but it fixes no slew miss either: the slew misses of the routed wires need buffers that are priced on those wires, for example from an incremental global route of the edited block.
+- ``scan_out[0]`` to ``scan_out[3]`` are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails (a port with no buffer). The routed repair script now buffers such ports before it repairs (``flow/scripts/port_buffers.tcl``), but no routed run has that change yet.

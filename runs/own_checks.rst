@@ -92,6 +92,8 @@ The checks were run on the placed databases (``3_place.odb``) of both levels as 
 
 ``make checks CHECK_LEVEL=bank`` on the placed bank ran its checks and ended with ``CHECKS FAILED at bank: check-cells``.
 
+On the tree database of ``top-cts-5`` the scan shift check failed on chains 8 to 15 (run record Top routing 3). The cause was the written netlist, not the check: nets that bore the scan output pins' names were joined to the pins, which then had two drivers (run record Top routing 4). On a copy of that database with the eight nets renamed, ``scripts/check_scan_shift.sh`` passed on all 22 chains over 3,434 edges (``CHECK PASS scan-shift``, about 60 minutes).
+
 Seen to fail
 ------------
 

@@ -402,6 +402,39 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 60,458
      - 908 x 175 die
+   * - ``bank-route-5``
+     - 4181fa4 (RTL), f2fd0e4 without its port buffers (routed repair, whole block routed again)
+     - bank
+     - routed repair and detailed route; database not used
+     - -432.6 after routing (+10.4 predicted before it)
+     - -346,709
+     - -47.3 at FF
+     - n/a
+     - 0 router violations
+     - 50,964
+     - 175.5 x 171.18 die
+   * - ``top-route-6``
+     - 4181fa4 (RTL), 85bc0da without its scan output buffers (no M6 reserve)
+     - top
+     - global route, stopped in the antenna check
+     - n/a
+     - n/a
+     - from the tree
+     - 386 after five passes, 20 after ten, 1 after fifteen, 0 at the end
+     - not run
+     - 60,458
+     - 908 x 175 die
+   * - ``top-route-7``
+     - 4181fa4 (RTL), this record's commit (scan enable tree and port buffers before global route)
+     - top
+     - global route; detailed route running at this commit
+     - -58.2 on placement estimates
+     - -2,131 on placement estimates
+     - -283.7 at FF on placement estimates (sensor ``en``)
+     - 376 after five passes, 23 after ten, 0 at the end
+     - not run yet
+     - 61,300 (60,458 with 820 repair and 22 port buffers)
+     - 908 x 175 die
 
 Records
 -------
@@ -421,6 +454,8 @@ Records
 - ``top_route_2.rst``: the top with its SRAMs at the ends of the top region, the clock gate group balance, the scan reorder after the tree, and two global routes that do not converge.
 - ``bank_route_4.rst``: the bank with its scan chains reordered after the tree, the threshold voltage ECO, and its sign-off.
 - ``top_route_3.rst``: the top's global placement stop, its channel stages placed before global placement, the scan output gates, and the SRAMs moved beside the top region's edges, which cut the global route's overflow tenfold.
+- ``bank_route_5.rst``: the bank's routed repair with the whole block routed again, clean but slower, and why.
+- ``top_route_4.rst``: the scan shift miss on chains 8 to 15, the top's global route without an M6 reserve, and the scan enable tree.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

@@ -116,18 +116,39 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair slew and capacitance, then setup and hold at both corners
-# The margins cover the wires of the new nets, which the repair prices without parasitics. Setup tries the
-# threshold voltage swap first, because it keeps the footprint and so the wires.
+# Repair slew and capacitance on wires estimated from placement
+# A buffer on a routed net splits it into new nets, which sign-off's parasitics do not cover, and the repair
+# prices a new net with no wire at all (EST-0027). In run bank-route-5 slew repair on sign-off's parasitics
+# put a BUFx2 on a 125 um net, and setup fell to -432.6 ps after routing. On placement estimates every net,
+# old or new, has a wire.
+log_cmd estimate_parasitics -placement
 log_cmd repair_design -verbose
+
+# Repair setup on sign-off's parasitics by sizing and threshold voltage swaps only, which make no net
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  log_cmd read_spef -corner $corner [file join $spef_dir $file]
+}
+# The repair stops (RSZ-0022) unless some buffer is allowed, so the smallest one stays, unused by this sequence.
+set buffer_cells [get_lib_cells {BUF* HB*}]
+set_dont_use $buffer_cells
+unset_dont_use [get_lib_cells BUFx2_ASAP7_75t_L]
 log_cmd repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns 100 \
-  -sequence vt_swap,sizeup,swap,buffer -verbose
+  -sequence vt_swap,sizeup,swap -verbose
+
+# Repair hold with buffers and delay cells
+# A hold buffer stands beside the load that it delays, so its nets are about as long as the old net's ends.
+unset_dont_use $buffer_cells
+set_dont_use $::env(DONT_USE_CELLS)
 if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
 log_cmd repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
 report_repair repaired
+if {[env_var_equals REPAIR_TRIAL 1]} {
+  puts "Routed repair: trial only, nothing written"
+  exit
+}
 
 # Legalize the new and resized cells only
 # Each one keeps a site free on both sides, because a new neighbour that abuts a routed cell can take the

@@ -8,22 +8,22 @@ The picture shows the top after detailed placement in run `top-place-15` (RTL of
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top's floorplan was changed after a search for why its global route did not converge (run record Top routing 3). The SRAMs now stand at the north and south ends of the top region beside its edges, 14 um from the inner banks, so that the region's middle columns are open on every layer, the channel stages are laid out in their channels before global placement, the cells are spread at a target density of 0.45, and the scan outputs are gated with `scan_mode` beside their pins, which removes their functional-mode paths across three banks. On that floorplan the clock tree meets setup after repair with 5,429 hold buffers and -6.8 ps of hold left (run `top-cts-5`), and global routing kept 2,270 tracks of overflow after five rip-up passes, against 21,931 before, and between 268 and 849 after ten and fifteen (run `top-route-5`), about half of it on M6 over the inner banks. The top has no detailed route or GDS yet, so flat timing and the top's whole sign-off have not run, and RTL freeze is not declared. The figures below come from commit 4181fa4 (RTL) and the flow files up to commit 9741f69, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top's floorplan was changed after a search for why its global route did not converge (run record Top routing 3): the SRAMs stand at the north and south ends of the top region beside its edges, the channel stages are laid out in their channels before global placement, the cells are spread at a target density of 0.45, and the scan outputs are gated with `scan_mode` beside their pins. On that floorplan the clock tree meets setup after repair with 5,429 hold buffers and -6.8 ps of hold left (run `top-cts-5`). With M6 kept free of any reserve, where it is the only east-west layer over the banks and the SRAMs, the global route after the tree converges to no overflow (runs `top-route-6` and `top-route-7`, run record Top routing 4). Before global routing the scan enable net, which drove 15,965 pins from one buffer, gets a buffer tree, and every scan output pin a buffer. The top's detailed route (`top-route-7`) was still running at this commit, so the top has no GDS yet, flat timing and the top's whole sign-off have not run, and RTL freeze is not declared. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -23.9 ps after routing and the threshold voltage ECO (5 endpoints) | `bank-route-4`, sign-off run `wcc_bank_s5r` (runs/bank_route_4.rst) | placement target met; open after routing |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -11.0 ps after placement with ideal clocks; +0.4 ps after the tree and repair; the top is not routed | `top-place-15`, `top-cts-5` (runs/top_route_3.rst) | placement target met; global route not converged |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -11.0 ps after placement with ideal clocks; +0.4 ps after the tree and repair; global route converged, detailed route not finished | `top-place-15`, `top-cts-5`, `top-route-7` (runs/top_route_3.rst, runs/top_route_4.rst) | placement target met; open after routing |
 | Hold at SS and FF | met | bank after routing: -25.5 ps at SS, -49.2 ps at FF (394 endpoints); top after the tree: -6.8 ps left after 5,429 hold buffers | `wcc_bank_s5r`, `top-cts-5` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
 | Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates at synthesis; 45,508 after routing, over the own check's ceiling of 44,000 | `bank-route-4`, signoff size, `make checks` | synthesis within the limit; routed count over the own ceiling |
-| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates at synthesis; 60,458 after the tree, with 5,429 hold buffers, over the own check's ceiling of 32,000 | `top-cts-5`, signoff size, `make checks` | synthesis within the limit; count after the tree over the own ceiling |
+| Top cells | about 16,000 planned, 48,000 allowed at synthesis | 42,904 with 193 clock gates at synthesis; 60,458 after the tree, with 5,429 hold buffers, and 61,300 with the scan enable tree and port buffers, over the own check's ceiling of 32,000 | `top-cts-5`, `top-route-7`, signoff size, `make checks` | synthesis within the limit; count after the tree over the own ceiling |
 | Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3r` | open |
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
 | Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s5r` | met |
 | SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.66% after the tree (`top-cts-5`) | `make checks` (runs/bank_route_4.rst, runs/top_route_3.rst) | met so far |
-| Scan | 22 chains, none ending on a synchronizer | all 22 chains shifted through the top's netlist after the tree of `top-cts-4` with the routed bank's netlist; on `top-cts-5`, with the scan output gates, chains 8 to 15 shift out unknown values | `make checks` on `top-cts-4` and `top-cts-5` with `bank-route-4` (runs/top_route_3.rst) | open |
+| Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the top's netlist of `top-cts-5` with the routed bank's netlist, once the nets that bore the scan output pins' names are renamed (3,434 edges); not yet run on a routed top | `check_scan_shift.sh` on `top-cts-5` with `bank-route-4` (runs/top_route_4.rst) | met on the tree database; final netlist open |
 | Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.45% on VDD, 0.70% on VSS from the 512 stack points a net; top not computed | `wcc_bank_s5r` | bank met; top open |
 | Power | not specified | bank 44.3 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s5r` | estimate |
 | Halt after a warning | within 5 core cycles | checked in every cycle of a write burst | bench `+test=warn` | met at RTL |
@@ -32,7 +32,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's global route has not converged yet: after fifteen rip-up passes 849 tracks of overflow remain (268 after ten), about half on M6 over the inner banks, where the outer banks' links fill the only east-west layer, and the rest in the east half of the top region (run `top-route-5`). Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 60,000 cells after the tree against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the tree of `top-cts-3` the host intake registers sat at the late end and missed hold by 94 ps at the slow corner before repair; whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die, which hold repair covers with delay cells. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a clean bank. Its earlier reroutes of the whole block came from extracting parasitics inside the session, which rewrites every wire and drops the router's patches. It now reads sign-off's parasitics, holds every untouched net as a fixed wire and routes only the changed ones. On `bank-route-4` its repair reached +10.4 ps of setup and +5.0 ps of hold before routing (45 slew and 951 hold buffers). With only the changed nets routed, detailed routing stayed at 119 to 120 violations, mostly M2 shorts against held wires. With the held nets near the edited cells taken up as well (5,326 nets, about 43% of the wire), it fell to 158 violations after 13 passes (2 h 42 min on 4 threads), most of them at the tag SRAM's pins, and then stopped with DRT-0300 while writing pin access points back. Clearing the stored access points first lets pin access finish, but a full detailed route with it has not run, and the stage's second round has never run. The scan shift check fails on the tree database of `top-cts-5`: the chains of banks 2 and 3 (8 to 15) shift out unknown values from the first compared bit, while the same check passed on `top-cts-4`. Its cause is not found yet. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route had not ended at this commit (run `top-route-7`). On placement estimates its database reads -58.2 ps of setup and -283.7 ps of hold at the fast corner, the worst on the sensor's `en` input, while the tree stage's own session reported -6.8 ps of hold; why the written constraints give the sensor's inputs so much more hold is not found yet (run record Top routing 4). The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. Whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
@@ -64,7 +64,7 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Ve
 | `make bank-place` | Synthesizes, floorplans and places the bank into `build/wcc_bank/` |
 | `make bank-cts`, `bank-route`, `bank-final`, `bank-views` | Builds the bank's clock tree, routing, GDS and routed views, each from the stage before |
 | `make bank-vt-eco`, `top-vt-eco` | Swaps cell flavours on the routed level for setup and hold, which moves no wire, and writes its final database and GDS again |
-| `make bank-repair` | Repairs the routed bank with sign-off's parasitics (`BANK_REPAIR_SPEF`) and routes only the changed nets; its detailed route does not end clean yet |
+| `make bank-repair` | Repairs the routed bank with sign-off's parasitics (`BANK_REPAIR_SPEF`) and routes the whole block again from its guides; its result is not usable yet |
 | `make bank-views-placed` | Writes the bank's LEF and Liberty views from its placed database into `build/views/` |
 | `make top-place` | Synthesizes, floorplans and places the top into `build/wcc_top/` |
 | `make top-cts`, `top-global-route`, `top-route`, `top-final` | Builds the top's clock trunk and tree, its global and detailed route, and its GDS |
