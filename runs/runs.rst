@@ -425,7 +425,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 60,458
      - 908 x 175 die
    * - ``top-route-7``
-     - 4181fa4 (RTL), this record's commit (scan enable tree and port buffers before global route)
+     - 4181fa4 (RTL), 9601771 (scan enable tree and port buffers before global route)
      - top
      - global route; detailed route running at this commit
      - -58.2 on placement estimates
