@@ -59,4 +59,6 @@ After its global route converged, ``top-route-6`` ran the flow's antenna check f
 Timing on placement estimates
 -----------------------------
 
-A session that loads the written ``4_cts.odb`` and ``4_cts.sdc`` and estimates wires from placement reads setup -58.2 ps at the slow corner over 73 endpoints (``host_req_be[9]`` into ``u_router.intake_legal``, and the response links of ``u_channel0`` into ``u_arbiter.host_rsp_data``), and hold -283.7 ps at the fast corner over 1,055 endpoints, the worst from ``u_apb_regs.sensor_en`` into the sensor's ``en`` pin. The tree stage itself reported -6.8 ps of hold after its repair in its own session. The same figures come from ``5_1_grt.odb``, so the hook above did not cause them. Why the written constraints give the sensor's inputs so much more hold than the tree stage's session is not found yet.
+A session that loads the written ``4_cts.odb`` and ``4_cts.sdc`` and estimates wires from placement reads setup -58.2 ps at the slow corner over 73 endpoints (``host_req_be[9]`` into ``u_router.intake_legal``, and the response links of ``u_channel0`` into ``u_arbiter.host_rsp_data``), and hold -283.7 ps at the fast corner over 1,055 endpoints, the worst from ``u_apb_regs.sensor_en`` into the sensor's ``en`` pin. The tree stage itself reported -6.8 ps of hold after its repair in its own session. The same figures come from ``5_1_grt.odb``, so the hook above did not cause them. Why the tree stage's session saw so much less is not found yet.
+
+The hold path is real in the database. The sensor's control registers (``u_apb_regs.sensor_en``, ``sensor_trim[*]``) stand in the west strip beside the APB pins and are clocked 91 ps after the ``apb_clk`` pin at the fast corner. The sensor's ``clk`` pin, at the east end, is clocked through six trunk repeaters across the die, 697.3 ps after the pin, and the sensor wants 80 ps of hold. The data crosses the die through six ``BUFx16f`` wire buffers and arrives at 501.8 ps, so each of these inputs misses hold by about 283 ps at FF (169 ps at SS). Registers that drive the sensor from beside it, on the east end's ``apb_clk`` tap, would see about the same clock as the sensor and a short wire; that is the fix to try next, ahead of some 300 ps of delay cells on each input.

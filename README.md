@@ -32,7 +32,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route had not ended at this commit (run `top-route-7`). On placement estimates its database reads -58.2 ps of setup and -283.7 ps of hold at the fast corner, the worst on the sensor's `en` input, while the tree stage's own session reported -6.8 ps of hold; why the written constraints give the sensor's inputs so much more hold is not found yet (run record Top routing 4). The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. Whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The sensor's control inputs are clocked 600 ps later than their registers through the `apb_clk` trunk across the die. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route had not ended at this commit (run `top-route-7`). On placement estimates its database reads -58.2 ps of setup and -283.7 ps of hold at the fast corner, while the tree stage's own session reported -6.8 ps of hold, for a reason not found yet. The worst hold paths are the sensor's control inputs: their registers stand in the west strip and are clocked 91 ps after the `apb_clk` pin, the sensor's clock pin 697 ps after it at the east end, and the data crosses the die in 411 ps (run record Top routing 4). The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. Whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
