@@ -427,12 +427,12 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - ``top-route-7``
      - 4181fa4 (RTL), 9601771 (scan enable tree and port buffers before global route)
      - top
-     - global route; detailed route running at this commit
+     - detailed route stopped in its second pass (64,652 violations after the first, 109 minutes)
      - -58.2 on placement estimates
      - -2,131 on placement estimates
      - -283.7 at FF on placement estimates (sensor ``en``)
      - 376 after five passes, 23 after ten, 0 at the end
-     - not run yet
+     - 64,652 after the first pass
      - 61,300 (60,458 with 820 repair and 22 port buffers)
      - 908 x 175 die
 

@@ -56,6 +56,11 @@ After its global route converged, ``top-route-6`` ran the flow's antenna check f
 
 ``flow/wcc_top/pre_grt.tcl`` now runs before global routing. It lifts the case analysis for one slew and capacitance repair, sets it again and legalizes only the new and resized cells. On the same database the repair found 136 slew and 2 capacitance misses, inserted 820 buffers in 117 nets and resized 43 cells, and the largest signal net fanout fell to 60. Slew misses at the slow corner, counted on placement estimates, fell from 16,419 pins to 74. The 885 new or resized cells were legalized with a largest move of 15.4 um. The same hook renamed the eight nets above and put a ``BUFx4_ASAP7_75t_R`` at each of the 22 scan output pins, which were driven by their ``scan_mode`` gates (sign-off's electrical check wants a buffer at every port that switches). In ``top-route-7`` the antenna check then found no violation in seconds.
 
+Detailed route
+--------------
+
+``top-route-7``'s detailed route ran on 8 threads. Its first pass took 109 minutes and 30.2 GB at peak, and left 64,652 violations: 27,331 on M2 (13,146 end-of-line keep-outs, 5,613 shorts, 4,147 to check again), 12,811 on M3, 12,246 on M4, 4,023 on M6, and the rest on M5, M7 and the vias. The bank's first pass had left 23,265 (Bank routing 5). The second pass had done 10% of its work after 25 minutes, so the route would not have ended before this session did, and it was stopped. The router writes no violation report before its fifth pass, so where the violations stand is not known yet. The rows in the channels are filled to 74 to 77% (cell area over row area on the global route database), those of the top region to 54%, and most of the router's first 10% of work is the west end of the die, the west strip, bank 0 and the west channel. A run of the first pass alone, which writes its violations with their places, was started on the same database (``build/s7_top3``).
+
 Timing on placement estimates
 -----------------------------
 

@@ -8,12 +8,12 @@ The picture shows the top after detailed placement in run `top-place-15` (RTL of
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top's floorplan was changed after a search for why its global route did not converge (run record Top routing 3): the SRAMs stand at the north and south ends of the top region beside its edges, the channel stages are laid out in their channels before global placement, the cells are spread at a target density of 0.45, and the scan outputs are gated with `scan_mode` beside their pins. On that floorplan the clock tree meets setup after repair with 5,429 hold buffers and -6.8 ps of hold left (run `top-cts-5`). With M6 kept free of any reserve, where it is the only east-west layer over the banks and the SRAMs, the global route after the tree converges to no overflow (runs `top-route-6` and `top-route-7`, run record Top routing 4). Before global routing the scan enable net, which drove 15,965 pins from one buffer, gets a buffer tree, and every scan output pin a buffer. The top's detailed route (`top-route-7`) was still running at this commit, so the top has no GDS yet, flat timing and the top's whole sign-off have not run, and RTL freeze is not declared. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top's floorplan was changed after a search for why its global route did not converge (run record Top routing 3): the SRAMs stand at the north and south ends of the top region beside its edges, the channel stages are laid out in their channels before global placement, the cells are spread at a target density of 0.45, and the scan outputs are gated with `scan_mode` beside their pins. On that floorplan the clock tree meets setup after repair with 5,429 hold buffers and -6.8 ps of hold left (run `top-cts-5`). With M6 kept free of any reserve, where it is the only east-west layer over the banks and the SRAMs, the global route after the tree converges to no overflow (runs `top-route-6` and `top-route-7`, run record Top routing 4). Before global routing the scan enable net, which drove 15,965 pins from one buffer, gets a buffer tree, and every scan output pin a buffer. The top's first detailed route (`top-route-7`) left 64,652 violations after its first pass (109 minutes on 8 threads), and its second pass was too slow to end within the session, so it was stopped; the top has no GDS yet, flat timing and the top's whole sign-off have not run, and RTL freeze is not declared. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -23.9 ps after routing and the threshold voltage ECO (5 endpoints) | `bank-route-4`, sign-off run `wcc_bank_s5r` (runs/bank_route_4.rst) | placement target met; open after routing |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -11.0 ps after placement with ideal clocks; +0.4 ps after the tree and repair; global route converged, detailed route not finished | `top-place-15`, `top-cts-5`, `top-route-7` (runs/top_route_3.rst, runs/top_route_4.rst) | placement target met; open after routing |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -11.0 ps after placement with ideal clocks; +0.4 ps after the tree and repair; global route converged, detailed route not converged (64,652 violations after its first pass) | `top-place-15`, `top-cts-5`, `top-route-7` (runs/top_route_3.rst, runs/top_route_4.rst) | placement target met; open after routing |
 | Hold at SS and FF | met | bank after routing: -25.5 ps at SS, -49.2 ps at FF (394 endpoints); top after the tree: -6.8 ps left after 5,429 hold buffers | `wcc_bank_s5r`, `top-cts-5` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
@@ -32,7 +32,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route had not ended at this commit (run `top-route-7`). On placement estimates its database reads -58.2 ps of setup and -283.7 ps of hold at the fast corner, while the tree stage's own session reported -6.8 ps of hold, for a reason not found yet. The worst hold paths are the sensor's control inputs: their registers stand in the west strip and are clocked 91 ps after the `apb_clk` pin, the sensor's clock pin 697 ps after it at the east end, and the data crosses the die in 411 ps (run record Top routing 4). The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. Whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route does not converge in the time of a session: 64,652 violations after its first pass, against 23,265 for the bank, and a second pass that would take hours (run `top-route-7`). Where the violations stand is not known yet; the channels' rows are filled to 74 to 77%, the top region's to 54%. On placement estimates its database reads -58.2 ps of setup and -283.7 ps of hold at the fast corner, while the tree stage's own session reported -6.8 ps of hold, for a reason not found yet. The worst hold paths are the sensor's control inputs: their registers stand in the west strip and are clocked 91 ps after the `apb_clk` pin, the sensor's clock pin 697 ps after it at the east end, and the data crosses the die in 411 ps (run record Top routing 4). The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. Whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
