@@ -59,7 +59,7 @@ After its global route converged, ``top-route-6`` ran the flow's antenna check f
 Detailed route
 --------------
 
-``top-route-7``'s detailed route ran on 8 threads. Its first pass took 109 minutes and 30.2 GB at peak, and left 64,652 violations: 27,331 on M2 (13,146 end-of-line keep-outs, 5,613 shorts, 4,147 to check again), 12,811 on M3, 12,246 on M4, 4,023 on M6, and the rest on M5, M7 and the vias. The bank's first pass had left 23,265 (Bank routing 5). The second pass had done 10% of its work after 25 minutes, so the route would not have ended before this session did, and it was stopped. The router writes no violation report before its fifth pass, so where the violations stand is not known yet. The rows in the channels are filled to 74 to 77% (cell area over row area on the global route database), those of the top region to 54%, and most of the router's first 10% of work is the west end of the die, the west strip, bank 0 and the west channel. A run of the first pass alone, which writes its violations with their places, was started on the same database (``build/s7_top3``).
+``top-route-7``'s detailed route ran on 8 threads. Its first pass took 109 minutes and 30.2 GB at peak, and left 64,652 violations: 27,331 on M2 (13,146 end-of-line keep-outs, 5,613 shorts, 4,147 to check again), 12,811 on M3, 12,246 on M4, 4,023 on M6, and the rest on M5, M7 and the vias. The bank's first pass had left 23,265 (Bank routing 5). The second pass had done 10% of its work after 25 minutes, so the route would not have ended before this session did, and it was stopped. The router writes no violation report before its fifth pass, so where the violations stand is not known yet. The rows in the channels are filled to 74 to 77% (cell area over row area on the global route database), those of the top region to 54%, and most of the router's first 10% of work is the west end of the die, the west strip, bank 0 and the west channel. A run meant to do the first pass alone and write its violations with their places (``build/s7_top3``, ``DETAILED_ROUTE_END_ITERATION=1``) went on into the second pass, since the router counts its last pass inclusively, and was stopped there without a report. The places of the violations are therefore still unknown.
 
 Timing on placement estimates
 -----------------------------
