@@ -13,10 +13,12 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # replaced only when its content changes, so that the flow does not start again for a new date alone.
 TOP_BANK_VIEWS := $(or $(BANK_VIEWS),$(CURDIR)/build/views)
 TOP_BANK_LEF := $(TOP_WORK)/wcc_bank_top.lef
+# the routed bank's layout, merged into the top's GDS
+TOP_BANK_GDS := $(or $(BANK_GDS),$(CURDIR)/build/wcc_bank/results/asap7/wcc_bank/base/6_final.gds)
 
 TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=4 \
-	DONT_USE_CELLS="$(TOP_DONT_USE)" BANK_VIEWS=$(TOP_BANK_VIEWS) TOP_BANK_LEF=$(TOP_BANK_LEF)
+	DONT_USE_CELLS="$(TOP_DONT_USE)" BANK_VIEWS=$(TOP_BANK_VIEWS) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_GDS=$(TOP_BANK_GDS)
 
 .PHONY: top-bank-lef
 top-bank-lef:

@@ -38,9 +38,12 @@ proc wire_shapes {wire} {
       }
       set layer [$decoder getLayer]
     } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      # A patch that the router added at the current point. The Tcl interface cannot return its box
+      # (getRect takes its four results by reference), so the patch is taken as a box of 0.5 um on every side
+      # of the point, larger than any patch, which can only widen what the check sees.
       lassign $point x y
-      lassign [$decoder getRect] dx0 dy0 dx1 dy1
-      lappend shapes [list [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      set reach [expr {round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+      lappend shapes [list [$layer getName] [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
     }
   }
   return $shapes

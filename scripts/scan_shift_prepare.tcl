@@ -37,8 +37,49 @@ proc only_output {inst} {
   error "[$inst getName] has no output"
 }
 
-# Tell whether a cell is a scan output gate, an AND whose other input is the scan mode port
-# The mode is held at 1 while the chains shift, so the gate passes the chain like a buffer.
+# Tell whether a net carries the scan mode port's value, straight or through buffers and an even number of
+# inverters. The flow gives scan_mode a buffer tree before global routing (flow/wcc_top/pre_grt.tcl).
+proc mode_net {net} {
+  set inversions 0
+  for {set depth 0} {$depth <= 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $::env(SCAN_MODE_PORT)} {
+        return [expr {$inversions % 2 == 0}]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set kind [pass_kind [$driver getMaster]]
+    if {$kind eq ""} {
+      return 0
+    }
+    if {$kind eq "inverter"} {
+      incr inversions
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "" || $input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+  return 0
+}
+
+# Tell whether a cell is a scan output gate, an AND whose other input is the scan mode port, straight or
+# through its buffer tree. The mode is held at 1 while the chains shift, so the gate passes the chain like a
+# buffer.
 proc mode_gate {inst iterm} {
   if {![string match AND2x* [[$inst getMaster] getName]]} {
     return 0
@@ -51,10 +92,8 @@ proc mode_gate {inst iterm} {
     if {$net eq "NULL"} {
       return 0
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $::env(SCAN_MODE_PORT)} {
-        return 1
-      }
+    if {[mode_net $net]} {
+      return 1
     }
   }
   return 0

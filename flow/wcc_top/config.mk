@@ -179,6 +179,8 @@ export TOP_BANK_SLOW_LIB = $(BANK_VIEWS)/wcc_bank_SS.lib
 # before scan_out_gates.tcl renamed the chain's last net and buffered the scan outputs. TOP_PORT_BUFFER
 # drives each scan output pin.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_grt.tcl
+# Repair slew, capacitance, setup and hold on the global route's parasitics, and route the changed nets again
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.25 M4 0.15 M5 0.25 M6 0 M7 0.2
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
@@ -188,9 +190,12 @@ export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # GDS
-# The banks' and SRAMs' layouts are not merged into the top's GDS: sign-off reads the bank's GDS from its
-# macro entry, the SRAMs are the kit's black boxes, and the sensor is a black box of its own.
-export GDS_ALLOW_EMPTY = fakeram.*|wcc_bank|power_fail_sensor
+# The top's GDS takes in the bank's own layout (TOP_BANK_GDS, the routed bank's 6_final.gds), so that it is
+# the whole block's layout. Left empty, the bank's cell in the top's GDS took the place of the bank's layout
+# in sign-off's LVS, which then found the bank not drawn as in its library (run top-route-8). The SRAMs are
+# the kit's black boxes and the sensor is a black box of its own, so their cells stay empty.
+export ADDITIONAL_GDS = $(TOP_BANK_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*|power_fail_sensor
 
 # final report
 # The flow's own drop analysis stops on M8 and M9, which the platform gives no resistance (PSM-0021).

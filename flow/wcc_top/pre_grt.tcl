@@ -3,6 +3,9 @@
 # Layer reserves
 source $::env(SHARED_FLOW_DIR)/grt_layers.tcl
 
+# Close M1 to M5 beside the banks too, on a database whose floorplan closed only M5 over them
+source $::env(TOP_FLOW_DIR)/bank_obstructions.tcl
+
 # Mend a database laid out before scan_out_gates.tcl renamed the chain's last net and buffered the scan
 # outputs: the Verilog writer joins a net that bears a pin's name to the pin, and sign-off wants a buffer at
 # each port that switches. On a newer database both find nothing to do.

@@ -1,0 +1,77 @@
+# After global routing of the top: repair on the global route's parasitics
+
+# Placement estimates misjudge the top's long nets both ways. On the global route of run top-route-7,
+# whose repair had been done on placement estimates, the global route's parasitics gave setup -212.4 ps
+# (placement estimates: -58.2 ps), 1,031 slew misses (74) and hold -135.6 ps at FF (-283.7 ps). The
+# worst were a configuration broadcast from the west strip to bank 3 with a 2.4 ns slew, the channel
+# stages' links routed on M2 beside the banks, and the sensor's control inputs. The flow's own repair
+# after global routing is off (SKIP_INCREMENTAL_REPAIR), because it legalizes within 500 sites, which
+# cannot move a buffer from over a bank to a row. This hook repairs slew, capacitance, setup and hold on
+# the global route's parasitics, moves the cells that repair left over a bank to the rows beside it,
+# legalizes the new and resized cells only, and routes their nets again incrementally.
+set block [ord::get_db_block]
+
+# Return the master of every instance, by instance name.
+proc post_grt_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Print the timing and electrical state on the global route's parasitics.
+proc post_grt_report {when} {
+  estimate_parasitics -global_routing
+  puts [format "post-route repair %s: setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, %d setup and %d hold endpoints miss, %d slew and %d capacitance misses" \
+    $when [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+post_grt_report before
+set before [post_grt_masters $block]
+
+global_route -start_incremental
+repair_design -verbose
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+if {[catch {repair_timing -hold -hold_margin 5 -verbose} message]} {
+  puts "post-route repair: hold repair stopped: $message"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Legalize the new and resized cells only, a site clear on each side
+set held {}
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  } else {
+    dpl::set_padding_inst $inst 1 1
+    lappend moving $inst
+  }
+}
+puts "post-route repair: [llength $moving] new or resized cells to legalize"
+if {[llength $moving]} {
+  source $::env(TOP_FLOW_DIR)/bank_evacuate.tcl
+  detailed_placement {*}$::env(TOP_DPL_ARGS)
+}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $moving {
+  dpl::set_padding_inst $inst 0 0
+}
+check_placement
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt -verbose
+post_grt_report after
