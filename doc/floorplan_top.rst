@@ -93,6 +93,12 @@ Every bank's pins face the top region, so one pin placement serves all four. The
 
 Over the banks and the SRAMs M6 is the only east-west layer, and it carries only straight wires there, with no pin access. With 10% of it in reserve, global routing after the tree did not converge: its overflow went from 268 tracks after ten rip-up passes to 1,088 after twenty, all of it east-west and all in gcells where only M6 runs that way (run ``top-route-5``). M6 therefore keeps no reserve, and the global route after the tree converges to no overflow after about fifteen passes (runs ``top-route-6`` and ``top-route-7``, run record Top routing 4).
 
+The bank's own obstruction leaves a little of its south and north edges open, and the core leaves 2.16 um of die below the banks and 1.66 um above them, with no rows. The global router took those strips for channels and ran about 27,500 um of M2 and 21,000 um of M4 there, among them channel links that then missed their slew limit on M2's resistance (run ``top-route-7``). ``flow/wcc_top/bank_obstructions.tcl`` therefore closes M5 over each bank's columns for the die's full height and M1 to M4 in the strips beside each bank, ending 1 um short of the pin edge, so that every east-west wire across a bank takes M6 or M7. With the strips closed the global route still converges, to no overflow after seventeen passes, with M6 40% used (run ``top-route-9``, run record Top routing 5).
+
+After global routing, ``flow/wcc_top/post_grt.tcl`` repairs slew, capacitance, setup and hold on the global route's own parasitics, moves the cells that repair left over a bank to the rows beside it, legalizes only the new and resized cells and routes their nets again. Placement estimates had misjudged the top's long nets both ways: on the global route of ``top-route-7`` they read setup -58.2 ps where the global route's parasitics read -212.4 ps. On ``top-route-9`` the hook took setup from -121.4 to -17.2 ps, hold at FF from -60.9 to +5.0 ps and slew misses from 817 to 141.
+
+In the first detailed pass 94% of the router's violations stand in the top region, most in its middle band between the SRAM rows, where the buses that cross the region run on M2, M4 and M6 and the gated clock trees of the 64 staging rows overlap (run ``top-route-8``). That band, not the channels, decides whether the top routes.
+
 Pins
 ----
 

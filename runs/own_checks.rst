@@ -94,6 +94,38 @@ The checks were run on the placed databases (``3_place.odb``) of both levels as 
 
 On the tree database of ``top-cts-5`` the scan shift check failed on chains 8 to 15 (run record Top routing 3). The cause was the written netlist, not the check: nets that bore the scan output pins' names were joined to the pins, which then had two drivers (run record Top routing 4). On a copy of that database with the eight nets renamed, ``scripts/check_scan_shift.sh`` passed on all 22 chains over 3,434 edges (``CHECK PASS scan-shift``, about 60 minutes).
 
+Results on the first-pass top
+------------------------------
+
+``make checks CHECK_LEVEL=top`` ran on the final database of ``top-route-8`` (``build/s8_top1``, first detailed pass only, 64,652 router violations) with the routed bank of ``bank-route-4`` (``build/s5_bank``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - ``check-floorplan-db``
+     - pass
+     - every item passed
+   * - ``check-slvt``
+     - pass
+     - 3,420 SLVT of 61,300 logic cells, 5.58%
+   * - ``check-cells``
+     - fail
+     - 61,300 cells at the top against its ceiling of 32,000, 243,332 in all against 208,000
+   * - ``check-sensor``
+     - pass, after the fix below
+     - 15 signal nets reach the sensor's pins, 0 foreign nets in the halo below M8 and 0 sensor nets over the sensor beyond their pins among 67,137 routed nets; no supply shape below M8 in the halo; ``VDD_PFS`` on the sensor's pin and one M9 bump only, in 8,626 shapes on M8, V8 and M9, touching no other net
+   * - ``check-scan-shift``
+     - pass, after the fix below
+     - 22 chains over 3,434 edges, all bits equal (about 70 minutes)
+   * - ``check-reset-x``
+     - pass
+     - on the RTL
+
+Two checks first failed on this routed database for faults of their own. The sensor check stopped with ``Wrong number of arguments :odb::dbWireDecoder_getRect``: a routed database holds the router's patches, and the Tcl interface cannot return a patch's box, since the call takes its four results by reference. It now takes a patch as a box of 0.5 um on every side of its point, larger than any patch, which can only widen what it sees. The scan trace stopped at chain 0 (``forks or breaks after 2560 flops at net net1964 (0 scan targets)``): it passed a scan output gate only when the gate's other input was the ``scan_mode`` port's own net, and before global routing ``scan_mode`` gets a buffer tree (``flow/wcc_top/pre_grt.tcl``). It now follows the gate's other input back through buffers and pairs of inverters to the port. Both fixes were then seen to fail on a bad input, listed below.
+
 Seen to fail
 ------------
 
@@ -153,12 +185,18 @@ Each check was run once on a bad input, made as a doctored copy of a database or
    * - ``check-slvt``
      - ``OPENROAD_CHECK`` naming a tool that does not exist
      - ``CHECK FAIL slvt: tool not found``
+   * - ``check-sensor``
+     - The final database of ``top-route-8`` with a foreign net that holds only a router patch on M2, 2 um west of the sensor
+     - ``CHECK FAIL sensor: 1 other nets enter the halo below M8``
+   * - ``check-scan-shift``
+     - The final database of ``top-route-8`` with the other input of ``scan_out_gate_0`` moved from the ``scan_mode`` buffer tree onto ``scan_en``
+     - ``chain 0 forks or breaks after 2560 flops at net net1964 (0 scan targets)``, then ``CHECK FAIL scan-shift: tracing failed``
 
 Not checked
 -----------
 
 - Flat timing (``make flat-timing``, ``scripts/flat_timing.tcl``) has a script, which failed as it should on a missing bank SPEF (``CHECK FAIL flat-timing: no bank SPEF``), on the top's SPEF read onto the banks (1,148,536 reader warnings) and without an SRAM view (the top did not link). Its development runs used the routed bank of ``bank-route-2`` and a top whose parasitics were estimated from placement, so they give no flat timing result. It has not run on a routed top.
-- No level is routed, so the sensor's wiring and the scan shift on the final netlists have not been run.
+- The sensor's wiring and the scan shift have run on the first-pass top only, whose route still has the router's violations (results above).
 - Clock arrival at the port registers is judged by the sign-off ``clocks`` check, so the project has no script of its own for it. Insertion delay and skew are read from the clock tree reports of each level's flow.
 - The netlists that were shifted have no clock gates of the design yet. One added gate was shifted through, as listed above.
 - The shift is simulated without delays beyond the 20 ps added to each flip-flop, so hold on the chains is left to sign-off timing.

@@ -435,6 +435,28 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 64,652 after the first pass
      - 61,300 (60,458 with 820 repair and 22 port buffers)
      - 908 x 175 die
+   * - ``top-route-8``
+     - 4181fa4 (RTL), 491881c (route of ``top-route-7``'s global route, first pass only)
+     - top
+     - first detailed pass, GDS, whole sign-off ``wcc_top_s8r1`` (SIGNOFF FAIL, 10 checks passed)
+     - -376.1 (sign-off, extracted)
+     - n/a
+     - -144.7 at SS, -135.9 at FF (sign-off)
+     - 0 (global route of ``top-route-7``)
+     - 64,652 after the first pass
+     - 61,300
+     - 908 x 175 die
+   * - ``top-route-9``
+     - 4181fa4 (RTL), 5db06e8 (strips beside the banks closed, repair on the global route)
+     - top
+     - global route and its repair; detailed route still in its first pass at this record
+     - -17.2 on the global route's parasitics (-121.4 before the repair)
+     - n/a
+     - +5.0 at FF on the global route's parasitics (-60.9 before)
+     - 589 after five passes, 47 after ten, 2 after fifteen, 0 at the end and after the repair
+     - 48,853 at 80% of the first pass (45,742 for ``top-route-7``)
+     - 62,699 (61,300, with 1,400 buffers added and 1 removed by the repair)
+     - 908 x 175 die
 
 Records
 -------
@@ -456,6 +478,7 @@ Records
 - ``top_route_3.rst``: the top's global placement stop, its channel stages placed before global placement, the scan output gates, and the SRAMs moved beside the top region's edges, which cut the global route's overflow tenfold.
 - ``bank_route_5.rst``: the bank's routed repair with the whole block routed again, clean but slower, and why.
 - ``top_route_4.rst``: the scan shift miss on chains 8 to 15, the top's global route without an M6 reserve, and the scan enable tree.
+- ``top_route_5.rst``: the top's first pass to GDS and its first whole sign-off, where its detailed route fails, the clock wire estimates, the strips beside the banks, and the repair on the global route.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

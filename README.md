@@ -8,13 +8,13 @@ The picture shows the top after detailed placement in run `top-place-15` (RTL of
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top's floorplan was changed after a search for why its global route did not converge (run record Top routing 3): the SRAMs stand at the north and south ends of the top region beside its edges, the channel stages are laid out in their channels before global placement, the cells are spread at a target density of 0.45, and the scan outputs are gated with `scan_mode` beside their pins. On that floorplan the clock tree meets setup after repair with 5,429 hold buffers and -6.8 ps of hold left (run `top-cts-5`). With M6 kept free of any reserve, where it is the only east-west layer over the banks and the SRAMs, the global route after the tree converges to no overflow (runs `top-route-6` and `top-route-7`, run record Top routing 4). Before global routing the scan enable net, which drove 15,965 pins from one buffer, gets a buffer tree, and every scan output pin a buffer. The top's first detailed route (`top-route-7`) left 64,652 violations after its first pass (109 minutes on 8 threads), and its second pass was too slow to end within the session, so it was stopped; the top has no GDS yet, flat timing and the top's whole sign-off have not run, and RTL freeze is not declared. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top has been taken through a first, dirty pass: its detailed route ran one pass and left 64,652 violations, and the top went on to its GDS and a whole sign-off run, which says SIGNOFF FAIL with 10 checks passed (run `top-route-8`, sign-off run `wcc_top_s8r1`, run record Top routing 5). That run's main misses are the route's violations, setup -376.1 ps and hold -135.9 ps at FF (repaired on placement estimates only), slew on 2,359 pins, clock pin slew up to 195.7 ps, a static drop of 5.8% against 2%, a reset test that fails on the netlists in scan mode, and the RTL comparison, whose register matching fails. The route's violations stand in the middle of the top region, where the buses that cross the region and the gated clock trees of the 64 staging rows meet; the channels are not where it fails. The top's global route is now repaired on its own parasitics (setup -17.2 ps and hold +5.0 ps on them, run `top-route-9`), and the rowless strips beside the banks, where the router had run channel links on M2, are closed. A top route that converges, flat timing and RTL freeze are still open. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -23.9 ps after routing and the threshold voltage ECO (5 endpoints) | `bank-route-4`, sign-off run `wcc_bank_s5r` (runs/bank_route_4.rst) | placement target met; open after routing |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -11.0 ps after placement with ideal clocks; +0.4 ps after the tree and repair; global route converged, detailed route not converged (64,652 violations after its first pass) | `top-place-15`, `top-cts-5`, `top-route-7` (runs/top_route_3.rst, runs/top_route_4.rst) | placement target met; open after routing |
-| Hold at SS and FF | met | bank after routing: -25.5 ps at SS, -49.2 ps at FF (394 endpoints); top after the tree: -6.8 ps left after 5,429 hold buffers | `wcc_bank_s5r`, `top-cts-5` | open |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | -11.0 ps after placement with ideal clocks; -376.1 ps in sign-off after the first detailed pass (64,652 violations); -17.2 ps on the global route's parasitics after the repair on them | `top-place-15`, `top-route-8` (`wcc_top_s8r1`), `top-route-9` (runs/top_route_3.rst, runs/top_route_5.rst) | placement target met; open after routing |
+| Hold at SS and FF | met | bank after routing: -25.5 ps at SS, -49.2 ps at FF (394 endpoints); top after the first detailed pass: -144.7 ps at SS, -135.9 ps at FF; +5.0 ps on the global route's parasitics after the repair on them | `wcc_bank_s5r`, `wcc_top_s8r1`, `top-route-9` | open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3 (channel stages), 10 for banks 1 and 2 | bench `+test=latency`, signoff bench | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle (0.960 to 0.975 over eight seeds) | bench `+test=workload` | met at RTL |
 | Bank cells | about 22,000 planned, 66,000 allowed at synthesis | 38,558 with 289 clock gates at synthesis; 45,508 after routing, over the own check's ceiling of 44,000 | `bank-route-4`, signoff size, `make checks` | synthesis within the limit; routed count over the own ceiling |
@@ -22,17 +22,17 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3r` | open |
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
 | Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s5r` | met |
-| SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.66% after the tree (`top-cts-5`) | `make checks` (runs/bank_route_4.rst, runs/top_route_3.rst) | met so far |
-| Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the top's netlist of `top-cts-5` with the routed bank's netlist, once the nets that bore the scan output pins' names are renamed (3,434 edges); not yet run on a routed top | `check_scan_shift.sh` on `top-cts-5` with `bank-route-4` (runs/top_route_4.rst) | met on the tree database; final netlist open |
-| Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.45% on VDD, 0.70% on VSS from the 512 stack points a net; top not computed | `wcc_bank_s5r` | bank met; top open |
-| Power | not specified | bank 44.3 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures | `wcc_bank_s5r` | estimate |
+| SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.58% after the first detailed pass (`top-route-8`) | `make checks` (runs/bank_route_4.rst, runs/top_route_3.rst) | met so far |
+| Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the final netlist of the first-pass top with the routed bank's netlist (3,434 edges) | `check_scan_shift.sh` on `top-route-8` with `bank-route-4` (runs/top_route_5.rst) | met on the first-pass netlist |
+| Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.45% on VDD, 0.70% on VSS from the 512 stack points a net; top 5.84% on VDD, 5.30% on VSS | `wcc_bank_s5r`, `wcc_top_s8r1` | bank met; top open |
+| Power | not specified | bank 44.3 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures; top 234.9 mW with each bank at its own run's 44.3 mW | `wcc_bank_s5r`, `wcc_top_s8r1` | estimate |
 | Halt after a warning | within 5 core cycles | checked in every cycle of a write burst | bench `+test=warn` | met at RTL |
 | Coverage | 90% of lines and branches | top 100% and 99.48%, bank 100% and 100% | signoff coverage (doc/testbench.rst) | met |
 | Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, bank 28/30 and 20/20 | signoff mutants in CI | met |
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route does not converge in the time of a session: 64,652 violations after its first pass, against 23,265 for the bank, and a second pass that would take hours (run `top-route-7`). Where the violations stand is not known yet; the channels' rows are filled to 74 to 77%, the top region's to 54%. On placement estimates its database reads -58.2 ps of setup and -283.7 ps of hold at the fast corner, while the tree stage's own session reported -6.8 ps of hold, for a reason not found yet. The worst hold paths are the sensor's control inputs: their registers stand in the west strip and are clocked 91 ps after the `apb_clk` pin, the sensor's clock pin 697 ps after it at the east end, and the data crosses the die in 411 ps (run record Top routing 4). The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. Whether the port registers keep the 30 ps window is judged only by a sign-off run on a routed top. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route does not converge in the time of a session: its first pass takes about 110 minutes on 8 threads and leaves about 64,000 violations, against 23,265 for the bank, 94% of those listed in the top region, most in its middle band, where some 5,400 nets cross the region on M2, M4 and M6 and the 64 staging rows' gated clock trees overlap (run record Top routing 5). Closing the strips beside the banks did not change the first pass's count. The tree stage estimates clock wires as M5 while every later session uses the platform's clock figures, which is why the tree stage reported -6.8 ps of hold and a reload of its database -283.7 ps; the global route's parasitics lie between the two, and the repair now runs on them before the detailed route. The worst hold paths on placement estimates were the sensor's control inputs, whose registers stand in the west strip while the sensor is clocked at the east end; the repair on the global route's parasitics meets hold there. The top's static drop (5.8%) and its clock pin slew (up to 195.7 ps) have not been looked at yet. The reset test fails on the top's synthesized and final netlists in scan mode (`APB_STATUS` reads 0 during a core reset), and sign-off's RTL comparison leaves 73 RTL registers without a partner; neither cause is found yet. The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the first-pass route, sign-off found two port registers (`u_media.release_valid[3]` the worst) up to 64.6 ps from the mean at SS, against its limit of 58.8 ps. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) is written but has not run on a routed top. Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
@@ -72,7 +72,7 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Ve
 | `make flat-timing` | Times the routed top flat with the bank's netlist and each bank's SPEF, each corner and mode in a session of its own |
 | `make checks CHECK_LEVEL=bank` | Runs the project's own checks on a level |
 | `make check-floorplan-bank` | Holds the placed bank to its floorplan and scan targets |
-| `make signoff` | Builds both levels from a clean checkout to GDS, runs `signoff run` on each level in both modes, then the own checks; it has not yet run end to end, since the top has no route yet |
+| `make signoff` | Builds both levels from a clean checkout to GDS, runs `signoff run` on each level in both modes, then the own checks; it has not yet run end to end, since the top's detailed route does not converge within a session |
 | `make ci` | Runs what CI runs |
 
 CI runs `.ci/run`: the bench at both levels, mutants at both levels, the bank through global placement with the sign-off tool's early checks, the top's synthesis with its early checks, and the floorplan check.
