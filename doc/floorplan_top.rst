@@ -97,7 +97,7 @@ The bank's own obstruction leaves a little of its south and north edges open, an
 
 After global routing, ``flow/wcc_top/post_grt.tcl`` repairs slew, capacitance, setup and hold on the global route's own parasitics, moves the cells that repair left over a bank to the rows beside it, legalizes only the new and resized cells and routes their nets again. Placement estimates had misjudged the top's long nets both ways: on the global route of ``top-route-7`` they read setup -58.2 ps where the global route's parasitics read -212.4 ps. On ``top-route-9`` the hook took setup from -121.4 to -17.2 ps, hold at FF from -60.9 to +5.0 ps and slew misses from 817 to 141.
 
-In the first detailed pass 94% of the router's violations stand in the top region, most in its middle band between the SRAM rows, where the buses that cross the region run on M2, M4 and M6 and the gated clock trees of the 64 staging rows overlap (run ``top-route-8``). That band, not the channels, decides whether the top routes.
+In the first detailed pass 94% of the router's violations stand in the top region, most in its middle band between the SRAM rows, where the buses that cross the region run on M2, M4 and M6 and the gated clock trees of the 64 staging rows overlap (run ``top-route-8``). That band, not the channels, decides whether the top routes; closing the strips beside the banks did not thin it (70,341 violations after the first pass of ``top-route-9``).
 
 Pins
 ----

@@ -29,7 +29,7 @@ top-bank-lef:
 		echo "bank LEF copy still has an M5 obstruction"; exit 1; fi
 	@if cmp -s $(TOP_BANK_LEF).new $(TOP_BANK_LEF); then rm $(TOP_BANK_LEF).new; else mv $(TOP_BANK_LEF).new $(TOP_BANK_LEF); fi
 
-.PHONY: top-synth top-floorplan top-place top-cts top-cts-resume top-global-route top-route top-final top-vt-eco top-picture top-refresh top-clean top-early-placed check-floorplan-top
+.PHONY: top-synth top-floorplan top-place top-cts top-cts-resume top-global-route top-route top-final top-vt-eco top-picture top-picture-routed top-refresh top-clean top-early-placed check-floorplan-top
 
 top-synth: top-bank-lef
 	$(TOP_FLOW_MAKE) synth
@@ -86,6 +86,12 @@ top-picture:
 	PICTURE_DB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/doc/images/top_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit -threads 4 flow/wcc_top/picture.tcl
 	convert $(CURDIR)/doc/images/top_placed.png -resize 1600x -colors 16 PNG8:$(CURDIR)/doc/images/top_placed.png
+
+# picture of the routed top with its signal wires
+top-picture-routed:
+	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/doc/images/top_routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit -threads 4 flow/wcc_top/picture.tcl
+	convert $(CURDIR)/doc/images/top_routed.png -resize 1600x -colors 16 PNG8:$(CURDIR)/doc/images/top_routed.png
 
 # early sign-off on the placed top, which also judges the taps
 top-early-placed:

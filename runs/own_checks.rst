@@ -195,7 +195,7 @@ Each check was run once on a bad input, made as a doctored copy of a database or
 Not checked
 -----------
 
-- Flat timing (``make flat-timing``, ``scripts/flat_timing.tcl``) has a script, which failed as it should on a missing bank SPEF (``CHECK FAIL flat-timing: no bank SPEF``), on the top's SPEF read onto the banks (1,148,536 reader warnings) and without an SRAM view (the top did not link). Its development runs used the routed bank of ``bank-route-2`` and a top whose parasitics were estimated from placement, so they give no flat timing result. It has not run on a routed top.
+- Flat timing (``make flat-timing``, ``scripts/flat_timing.tcl``) failed as it should on a missing bank SPEF (``CHECK FAIL flat-timing: no bank SPEF``), on the top's SPEF read onto the banks (1,148,536 reader warnings) and without an SRAM view (the top did not link). Its first run on a routed top, the first-pass top of ``top-route-8`` with the bank of ``bank-route-4``, ended ``CHECK FAIL flat-timing: slow_func slow_shift fast_func fast_shift``, with setup -882.0 ps at SS and hold -161.7 ps at SS in functional mode (run record Top routing 5).
 - The sensor's wiring and the scan shift have run on the first-pass top only, whose route still has the router's violations (results above).
 - Clock arrival at the port registers is judged by the sign-off ``clocks`` check, so the project has no script of its own for it. Insertion delay and skew are read from the clock tree reports of each level's flow.
 - The netlists that were shifted have no clock gates of the design yet. One added gate was shifted through, as listed above.

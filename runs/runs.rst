@@ -449,12 +449,12 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - ``top-route-9``
      - 4181fa4 (RTL), 5db06e8 (strips beside the banks closed, repair on the global route)
      - top
-     - global route and its repair; detailed route still in its first pass at this record
+     - global route and its repair; detailed route stopped after its first pass
      - -17.2 on the global route's parasitics (-121.4 before the repair)
      - n/a
      - +5.0 at FF on the global route's parasitics (-60.9 before)
      - 589 after five passes, 47 after ten, 2 after fifteen, 0 at the end and after the repair
-     - 48,853 at 80% of the first pass (45,742 for ``top-route-7``)
+     - 70,341 after the first pass (64,652 for ``top-route-7``)
      - 62,699 (61,300, with 1,400 buffers added and 1 removed by the repair)
      - 908 x 175 die
 

@@ -40,7 +40,7 @@ The GDS of ``top-route-8`` left the bank's cell empty (``GDS_ALLOW_EMPTY``). Sig
    * - ir
      - static drop 5.84% on VDD (at ``u_wear.u_sram3``) and 5.30% on VSS (at ``u_bank0``) against 2%
    * - routing, drc, lvs
-     - the first pass's violations; LVS and DRC stopped at the empty bank cell
+     - the first pass's violations; LVS and DRC stopped at the empty bank cell. With the bank's layout merged into the same database's GDS, a run of LVS alone (``wcc_top_s8r1_lvs``, no sign-off) traced the layout, passed its other items and found 1,994 shorts, VDD to VSS among them
    * - macros
      - the bank's LEF differs from the one that the layout was made with in its M5 obstruction (the top reads a copy without it)
    * - gatesim
@@ -57,6 +57,37 @@ The GDS of ``top-route-8`` left the bank's cell empty (``GDS_ALLOW_EMPTY``). Sig
 The configuration now lists the unread write data bits, the crossings (the two synchronizers of the APB handshake and the sensor's warning, the two resets, and the handshake's held data as qualified), and names the top's copy of the bank's LEF, which is the one that the layout was made with. On the same database, a run of those checks alone (``wcc_top_s8r1_cfg``, no sign-off) then passed structure, crossings and macros, each with only its now empty pending row left to remove.
 
 The project's own checks on ``top-route-8``'s final database with the routed bank of ``bank-route-4`` (``make checks CHECK_LEVEL=top``): floorplan, SLVT share and the reset check pass; the cell count fails (61,300 at the top against its own ceiling of 32,000); the scan shift check passes on all 22 chains over 3,434 edges (about 70 minutes); the sensor check passes (only the sensor's own 15 signal nets in its halo below M8, none of its supply shapes there, ``VDD_PFS`` on the sensor's pin and one M9 bump). Two of the checks first failed on this routed database for faults of their own, which are mended: the scan trace took a scan output gate's other input only straight from the ``scan_mode`` port, and ``scan_mode`` now has a buffer tree (it now follows buffers and inverter pairs back to the port); and the sensor check read the router's patches with a call that the Tcl interface cannot serve (it now takes each patch as a box of 0.5 um around its point, larger than any patch).
+
+Flat timing
+-----------
+
+``make flat-timing`` ran on ``top-route-8``'s final netlist and extracted parasitics with the routed bank of ``bank-route-4`` (``build/s5_bank``: its netlist, and its extracted parasitics on each of the four instances by ``-path``), one session for each corner and mode, 243,363 leaf cells linked, all with timing views (``build/flat_s8r1``). The rule fails, since every session has misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup (ps)
+     - Hold (ps)
+     - Worst path across a bank boundary
+   * - SS, func
+     - -882.0 (TNS -355,609)
+     - -161.7 (TNS -18,175)
+     - setup: ``u_core_regs.busy_penalty[4]`` to ``u_bank3/busy_penalty[4]``, -882.0; hold: ``u_bank2/u_slots.evict_mask[0]`` to ``u_evict.taken_mask[0]``, -161.7
+   * - FF, func
+     - -488.8 (TNS -1,414)
+     - -146.3 (TNS -33,445)
+     - the same two paths, -488.8 and -146.3
+   * - SS, shift
+     - +468.5
+     - -10.8 (1 endpoint)
+     - setup +5,794.2 from ``rst_n`` into bank 1; hold +39.7 from ``u_bank3/ctrl_empty`` into ``u_flush.bank_done[3]``
+   * - FF, shift
+     - +616.8
+     - -71.9 (262 endpoints, 260 of them on ``core_clk``)
+     - setup +6,298.1 from ``rst_n`` into bank 0; hold +22.9 from ``u_media.release_valid[1]`` into bank 1
+
+The worst setup path is the configuration broadcast that the global route's parasitics had already shown with a 2.4 ns slew: a register in the west strip drives bank 3's ``busy_penalty`` across bank 0, bank 1, the top region and bank 2. The repair of ``top-route-9`` buffers it on the global route; it has no detailed route yet.
 
 Clock wire estimates
 --------------------
@@ -119,7 +150,7 @@ On ``top-route-7``'s global route, the global route's parasitics gave setup -212
      -
      - 0
 
-Its detailed route, with a report after every pass, left about the same count at each point of its first pass as ``top-route-7``'s (19,176 at 30% against 18,096; 48,853 at 80% against 45,742), so closing the strips did not change the first pass, and the middle of the top region stays the cause. It was still running when this record was written; with the route set to end at its 64th pass, it writes no database until it ends, so it gives no GDS within the session.
+Its detailed route ended its first pass after 118 minutes with 70,341 violations, against 64,652 for ``top-route-7``: about the same on M2 (28,443 against 27,331), more on M3 to M6 (M5 6,194 against 4,530), where the wires that had used the strips now run. Closing the strips did not change the first pass's count where it matters, the middle of the top region. The second pass would have taken hours and could not end within the session, so the route was stopped there; it wrote no database and no violation report (the router writes the report only from its second pass on).
 
 Next
 ----
