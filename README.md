@@ -22,7 +22,9 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bank utilization | 53% at the start | 48% at placement, 53.8% after routing, at 175.5 x 171.18 um; a 159.3 um bank overflowed at global route | `bank-route-2`, `wcc_bank_s3r` | open |
 | Channels | at most 12 um | 12 um | `top-place-5`, floorplan check | met |
 | Bank DRC and LVS | clean | DRC deck and LVS trace pass, no router violation | `wcc_bank_s5r` | met |
-| SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.58% after the first detailed pass (`top-route-8`) | `make checks` (runs/bank_route_4.rst, runs/top_route_3.rst) | met so far |
+| Top DRC and LVS | clean | 64,652 router violations after the first detailed pass; LVS traces the layout with the bank's merged and finds 1,994 shorts | `wcc_top_s8r1`, `wcc_top_s8r1_lvs` (runs/top_route_5.rst) | open |
+| Flat timing | passes at both corners | first run, on the first-pass top with the routed bank: setup -882.0 ps and hold -161.7 ps at SS in functional mode, hold -71.9 ps at FF in shift mode | `make flat-timing` on `top-route-8` with `bank-route-4` (runs/top_route_5.rst) | open |
+| SLVT share | at most 25% per level | bank 7.57% routed, after the threshold voltage ECO; top 5.58% after the first detailed pass (`top-route-8`) | `make checks` (runs/bank_route_4.rst, runs/own_checks.rst) | met so far |
 | Scan | 22 chains, none ending on a synchronizer | all 22 chains shift through the final netlist of the first-pass top with the routed bank's netlist (3,434 edges) | `check_scan_shift.sh` on `top-route-8` with `bank-route-4` (runs/top_route_5.rst) | met on the first-pass netlist |
 | Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.45% on VDD, 0.70% on VSS from the 512 stack points a net; top 5.84% on VDD, 5.30% on VSS | `wcc_bank_s5r`, `wcc_top_s8r1` | bank met; top open |
 | Power | not specified | bank 44.3 mW in the workload, 30.2 mW of it in the SRAMs by their stated figures; top 234.9 mW with each bank at its own run's 44.3 mW | `wcc_bank_s5r`, `wcc_top_s8r1` | estimate |
