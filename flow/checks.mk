@@ -27,7 +27,7 @@ CHECK_SPEF ?= $(if $(findstring 6_final.odb,$(CHECK_DATABASE)),$(CHECK_DATABASE:
 
 # checks that apply to each level
 CHECKS_bank = check-floorplan-db check-slvt check-cells check-scan-shift
-CHECKS_top = check-floorplan-db check-slvt check-cells check-sensor check-scan-shift check-reset-x
+CHECKS_top = check-floorplan-db check-slvt check-cells check-sensor check-scan-shift check-scan-reset check-reset-x
 
 # Run a check under a time limit, so that a hang, a crash or a missing tool fails it with a reason.
 # $(1) name, $(2) seconds, $(3) command
@@ -43,7 +43,7 @@ check_setting = $$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESI
 
 OPENROAD_CHECK = openroad -no_splash -exit -threads 4
 
-.PHONY: checks check-floorplan-db check-slvt check-cells check-sensor check-scan-shift check-reset-x
+.PHONY: checks check-floorplan-db check-slvt check-cells check-sensor check-scan-shift check-scan-reset check-reset-x
 
 checks:
 	@failed=""; \
@@ -74,6 +74,12 @@ check-sensor:
 check-scan-shift:
 	@$(call check_run,scan-shift,10800,env CHECK_ODB=$(CHECK_DATABASE) CHECK_BANK_ODB=$(CHECK_SUB_LEVEL) \
 	  CHECK_WORK=$(CHECK_SCRATCH)/scan_shift FLOW_HOME=$(FLOW_HOME) $(CHECK_ROOT)/scripts/check_scan_shift.sh)
+
+# scan_mode bypass of the core reset as the APB side sees it, on the netlist
+check-scan-reset:
+	@if [ "$(CHECK_LEVEL)" != top ]; then echo "CHECK FAIL scan-reset: the bench drives the top, not $(CHECK_LEVEL)"; exit 1; fi
+	@$(call check_run,scan-reset,1800,env CHECK_ODB=$(CHECK_DATABASE) CHECK_BANK_ODB=$(CHECK_SUB_LEVEL) \
+	  CHECK_WORK=$(CHECK_SCRATCH)/scan_reset FLOW_HOME=$(FLOW_HOME) $(CHECK_ROOT)/scripts/check_scan_reset.sh)
 
 check-reset-x:
 	@$(call check_run,reset-x,900,env CHECK_ROOT=$(CHECK_ROOT) CHECK_WORK=$(CHECK_SCRATCH)/reset_x \

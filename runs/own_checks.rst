@@ -24,6 +24,9 @@ Sign-off covers most targets. The checks below cover the rest, and each is a mak
    * - ``check-scan-shift``
      - bank, top
      - With ``scan_mode`` and ``scan_en`` at 1 and every other input unknown, a random pattern shifts through every chain of the level's netlist, with the length and inversion traced from the netlist, and comes out unchanged at ``scan_out``. At the top the banks' netlists are included, so all 22 chains are shifted.
+   * - ``check-scan-reset``
+     - top
+     - Icarus, four-state, on the level's netlist written from its database with the bank's netlist and the kit's cell models, from a plain module bench (``tb/scan_reset/scan_reset_tb.v``): with ``scan_mode`` at 1, APB_STATUS reads 1 while ``rst_n`` is low and 0 when ``rst_n`` rises 3 ns before the edge that registers the read data, so the core reset reaches the APB side without its synchronizer. It also reads 1 in reset in functional mode and 0 after scan mode ends, with ``pslverr`` at 0 and no unknown bit at every read. It stands in for the reset test of sign-off's gate simulation (Gate simulation of the reset in scan mode).
    * - ``check-reset-x``
      - top (RTL)
      - Icarus, four-state, on the RTL of ``designs/wcc_top.json``: both resets at their minimum length from an unknown state, with every input but the clocks and resets unknown. The handshake outputs are 0 in reset, and the control outputs are never unknown in the 400 cycles after it.
@@ -120,6 +123,9 @@ Results on the first-pass top
    * - ``check-scan-shift``
      - pass, after the fix below
      - 22 chains over 3,434 edges, all bits equal (about 70 minutes)
+   * - ``check-scan-reset``
+     - pass
+     - APB_STATUS read 1, 0, 1 and 0 in the four reads, ``pslverr`` 0 in each (about 4 minutes, run after the first pass)
    * - ``check-reset-x``
      - pass
      - on the RTL
@@ -191,6 +197,12 @@ Each check was run once on a bad input, made as a doctored copy of a database or
    * - ``check-scan-shift``
      - The final database of ``top-route-8`` with the other input of ``scan_out_gate_0`` moved from the ``scan_mode`` buffer tree onto ``scan_en``
      - ``chain 0 forks or breaks after 2560 flops at net net1964 (0 scan targets)``, then ``CHECK FAIL scan-shift: tracing failed``
+   * - ``check-scan-reset``
+     - The final database of ``top-route-8`` with the bypass of ``u_core_reset_apb`` broken: the two gates that the synchronizer's output feeds take a tie-high cell in place of ``~scan_mode`` and a tie-low cell in place of ``scan_mode & ~rst_n``
+     - ``SCAN RESET FAILED: APB_STATUS with rst_n released in scan mode: CORE_RESET is 1, expected 0``, then ``CHECK FAIL scan-reset``
+   * - ``check-scan-reset``
+     - ``SCAN_RESET_TIMEOUT=5``
+     - ``CHECK FAIL scan-reset: the simulation timed out``
 
 Not checked
 -----------

@@ -8,7 +8,7 @@ The picture shows the top after detailed placement in run `top-place-15` (RTL of
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top has been taken through a first, dirty pass: its detailed route ran one pass and left 64,652 violations, and the top went on to its GDS and a whole sign-off run, which says SIGNOFF FAIL with 10 checks passed (run `top-route-8`, sign-off run `wcc_top_s8r1`, run record Top routing 5). That run's main misses are the route's violations, setup -376.1 ps and hold -135.9 ps at FF (repaired on placement estimates only), slew on 2,359 pins, clock pin slew up to 195.7 ps, a static drop of 5.8% against 2%, a reset test that fails on the netlists in scan mode, and the RTL comparison, whose register matching fails. The route's violations stand in the middle of the top region, where the buses that cross the region and the gated clock trees of the 64 staging rows meet; the channels are not where it fails. The top's global route is now repaired on its own parasitics (setup -17.2 ps and hold +5.0 ps on them, run `top-route-9`), and the rowless strips beside the banks, where the router had run channel links on M2, are closed. A top route that converges, flat timing that meets its targets (the first run, on the first-pass top, gives setup -882.0 ps) and RTL freeze are still open. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation and a threshold voltage ECO (run `bank-route-4`), and its whole sign-off run says SIGNOFF OPEN: 24 checks pass, among them the grid, static IR drop, routing, LVS and DRC, and setup (-23.9 ps on 5 endpoints), hold (-49.2 ps at FF on 394 endpoints), slew and five clock pins' slew stay open (run `wcc_bank_s5r`, figures in `runs/signoff.csv`). The top has been taken through a first, dirty pass: its detailed route ran one pass and left 64,652 violations, and the top went on to its GDS and a whole sign-off run, which says SIGNOFF FAIL with 10 checks passed (run `top-route-8`, sign-off run `wcc_top_s8r1`, run record Top routing 5). That run's main misses are the route's violations, setup -376.1 ps and hold -135.9 ps at FF (repaired on placement estimates only), slew on 2,359 pins, clock pin slew up to 195.7 ps, a static drop of 5.8% against 2%, a reset test that fails on the netlists in scan mode, and the RTL comparison, whose register matching fails. The reset test's failure is the sign-off tool's netlist simulator's, which leaves one net of the reset bypass at its start value; it stands as a pending row marked `tool:`, and the project's own check `check-scan-reset` reads the same step on the final netlist in Icarus and passes (run record Gate simulation of the reset in scan mode). The route's violations stand in the middle of the top region, where the buses that cross the region and the gated clock trees of the 64 staging rows meet; the channels are not where it fails. The top's global route is now repaired on its own parasitics (setup -17.2 ps and hold +5.0 ps on them, run `top-route-9`), and the rowless strips beside the banks, where the router had run channel links on M2, are closed. The RTL is frozen at commit 4181fa4: the reports of the first full pass call for no change to it, and each earlier change has its reason (runs/rtl_freeze.rst). A top route that converges and flat timing that meets its targets (the first run, on the first-pass top, gives setup -882.0 ps) are still open. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -34,7 +34,7 @@ The design is not signed off. The RTL with its clock gates and channel stages, t
 | Bench time | all runs under 40 s together | 12 to 18 s | signoff bench | met |
 | Protocol models | no violation | message and pipeline models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
-Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route does not converge in the time of a session: its first pass takes about 110 minutes on 8 threads and leaves about 64,000 violations, against 23,265 for the bank, 94% of those listed in the top region, most in its middle band, where some 5,400 nets cross the region on M2, M4 and M6 and the 64 staging rows' gated clock trees overlap (run record Top routing 5). With the strips beside the banks closed and the repair on the global route, the first pass left 70,341 (run `top-route-9`), more on M3 to M6. The tree stage estimates clock wires as M5 while every later session uses the platform's clock figures, which is why the tree stage reported -6.8 ps of hold and a reload of its database -283.7 ps; the global route's parasitics lie between the two, and the repair now runs on them before the detailed route. The worst hold paths on placement estimates were the sensor's control inputs, whose registers stand in the west strip while the sensor is clocked at the east end; the repair on the global route's parasitics meets hold there. The top's static drop (5.8%) and its clock pin slew (up to 195.7 ps) have not been looked at yet. The reset test fails on the top's synthesized and final netlists in scan mode (`APB_STATUS` reads 0 during a core reset), and sign-off's RTL comparison leaves 73 RTL registers without a partner; neither cause is found yet. The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the first-pass route, sign-off found two port registers (`u_media.release_valid[3]` the worst) up to 64.6 ps from the mean at SS, against its limit of 58.8 ps. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) has run once, on the first-pass top with the routed bank: setup -882.0 ps and hold -161.7 ps at SS in functional mode, the worst setup path a configuration broadcast from the west strip into bank 3 (run record Top routing 5). Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
+Open items, each with its figure and reason, stand in `signoff/pending`. Beyond them, the known weaknesses are these. The top's detailed route does not converge in the time of a session: its first pass takes about 110 minutes on 8 threads and leaves about 64,000 violations, against 23,265 for the bank, 94% of those listed in the top region, most in its middle band, where some 5,400 nets cross the region on M2, M4 and M6 and the 64 staging rows' gated clock trees overlap (run record Top routing 5). With the strips beside the banks closed and the repair on the global route, the first pass left 70,341 (run `top-route-9`), more on M3 to M6. The tree stage estimates clock wires as M5 while every later session uses the platform's clock figures, which is why the tree stage reported -6.8 ps of hold and a reload of its database -283.7 ps; the global route's parasitics lie between the two, and the repair now runs on them before the detailed route. The worst hold paths on placement estimates were the sensor's control inputs, whose registers stand in the west strip while the sensor is clocked at the east end; the repair on the global route's parasitics meets hold there. The top's static drop (5.8%) and its clock pin slew (up to 195.7 ps) have not been looked at yet. Sign-off's gate simulation of the reset test fails on the top's netlists in scan mode because its simulator never evaluates the net `scan_mode & ~rst_n` after the start; the own check stands in only on the final netlist, not on the synthesized one. Sign-off's RTL comparison leaves 73 RTL and 70 netlist registers without a partner, the link valid bits that the top's bus `pin_req_valid` gathers from the router and both channel stages and the staging buffer's free-row vector among them, and the registers that read them unproved; the equivalence of the final and the synthesized netlist passes, and why the matching fails is not found. The east SRAMs of the top region lie under the last 20 um of the host and media pin spans, which are centered on the die, 7 um east of the region's center; global routing clears the overflow there within fifteen passes. Global placement of the top still stops near 19% overflow (GPL-0324) with or without timing weights, routability mode or a lower density, and goes back to an earlier iteration. That iteration already meets the target density in 10 um bins, so the stop is left as it is (run record Top routing 3). The top region (140 um) holds 61,000 cells against the 16,000 planned. The group balance leaves the core register block's clock gates about 46 ps after the others. On the first-pass route, sign-off found two port registers (`u_media.release_valid[3]` the worst) up to 64.6 ps from the mean at SS, against its limit of 58.8 ps. The threshold voltage ECO (`make bank-vt-eco`) changes no wire; it must not extract in its own session, which reordered the routed wires and lost 13 segments on the way to the GDS. The routed repair stage (`make bank-repair`) has not yet produced a usable bank. It now routes the whole block again from its guides after the repair, which routed clean in 106 minutes, but its slew repair on sign-off's parasitics priced the nets that it made with no wire, put a weak buffer on a 125 um net, and setup fell to -432.6 ps (run record Bank routing 5). The script now repairs slew on placement estimates, setup by sizing only and hold with buffers beside their loads; a trial of that repair alone left setup at -46.8 ps and 207 slew misses, and it has not been routed. The bank's scan outputs are driven straight from the last flip-flop of each chain, which sign-off's electrical check fails; the routed repair now buffers them, in the same unrouted version. The sensor's `warn` output has no timing arc in its views, so its bound to the synchronizer is not timed by the flow, the sign-off tool or flat timing; the halt within 5 cycles is checked at RTL only. Flat timing (`make flat-timing`) has run once, on the first-pass top with the routed bank: setup -882.0 ps and hold -161.7 ps at SS in functional mode, the worst setup path a configuration broadcast from the west strip into bank 3 (run record Top routing 5). Both levels stay above their planned cell counts, because every storage bit is a flip-flop and the only scan flip-flop has an inverted output. Four mutants survive the bench, and none of them changes a value at the top's ports (doc/testbench.rst).
 
 ## Layout
 
