@@ -457,6 +457,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 70,341 after the first pass (64,652 for ``top-route-7``)
      - 62,699 (61,300, with 1,400 buffers added and 1 removed by the repair)
      - 908 x 175 die
+   * - ``bank-route-6``
+     - 4181fa4 (RTL), 7bc0143 (routed repair), threshold voltage ECO
+     - bank
+     - routed repair, whole detailed route, GDS and sign-off (``wcc_bank_s9r``)
+     - -32.6 routed, after the ECO (-93.7 before it)
+     - -275
+     - -11.6 at FF routed
+     - n/a
+     - 0 router violations after 8 passes; deck clean
+     - 46,478 routed
+     - 175.5 x 171.18 die
 
 Records
 -------
@@ -479,6 +490,9 @@ Records
 - ``bank_route_5.rst``: the bank's routed repair with the whole block routed again, clean but slower, and why.
 - ``top_route_4.rst``: the scan shift miss on chains 8 to 15, the top's global route without an M6 reserve, and the scan enable tree.
 - ``top_route_5.rst``: the top's first pass to GDS and its first whole sign-off, where its detailed route fails, the clock wire estimates, the strips beside the banks, and the repair on the global route.
+- ``bank_route_6.rst``: the bank's routed repair on sign-off's parasitics with the whole block routed again, hold within 12 ps and clock pin slew met, and its sign-off.
+- ``gatesim_scan_reset.rst``: why sign-off's gate simulation fails the reset test in scan mode, and the own check in its place.
+- ``rtl_freeze.rst``: the RTL freeze, each RTL change before it with its reason, and the first full pass's reports read for RTL needs.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

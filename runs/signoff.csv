@@ -8,10 +8,10 @@ wcc_bank,core_area_um2,29668.8
 wcc_bank,die_area_um2,30042.1
 wcc_bank,excepted_endpoints,0
 wcc_bank,exceptions,4
-wcc_bank,hold_slack_ns,-0.049178
+wcc_bank,hold_slack_ns,-0.011633
 wcc_bank,period_ns,1.176
 wcc_bank,power_mw,44.3444
-wcc_bank,setup_slack_ns,-0.023943
+wcc_bank,setup_slack_ns,-0.032636
 wcc_bank,synth_cells,38558
 wcc_bank,timed_endpoints,45698
 wcc_bank,wire_length_um,639875
