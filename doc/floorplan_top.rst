@@ -50,6 +50,8 @@ The die is 908 x 175 um, about 5.2:1, and the core is 0.54 to 907.416 um by 2.16
 
 The bank width of 175.5 um is 2 x 1.35 + 32 x 5.4 um, so a mirrored bank's supply straps fall on the same x positions as an unmirrored bank's, and one via stack grid serves all four.
 
+``TOP_DIE_HEIGHT`` sets the die's height (default 175 um, the floorplan above). A taller die centers the banks on a multiple of 2.16 um above the core's south edge and leaves bands of rows above and below them, open on every layer, and the top region grows with it. The M8 straps keep their offset from the banks' south edge, the bumps repeat up the whole die, and the M5 blockage over a bank stops at the bank's edge where a band of rows lies beyond it. At 227 um, the 4:1 of the specification, global routing converged after seven passes with M2 to M6 at most 26% used, against seventeen passes and 43% for the 175 um die (run record Top outline study).
+
 Macros
 ------
 

@@ -468,6 +468,28 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 router violations after 8 passes; deck clean
      - 46,478 routed
      - 175.5 x 171.18 die
+   * - ``top-wide-1``
+     - 4181fa4 (RTL), 03ae1f7 (flow), ``TOP_REGION=200``, density 0.38
+     - top
+     - global route with its repair
+     - -497.3 after the repair (scan hop into bank 3)
+     - n/a
+     - +5.0 at FF on the global route's parasitics
+     - 252 after five passes, 0 at the end
+     - not routed in detail
+     - n/a
+     - 968 x 175 die
+   * - ``top-tall-1``
+     - 4181fa4 (RTL), 03ae1f7 and the outline setting (flow), ``TOP_DIE_HEIGHT=227``
+     - top
+     - global route; its repair stopped (GRT-0229); first detailed pass without the repair
+     - -311.4 before the repair
+     - n/a
+     - -59.7 at FF before the repair
+     - 2 after five passes, 0 after seven
+     - 45,683 after the first pass
+     - n/a
+     - 908 x 227 die
 
 Records
 -------
@@ -493,6 +515,7 @@ Records
 - ``bank_route_6.rst``: the bank's routed repair on sign-off's parasitics with the whole block routed again, hold within 12 ps and clock pin slew met, and its sign-off.
 - ``gatesim_scan_reset.rst``: why sign-off's gate simulation fails the reset test in scan mode, and the own check in its place.
 - ``rtl_freeze.rst``: the RTL freeze, each RTL change before it with its reason, and the first full pass's reports read for RTL needs.
+- ``top_outline_study.rst``: a wider top region and a taller die taken to global route, and the taller die's first detailed pass.
 - ``own_checks.rst``: the project's own checks, each seen to fail on a bad input.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

@@ -1,6 +1,6 @@
 # Bank routing blockages
 
-# Close M1 to M5 over every bank's columns, from the die's south edge to its north edge
+# Close M1 to M5 over every bank's columns
 # The top reads a copy of the bank's LEF without the M5 obstruction (flow/top.mk), because the global
 # router takes a hard macro's M5 obstruction as a loss of about 45% of the M6 tracks above it, and M6 is
 # the only east-west layer over the banks. So M5 is closed here with a routing blockage instead.
@@ -15,6 +15,9 @@
 # abuts a bank pin; the bank's pins lie between its obstruction's south and north ends. A blockage that is
 # already in the database is not added again, so that the global route stage can apply this file to a
 # database laid out before it.
+# On a die taller than the banks, the bands of rows above and below them stay open on every layer, for the
+# outer banks' buses and their buffers. The blockages then reach the die edge only across a strip too
+# narrow for a row beyond the macro halo, and otherwise stop at the bank's edge.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set master [[ord::get_db] findMaster wcc_bank]
@@ -42,6 +45,9 @@ if {$template eq ""} {
 }
 lassign $template x0 y0 x1 y1
 set die [$block getDieArea]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rowless_gap [expr {round($::env(TOP_BANK_ROW_HALO_Y) * [$block getDbUnitsPerMicron]) + $row_height}]
 set pin_clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 
 # Return 1 if the block already has a blockage on a layer with exactly this box.
@@ -82,10 +88,12 @@ foreach inst [$block getInsts] {
       error "bank blockages: [$inst getName] is [$inst getOrient], only R0 and MY are handled"
     }
   }
-  set boxes [list M5 $left [$die yMin] $right [$die yMax]]
+  set south_end [expr {[$box yMin] - [$core yMin] < $rowless_gap ? [$die yMin] : [$box yMin]}]
+  set north_end [expr {[$core yMax] - [$box yMax] < $rowless_gap ? [$die yMax] : [$box yMax]}]
+  set boxes [list M5 $left $south_end $right $north_end]
   foreach layer_name {M1 M2 M3 M4} {
-    lappend boxes $layer_name $strip_left [$die yMin] $strip_right [expr {[$box yMin] + $y0}]
-    lappend boxes $layer_name $strip_left [expr {[$box yMin] + $y1}] $strip_right [$die yMax]
+    lappend boxes $layer_name $strip_left $south_end $strip_right [expr {[$box yMin] + $y0}]
+    lappend boxes $layer_name $strip_left [expr {[$box yMin] + $y1}] $strip_right $north_end
   }
   foreach {layer_name bottom_left bottom top_right top} $boxes {
     set layer [$tech findLayer $layer_name]
@@ -98,4 +106,5 @@ foreach inst [$block getInsts] {
 if {$banks != 4} {
   error "bank blockages: $banks banks found, 4 expected"
 }
-puts "bank blockages: M5 closed over the columns of $banks banks for the die's full height and M1 to M4 in the strips beside them, $added blockages added"
+puts [format "bank blockages: M5 closed over %d banks from %.3f to %.3f um and M1 to M4 in the strips beside them, %d blockages added" \
+  $banks [expr {$south_end / double([$block getDbUnitsPerMicron])}] [expr {$north_end / double([$block getDbUnitsPerMicron])}] $added]

@@ -52,8 +52,10 @@ proc add_bump {net x y} {
   return $pad
 }
 
-# Core bumps sit on the M9 straps, three to a strap. VDD and VSS are staggered by 25 um in x and y, so
-# that each net repeats every 50 um and no two pads are closer than 35 um.
+# Core bumps sit on the M9 straps, every 50 um up the die while the 16 um pad stays on it. VDD and VSS
+# are staggered by 25 um in x and y, so that each net repeats every 50 um and no two pads are closer
+# than 35 um.
+set die_y1 [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set m9 [$tech findLayer M9]
@@ -68,8 +70,8 @@ foreach net [list $vdd $vss] first_row {25.0 50.0} {
     }
   }
   foreach x [lsort -real -unique $columns] {
-    foreach row {0 1 2} {
-      add_bump $net $x [expr {$first_row + 50.0 * $row}]
+    for {set y $first_row} {$y + 8.0 <= $die_y1} {set y [expr {$y + 50.0}]} {
+      add_bump $net $x $y
       incr bumps
     }
   }

@@ -118,11 +118,14 @@ foreach branch $branches {
 
 # Give the top's registers outside the top region a tap of their own in each zone, fed from the outer
 # bank's branch. Otherwise the tree builder clones the core tap for them and leaves the clones' nets bare.
+# Each zone reaches to the middle of the banks beside it, so that on a die taller than the banks a register
+# in the rows above or below a bank joins the nearer zone.
+set bank_middle [lmap bank $banks {expr {([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2.0 / $dbu}}]
 set zones [list \
-  west_strip 0 [expr {[[[lindex $banks 0] getBBox] xMin] / double($dbu)}] 0 $channel_west \
-  west_channel [expr {[[[lindex $banks 0] getBBox] xMax] / double($dbu)}] [expr {[$bank1_box xMin] / double($dbu)}] 0 {} \
-  east_channel [expr {[$bank2_box xMax] / double($dbu)}] [expr {[[[lindex $banks 3] getBBox] xMin] / double($dbu)}] 3 {} \
-  east_end [expr {[[[lindex $banks 3] getBBox] xMax] / double($dbu)}] 1e9 3 $channel_east]
+  west_strip 0 [lindex $bank_middle 0] 0 $channel_west \
+  west_channel [lindex $bank_middle 0] [lindex $bank_middle 1] 0 {} \
+  east_channel [lindex $bank_middle 2] [lindex $bank_middle 3] 3 {} \
+  east_end [lindex $bank_middle 3] 1e9 3 $channel_east]
 set ::clock_trunk_zone_taps {}
 foreach {zone x0 x1 branch repeater_x} $zones {
   set members {}
@@ -173,14 +176,14 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set bank0_x0 [expr {[[[lindex $banks 0] getBBox] xMin] / double($dbu)}]
 set bank3_x1 [expr {[[[lindex $banks 3] getBBox] xMax] / double($dbu)}]
-# zone, its x range, and where its trunk repeater stands
+# zone, its x range, and where its trunk repeater stands, with the zones split at the banks' middles
 set apb_zones [list \
-  west_strip $core_x0 $bank0_x0 [expr {($core_x0 + $bank0_x0) / 2}] \
-  west_channel [expr {[[[lindex $banks 0] getBBox] xMax] / double($dbu)}] [expr {[$bank1_box xMin] / double($dbu)}] $channel_west \
-  region_west $region_x0 $region_center [expr {$region_x0 + $edge_offset}] \
-  region_east $region_center $region_x1 [expr {$region_x1 - $edge_offset}] \
-  east_channel [expr {[$bank2_box xMax] / double($dbu)}] [expr {[[[lindex $banks 3] getBBox] xMin] / double($dbu)}] $channel_east \
-  east_end $bank3_x1 $core_x1 [expr {$bank3_x1 + $edge_offset}]]
+  west_strip $core_x0 [lindex $bank_middle 0] [expr {($core_x0 + $bank0_x0) / 2}] \
+  west_channel [lindex $bank_middle 0] [lindex $bank_middle 1] $channel_west \
+  region_west [lindex $bank_middle 1] $region_center [expr {$region_x0 + $edge_offset}] \
+  region_east $region_center [lindex $bank_middle 2] [expr {$region_x1 - $edge_offset}] \
+  east_channel [lindex $bank_middle 2] [lindex $bank_middle 3] $channel_east \
+  east_end [lindex $bank_middle 3] $core_x1 [expr {$bank3_x1 + $edge_offset}]]
 set apb_members {}
 set last_zone -1
 set zone_index 0

@@ -48,7 +48,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 
 # floorplan
 # The strip is, from west to east, the APB and scan pin strip, bank 0, a channel, bank 1, the top region,
-# bank 2, a channel, bank 3 and the sensor end. Its width follows the bank abstract, and its height is
+# bank 2, a channel, bank 3 and the sensor end. Its width follows the bank abstract, and its default height is
 # the bank's with 2.16 um below and 1.66 um above for the pins. The top region is 140 um wide, not
 # 100, because the top synthesizes to about 59,000 cells in place of the planned 16,000. The channels take
 # the full 12 um that the floorplan allows. At 10 um, 6 um of rows between the macro halos held the
@@ -61,8 +61,14 @@ export TOP_EAST_END = 30
 BANK_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(BANK_VIEWS)/wcc_bank.lef)
 DIE_WIDTH := $(shell awk 'BEGIN {printf "%.3f", $(TOP_WEST_STRIP) + 4 * $(BANK_WIDTH) + 2 * $(TOP_CHANNEL) + $(TOP_REGION) + $(TOP_EAST_END)}')
 CORE_RIGHT := $(shell awk 'BEGIN {printf "%.3f", 0.54 + int(($(DIE_WIDTH) - 1.08) / 0.054) * 0.054}')
-export DIE_AREA = 0 0 $(DIE_WIDTH) 175
-export CORE_AREA = 0.540 2.160 $(CORE_RIGHT) 173.340
+
+# Die height. At 175 um the banks fill the core. A taller die centers them and leaves bands of rows above
+# and below, where M2 to M7 are open. The core keeps 2.16 um of die below it and at least 1.66 um above,
+# and holds a whole number of rows.
+export TOP_DIE_HEIGHT ?= 175
+CORE_TOP := $(shell awk 'BEGIN {printf "%.3f", 2.16 + int(($(TOP_DIE_HEIGHT) - 3.82) / 0.27 + 1e-6) * 0.27}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = 0.540 2.160 $(CORE_RIGHT) $(CORE_TOP)
 
 # pins, macros, keep-outs and grid
 export SHARED_FLOW_DIR = $(TOP_ROOT)/flow/scripts
@@ -131,9 +137,12 @@ export TOP_LINK_BUFFER = BUFx6f_ASAP7_75t_L
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
 # Repair can still put a buffer over a bank, where no rows are. Before every detailed placement of the top,
-# bank_evacuate.tcl moves such cells to the nearest rows east or west of the bank.
+# bank_evacuate.tcl moves such cells to the nearest rows east or west of the bank, or above or below it on a
+# die taller than the banks. The macro halos go to the later stages under names of their own, since the flow
+# passes its own halo settings to the floorplan only.
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/bank_evacuate.tcl
 export TOP_BANK_ROW_HALO = $(MACRO_ROWS_HALO_X)
+export TOP_BANK_ROW_HALO_Y = $(MACRO_ROWS_HALO_Y)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {40 40}
 export TOP_DPL_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl

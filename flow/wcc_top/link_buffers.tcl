@@ -29,8 +29,10 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach bank $banks {
-    if {$x > [[$bank getBBox] xMin] && $x < [[$bank getBBox] xMax]} {
+    set bank_box [$bank getBBox]
+    if {$x > [$bank_box xMin] && $x < [$bank_box xMax] && $y > [$bank_box yMin] && $y < [$bank_box yMax]} {
       lappend stray [$inst getName]
       break
     }

@@ -54,8 +54,15 @@ set bank_x [list \
   [expr {$die_x1 - $east_end - 2 * $bank_width - $channel}] \
   [expr {$die_x1 - $east_end - $bank_width}]]
 set bank_orientation {R0 R0 MY MY}
+
+# Center the banks vertically on a multiple of 2.16 um above the core's south edge, which keeps them on
+# the rows (0.27 um) and their M4 pins on the top's M4 tracks (0.048 um). At the default die height the
+# banks fill the core.
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_step 2.16
+set bank_y [expr {$core_y0 + floor(($core_y1 - $core_y0 - $bank_height) / 2 / $bank_step + 1e-6) * $bank_step}]
 foreach inst $banks x $bank_x orientation $bank_orientation {
-  put $inst $x $core_y0 $orientation
+  put $inst $x $bank_y $orientation
 }
 
 # top region between bank 1 and bank 2
@@ -92,13 +99,13 @@ put [lindex $wear_srams 2] [expr {$east_outer - $wear_width - $wear_gap}] $wear_
 put [lindex $wear_srams 3] $east_outer $wear_y R0
 
 # Center the sensor in the east end. Its ground pin goes under a VSS strap of the M8 grid in pdn.tcl,
-# whose straps repeat every 10.8 um with VDD 2.7 um and VSS 8.1 um above the core's south edge.
+# whose straps repeat every 10.8 um with VDD 2.7 um and VSS 8.1 um above the banks' south edge.
 set sensor_master [$sensor getMaster]
 set sensor_width [expr {[$sensor_master getWidth] / double($dbu)}]
 set sensor_x [expr {$die_x1 - $east_end / 2.0 - $sensor_width / 2}]
 set strap_pitch 10.8
-set strap_row [expr {round(($core_y1 - $core_y0) / 2 / $strap_pitch)}]
-set vss_strap_y [expr {$core_y0 + 8.1 + $strap_row * $strap_pitch}]
+set strap_row [expr {round((($core_y0 + $core_y1) / 2 - $bank_y) / $strap_pitch)}]
+set vss_strap_y [expr {$bank_y + 8.1 + $strap_row * $strap_pitch}]
 set sensor_ground_pin_center 3.5
 set sensor_y [expr {$vss_strap_y - $sensor_ground_pin_center}]
 

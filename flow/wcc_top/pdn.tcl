@@ -35,16 +35,27 @@ foreach iterm [$sensor getITerms] {
     [[$block getDieArea] xMax] [expr {[$pin yMax] + $clearance}]
 }
 
-# Core grid. M8 straps repeat every 10.8 um with VDD 2.7 um and VSS 8.1 um above the core's south edge,
-# which is the fixed grid of via stacks into each bank. M9 straps alternate VDD and VSS every 25 um from
-# VDD at x = 35 um, under the bumps, and the last VSS strap stays 12 um clear of the sensor for its bump.
+# Core grid. M8 straps repeat every 10.8 um with VDD 2.7 um and VSS 8.1 um above the banks' south edge,
+# which is the fixed grid of via stacks into each bank that the bank's IR-drop sources assume. M9 straps
+# alternate VDD and VSS every 25 um from VDD at x = 35 um, under the bumps, and the last VSS strap stays
+# 12 um clear of the sensor for its bump.
 set sensor_x0 [expr {[[$sensor getBBox] xMin] / double($dbu)}]
+set bank_y ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "wcc_bank"} {
+    set bank_y [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  }
+}
+if {$bank_y eq ""} {
+  error "power grid: no wcc_bank instance"
+}
+set m8_offset [expr {fmod($bank_y - $core_y0 + 2.7, 10.8)}]
 set m9_pairs [expr {int(($sensor_x0 - 12.0 - 60.0) / 50.0) + 1}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset $m8_offset -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 21.8 -pitch 50.0 -offset [expr {35.0 - $core_x0}] \
   -number_of_straps $m9_pairs -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
