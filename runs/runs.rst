@@ -482,10 +482,10 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - ``top-tall-1``
      - 4181fa4 (RTL), 03ae1f7 and the outline setting (flow), ``TOP_DIE_HEIGHT=227``
      - top
-     - global route; its repair stopped (GRT-0229); first detailed pass without the repair
-     - -311.4 before the repair
-     - n/a
-     - -59.7 at FF before the repair
+     - global route with its repair; first detailed pass on the first attempt's global route without the repair
+     - -35.9 after the repair
+     - about -119
+     - +4.6 at FF on the global route's parasitics
      - 2 after five passes, 0 after seven
      - 45,683 after the first pass
      - n/a

@@ -6,7 +6,7 @@ The top's detailed route leaves 64,000 to 70,000 violations after its first pass
 - ``top-wide-1`` (``build/s9_wide``): the top region 200 um wide (``TOP_REGION=200``, die 968 x 175 um, 5.5:1) at a placement density of 0.38 in place of 0.45, so that the region's cells spread over the added columns.
 - ``top-tall-1`` (``build/s9_tall``): a die 227 um tall (``TOP_DIE_HEIGHT=227``, 908 x 227 um, the specification's 4:1), with the banks centered and bands of rows 26 um high above and below them. The bands are open on every layer, and the top region grows to 140 x 223 um.
 
-``TOP_DIE_HEIGHT`` is a setting of ``flow/wcc_top/config.mk`` (default 175, today's floorplan). The hooks that assumed that the banks fill the height now find the banks' edges: the banks are centered on a multiple of 2.16 um, the M8 straps keep their offset from the banks' south edge (the bank's IR-drop sources assume it), the bumps repeat up the whole die, the M5 blockage stops at a bank's edge where a band of rows lies beyond it, the evacuation of cells over a bank checks y as well as x, and the clock zones outside the region reach to the banks' middles. With the default height the floorplan stage gives the same macro places and pins as before.
+``TOP_DIE_HEIGHT`` is a setting of ``flow/wcc_top/config.mk`` (default 175, today's floorplan). The hooks that assumed that the banks fill the height now find the banks' edges: the banks are centered on a multiple of 2.16 um, the M8 straps keep their offset from the banks' south edge (the bank's IR-drop sources assume it), the bumps repeat up the whole die, the M5 blockage stops at a bank's edge where a band of rows lies beyond it, the evacuation of cells over a bank checks y as well as x, and the clock zones outside the region reach to the banks' middles. With the default height the floorplan written by the new hooks is byte-identical, as DEF, to one written by the hooks before the change, and the evacuation gives the same cell places on the placed database of ``top-route-9``.
 
 Result
 ------
@@ -37,18 +37,20 @@ Result
    * - Repair on the global route's parasitics
      - setup -121.4 to -17.2 ps, hold -60.9 to +5.0 ps, 817 to 141 slew misses
      - setup -497.3 ps unchanged on 19 endpoints, hold -47.3 to +5.0 ps, 612 to 147 slew misses
-     - stopped, see below
+     - setup -138.7 to -35.9 ps (6 endpoints), hold -65.5 to +4.6 ps, 515 to 188 slew misses, 2,559 cells legalized
    * - First detailed pass (violations)
      - 70,341
      - not run
      - 45,683, without the repair
 
-The taller outline relieves the global route far more than the wider region, because it adds east-west tracks everywhere, over the banks too, where M6 is otherwise the only east-west layer, and its bands take wires on M2 to M5 beside the banks. The detailed route's first pass was run on ``top-tall-1``'s global route without the repair (``build/s9_tall_r``, 12 threads), to compare it with ``top-route-9``'s. It left 45,683 violations, 35% fewer than the 70,341 of ``top-route-9``, in 89 minutes at 35.7 GB. Of those listed, 92% still stand in the top region, and the hot spots have not moved: the band of dense cells between the SRAMs (x 430 to 490 um, y 50 to 100 um, up to 1,015 in a 10 um bin) and the column at bank 1's pin edge (4,183). Global placement at a density of 0.45 kept the region's cells at 45 to 55% in that band and left the region's upper band less than half used, so the taller outline alone does not thin it.
+The taller outline relieves the global route far more than the wider region, because it adds east-west tracks everywhere, over the banks too, where M6 is otherwise the only east-west layer, and its bands take wires on M2 to M5 beside the banks. The detailed route's first pass was run on a global route without the repair (``build/s9_tall_r``, 12 threads), to compare it with ``top-route-9``'s. That global route came from the first attempt's tree database, placed with an earlier rule that moved cells over a bank into the bands north or south of it (see Failures). It left 45,683 violations, 35% fewer than the 70,341 of ``top-route-9``, in 89 minutes at 35.7 GB. Of those listed, 92% still stand in the top region, and the hot spots have not moved: the band of dense cells between the SRAMs (x 430 to 490 um, y 50 to 100 um, up to 1,015 in a 10 um bin) and the column at bank 1's pin edge (4,183). Global placement at a density of 0.45 kept the region's cells at 45 to 55% in that band and left the region's upper band less than half used, so the taller outline alone does not thin it.
 
 Failures
 --------
 
-- The repair on ``top-tall-1``'s global route stopped in the repair's incremental global route with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (344, 354) usage=65535 limit=3400``, an edge usage that wrapped below zero. It had taken setup from -311.4 ps, and hold was -59.7 ps at FF, with 531 slew misses, before it.
+- Detailed placement first stopped with ``can't read "::env(MACRO_ROWS_HALO_Y)"``, because the flow passes its halo settings to the floorplan only. The evacuation now reads ``TOP_BANK_ROW_HALO_Y``.
+- In the first attempt the evacuation also moved cells over a bank north or south into the bands, and the reset link to bank 0 then zigzagged between the bands and the channel. The repair on the global route looped about 360 times on ``u_bank0/rst_n`` at -208 ps and stopped in its incremental global route with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (344, 354) usage=65535 limit=3400``, an edge usage that wrapped below zero. Cells over a bank now go east or west only, and the second attempt's repair converged (table above). The tool's error can still stop a long repair.
+- The sensor's ``VDD_PFS`` pad lies 34.3 um from the nearest core pad on the 175 um die, under the 35 um that ``bumps.tcl`` states; on the 227 um die it is 36.2 um. This predates the setting and is not yet fixed.
 - ``top-wide-1``'s worst setup path, -785 ps after placement and -497.3 ps after the repair, is a scan hop into ``u_bank3/scan_in[3]``, which the repair did not buffer.
 
 Next

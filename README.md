@@ -8,7 +8,7 @@ The picture shows the top after detailed placement in run `top-place-15` (RTL of
 
 ## Status
 
-The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation, after a repair on sign-off's parasitics, a second whole detailed route and a threshold voltage ECO (run `bank-route-6`). Its whole sign-off run passes 24 checks, among them the grid, static IR drop, routing, LVS, DRC, gate simulation and the RTL comparison, and leaves setup (-32.6 ps on 28 endpoints), hold (-11.6 ps at FF on 23 scan hops) and slew on 224 pins open (run `wcc_bank_s9r`, run record Bank routing 6, figures in `runs/signoff.csv`). The clock pins' slew now meets its limit. The top's figures below still come from the bank of `bank-route-4`. The top has been taken through a first, dirty pass: its detailed route ran one pass and left 64,652 violations, and the top went on to its GDS and a whole sign-off run, which says SIGNOFF FAIL with 10 checks passed (run `top-route-8`, sign-off run `wcc_top_s8r1`, run record Top routing 5). That run's main misses are the route's violations, setup -376.1 ps and hold -135.9 ps at FF (repaired on placement estimates only), slew on 2,359 pins, clock pin slew up to 195.7 ps, a static drop of 5.8% against 2%, a reset test that fails on the netlists in scan mode, and the RTL comparison, whose register matching fails. The reset test's failure is the sign-off tool's netlist simulator's, which leaves one net of the reset bypass at its start value; it stands as a pending row marked `tool:`, and the project's own check `check-scan-reset` reads the same step on the final netlist in Icarus and passes (run record Gate simulation of the reset in scan mode). The route's violations stand in the middle of the top region, where the buses that cross the region and the gated clock trees of the 64 staging rows meet; the channels are not where it fails. The top's global route is now repaired on its own parasitics (setup -17.2 ps and hold +5.0 ps on them, run `top-route-9`), and the rowless strips beside the banks, where the router had run channel links on M2, are closed. A study of the outline took two variants to global route: a top region 200 um wide, and a die 227 um tall, the specification's 4:1, with bands of rows above and below the banks (`TOP_DIE_HEIGHT`, default 175). The taller die's global route converged after seven passes with M2 to M6 at most 26% used, against seventeen passes and 43%, and its first detailed pass left 45,683 violations against 70,341, still 92% of them in the top region's middle (run record Top outline study). The RTL is frozen at commit 4181fa4: the reports of the first full pass call for no change to it, and each earlier change has its reason (runs/rtl_freeze.rst). A top route that converges and flat timing that meets its targets (the first run, on the first-pass top, gives setup -882.0 ps) are still open. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
+The design is not signed off. The RTL with its clock gates and channel stages, the testbench, the protocol models, the constraints and the project's own checks are in place. The bank is routed to GDS with no router violation, after a repair on sign-off's parasitics, a second whole detailed route and a threshold voltage ECO (run `bank-route-6`). Its whole sign-off run passes 24 checks, among them the grid, static IR drop, routing, LVS, DRC, gate simulation and the RTL comparison, and leaves setup (-32.6 ps on 28 endpoints), hold (-11.6 ps at FF on 23 scan hops) and slew on 224 pins open (run `wcc_bank_s9r`, run record Bank routing 6, figures in `runs/signoff.csv`). The clock pins' slew now meets its limit. The top's figures below still come from the bank of `bank-route-4`. The top has been taken through a first, dirty pass: its detailed route ran one pass and left 64,652 violations, and the top went on to its GDS and a whole sign-off run, which says SIGNOFF FAIL with 10 checks passed (run `top-route-8`, sign-off run `wcc_top_s8r1`, run record Top routing 5). That run's main misses are the route's violations, setup -376.1 ps and hold -135.9 ps at FF (repaired on placement estimates only), slew on 2,359 pins, clock pin slew up to 195.7 ps, a static drop of 5.8% against 2%, a reset test that fails on the netlists in scan mode, and the RTL comparison, whose register matching fails. The reset test's failure is the sign-off tool's netlist simulator's, which leaves one net of the reset bypass at its start value; it stands as a pending row marked `tool:`, and the project's own check `check-scan-reset` reads the same step on the final netlist in Icarus and passes (run record Gate simulation of the reset in scan mode). The route's violations stand in the middle of the top region, where the buses that cross the region and the gated clock trees of the 64 staging rows meet; the channels are not where it fails. The top's global route is now repaired on its own parasitics (setup -17.2 ps and hold +5.0 ps on them, run `top-route-9`), and the rowless strips beside the banks, where the router had run channel links on M2, are closed. A study of the outline took two variants to global route: a top region 200 um wide, and a die 227 um tall, the specification's 4:1, with bands of rows above and below the banks (`TOP_DIE_HEIGHT`, default 175). The taller die's global route converged after seven passes with M2 to M6 at most 26% used, against seventeen passes and 43%, and its first detailed pass left 45,683 violations against 70,341, still 92% of them in the top region's middle, where global placement kept the cells as dense as before (run record Top outline study). The RTL is frozen at commit 4181fa4: the reports of the first full pass call for no change to it, and each earlier change has its reason (runs/rtl_freeze.rst). A top route that converges and flat timing that meets its targets (the first run, on the first-pass top, gives setup -882.0 ps) are still open. The figures below come from commit 4181fa4 (RTL) and the flow files up to the commit that records them, and each names its run.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
