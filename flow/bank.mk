@@ -163,6 +163,13 @@ BANK_ECO_REPAIR_2 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH
   ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_SETUP_SEQUENCES="vt_swap sizeup,swap" ECO_HOLD_MARGIN=3 \
   ECO_CLOCK_MOVES="u_tag.u_macro/clk clkbuf_3_6__f_clk_regs" \
   CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+# Round 2's route gave the parent net of the moved tag SRAM clock pin 30 fF more and a longer wire, and the
+# 13 leaves under it arrive 12 to 38 ps later than the repair's estimate of that net, which left 48 hold
+# misses at FF on paths into those leaves (sign-off run wcc_bank_s11_eco2). Round 3 reads that run's
+# extraction, in which the clock net is as routed, moves no clock pin and repairs hold with a larger margin.
+BANK_ECO_REPAIR_3 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH=40 ECO_SLEW_MARGIN=10 \
+  ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_SETUP_SEQUENCES="vt_swap sizeup,swap" ECO_HOLD_MARGIN=8 \
+  CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # Each round's route settings: passes and the time after which no pass starts, the first pass's tile size
 # in global route cells, its costs and whether it keeps to the guides, and the tile size of the repair passes
@@ -170,6 +177,7 @@ BANK_ECO_ROUTE_1 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=600 ECO_ROUTE_FIRST
   ECO_ROUTE_FIRST_GUIDES=1 ECO_ROUTE_CLIP=28
 BANK_ECO_ROUTE_2 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=55 ECO_ROUTE_FIRST_CLIP=28 ECO_ROUTE_FIRST_COSTS="32 0 32" \
   ECO_ROUTE_FIRST_GUIDES=0 ECO_ROUTE_CLIP=14
+BANK_ECO_ROUTE_3 = $(BANK_ECO_ROUTE_2)
 
 # The three steps of a round run one after the other, and each can be run alone.
 bank-eco:
