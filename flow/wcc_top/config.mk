@@ -175,6 +175,10 @@ export TOP_BANK_ROW_HALO_Y = $(MACRO_ROWS_HALO_Y)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {40 40}
 export TOP_DPL_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+# Signal nets of fewer pins than this whose pins span more than this many um get repeaters at that spacing
+# after placement (place_repair.tcl). The scan input links to the far banks span about 740 um.
+export TOP_LONG_NET_LENGTH = 400
+export TOP_LONG_NET_PINS = 10
 export TNS_END_PERCENT = 20
 export HOLD_SLACK_MARGIN = 5
 
