@@ -170,6 +170,15 @@ BANK_ECO_REPAIR_2 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH
 BANK_ECO_REPAIR_3 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH=40 ECO_SLEW_MARGIN=10 \
   ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_SETUP_SEQUENCES="vt_swap sizeup,swap" ECO_HOLD_MARGIN=8 \
   CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+# Round 3 routed to a setup miss of -4.0 ps at sign-off (wcc_bank_s12_eco3), on the tag compare into the
+# mask SRAM's addr_in[1], which its repair priced at +6.9 ps: the resized cells' nets routed longer than
+# their global routes. On that run's parasitics, sizing with a 12 ps margin took the path from +1.9 ps
+# after the threshold voltage swaps back to -3.2 ps. Round 4 therefore repairs setup by threshold voltage
+# swaps only, which keep every wire, so the path keeps its sign-off parasitics. Hold is met at every corner
+# (+5.4 ps at FF), and its margin is 3 ps, so that no hold buffer is added where none is needed.
+BANK_ECO_REPAIR_4 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH=40 ECO_SLEW_MARGIN=10 \
+  ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=12 ECO_SETUP_SEQUENCES=vt_swap ECO_HOLD_MARGIN=3 \
+  CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # Each round's route settings: passes and the time after which no pass starts, the first pass's tile size
 # in global route cells, its costs and whether it keeps to the guides, and the tile size of the repair passes
@@ -178,6 +187,7 @@ BANK_ECO_ROUTE_1 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=600 ECO_ROUTE_FIRST
 BANK_ECO_ROUTE_2 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=55 ECO_ROUTE_FIRST_CLIP=28 ECO_ROUTE_FIRST_COSTS="32 0 32" \
   ECO_ROUTE_FIRST_GUIDES=0 ECO_ROUTE_CLIP=14
 BANK_ECO_ROUTE_3 = $(BANK_ECO_ROUTE_2)
+BANK_ECO_ROUTE_4 = $(BANK_ECO_ROUTE_2)
 
 # The three steps of a round run one after the other, and each can be run alone.
 bank-eco:

@@ -119,11 +119,13 @@ export SCAN_NO_END_PATTERN = *meta*
 # At 0.32 with a site of padding on each side, the region held about its own cells and the rest went into
 # the bands beside the inner banks (run top-tall-2), yet the first detailed pass left as many violations as
 # at 0.45. With the staging array held, global placement at 0.32 and that padding stalled at 10% overflow
-# (run top-tall-5), because the padded cells filled the whole free area at the target. Global placement now
-# runs at 0.36 without padding, and detailed placement still keeps a free site beside every cell for pin
-# access.
-export PLACE_DENSITY = 0.36
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+# (run top-tall-5) in the routability mode, which inflated the cells beside the array. Without that mode
+# (below) it converges at 0.32 with the padding (iteration 427, run top-tall-7b) as at 0.36 without it
+# (iteration 418, run top-tall-7). Only the first was routed (9,729 violations at 30% of the first detailed
+# pass's tiles, against 12,185 without the array), so the placement keeps 0.32 and the padding, and
+# detailed placement keeps a free site beside every cell for pin access.
+export PLACE_DENSITY = 0.32
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Staging rows as an array above the staging SRAMs, six rows of cells to each of the 64 lines, with lanes
