@@ -179,6 +179,12 @@ BANK_ECO_REPAIR_3 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH
 BANK_ECO_REPAIR_4 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH=40 ECO_SLEW_MARGIN=10 \
   ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=12 ECO_SETUP_SEQUENCES=vt_swap ECO_HOLD_MARGIN=3 \
   CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+# Round 4 met setup (+1.7 ps) and hold on the flow's extraction, but after its slew repair the net of
+# _43542_/A2, net14408, runs 113 um from its BUFx16f driver (wire14133) to its three loads and misses the
+# limit at all three (up to 335 ps against 320 ps). The repair's first pass had met the limit on the
+# global route's estimate and so never reached the passes with a wire length limit. Round 5 buffers the
+# nets that miss at a wire length of 40 um from the first pass, with a slew margin of 20%.
+BANK_ECO_REPAIR_5 = $(subst ECO_SLEW_MARGIN=10,ECO_SLEW_MARGIN=20 ECO_SLEW_LENGTH_FROM=1,$(BANK_ECO_REPAIR_4))
 
 # Each round's route settings: passes and the time after which no pass starts, the first pass's tile size
 # in global route cells, its costs and whether it keeps to the guides, and the tile size of the repair passes
@@ -188,6 +194,7 @@ BANK_ECO_ROUTE_2 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=55 ECO_ROUTE_FIRST_
   ECO_ROUTE_FIRST_GUIDES=0 ECO_ROUTE_CLIP=14
 BANK_ECO_ROUTE_3 = $(BANK_ECO_ROUTE_2)
 BANK_ECO_ROUTE_4 = $(BANK_ECO_ROUTE_2)
+BANK_ECO_ROUTE_5 = $(BANK_ECO_ROUTE_2)
 
 # The three steps of a round run one after the other, and each can be run alone.
 bank-eco:

@@ -622,6 +622,50 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 after the route's seventh pass (attempt f)
      - 51,099
      - n/a
+   * - ``top-route-13``
+     - as ``top-tall-7b``, 8 threads, the whole first pass
+     - top
+     - first detailed pass, ended by the kernel's out-of-memory kill at 80% of its tiles (30.4 GB)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 18,832 at 50%, 23,106 at 80%
+     - n/a
+     - 908 x 227 die
+   * - ``bank-route-9``
+     - a5a08f8 (flow), ECO round 3 from ``bank-route-8``
+     - bank
+     - routed ECO, final database and GDS, sign-off run ``wcc_bank_s12_eco3``
+     - -4.0 at sign-off and on the flow's extraction (+6.9 on the repair's estimate)
+     - -4
+     - +5.4 at FF at sign-off (+8.0 on the estimate)
+     - 0
+     - 0 after the route's ninth pass; sign-off DRC and LVS pass
+     - 51,594
+     - 7,807 (cells)
+   * - ``bank-route-10``
+     - d6114ed (flow), ECO round 4 from ``bank-route-9``
+     - bank
+     - routed ECO, final database and GDS, sign-off run ``wcc_bank_s12_eco4``
+     - +1.7 at sign-off (+1.9 on the repair's estimate)
+     - 0
+     - +5.4 at FF at sign-off
+     - 0
+     - 0 after the route's fourth pass; 3 slew pins at sign-off
+     - 51,598
+     - 7,808 (cells)
+   * - ``bank-route-11``
+     - ECO round 5 from ``bank-route-10`` (flow of the commit that records it)
+     - bank
+     - routed ECO, final database and GDS; ``SIGNOFF PASS`` in run ``wcc_bank_s12_eco5``
+     - +1.6 at sign-off (+3.2 on the repair's estimate)
+     - 0
+     - +4.2 at sign-off
+     - 0
+     - 0 after the route's second pass; sign-off DRC and LVS pass
+     - 51,601
+     - 7,809 (cells)
 
 Records
 -------
@@ -653,6 +697,7 @@ Records
 - ``bank_route_7.rst``: the bank's routed ECO stage, the causes of its setup and slew misses, and its first round.
 - ``top_grid.rst``: the top's grid reworked for the 4:1 outline, and the landings at the banks' mid-height.
 - ``top_route_7.rst``: the staging rows as an array, larger M2 and M3 reserves, and the first detailed passes on both.
+- ``bank_route_9.rst``: the cause of the second ECO round's hold misses, and rounds 3 and 4 of the bank's routed ECO.
 - ``top_route_6.rst``: the first full pass on the 4:1 outline, with the lower density, the anchored registers and the bounded repair on the global route.
 - ``rtl_compare.rst``: why sign-off's RTL comparison left registers without partners, and the synthesis setting that keeps them.
 - ``stage_keys.rst``: the stages keyed on their inputs' checksums, and the time each stage of ``make signoff`` takes.

@@ -161,9 +161,21 @@ The first part of the route (run ``top-route-12``, ``make top-route-part1`` on 8
 
 The array and the reserves together take about 20% off the first pass, far from the few thousand at which a full route is worth starting. The pass was stopped at 30% at the end of the session, so no violation report was written and the places of the remaining violations on this placement are not known. The next step is the first part's full report on this placement, read by layer and place as in ``top-tall-1``.
 
+The whole first pass
+--------------------
+
+The first part ran again on the same database to the end of its first pass (run ``top-route-13``, ``make top-route-part1``, 8 threads, flow of commit 8894ed9 with density 0.32 and padding 1 given on the command line). It repeated ``top-route-12`` exactly at 20% and 30% (9,365 and 9,729), then read 18,832 at 50% and 23,106 at 80% after 1 hour 1 minute, at 29 to 30 GB. With a bank route and a bank sign-off run beside it, the kernel's out-of-memory killer ended it there (30.4 GB resident), so again no report was written. The first pass of the top needs the machine to itself.
+
+The scan input links
+--------------------
+
+The stock detailed placement stage sources the platform's layer resistance and capacitance (the average of M2 to M7) over the top's own estimate (``parasitics.tcl``, M4 to M6), and the repair after placement (``place_repair.tcl``) runs inside that stage. Slew repair in the stage before had sized the driver of each scan input link to banks 2 and 3 to a ``BUFx24`` on the top's estimate, on which 740 um of wire meets the slew limit, and left the wire whole. On the platform's estimate the same links read -692 ps. Timed on the placed database with the top's estimate, the worst setup is -63.7 ps.
+
+``place_repair.tcl`` (commit bba0102) now sets the top's estimate again and gives every signal net of fewer than 10 pins (``TOP_LONG_NET_PINS``) that spans more than 400 um (``TOP_LONG_NET_LENGTH``) repeaters at that spacing. On the placed database of ``top-tall-7b`` it finds 5 such nets, splits the 4 scan links with 8 buffers, which bank evacuation moves off the banks, and the setup repair then finds no miss on the estimate. At 250 um it found 371 such nets and split 349 of them with 358 buffers, while only 10 nets of the placement, clock and scan enable trees among them, span more than 300 um.
+
 What is open
 ------------
 
-- The first detailed pass of the array leaves about 9,700 violations at 30% of its tiles, and its report by place has not been read.
-- The slew repair after placement leaves the scan input net to bank 3 unbuffered, and why is not known.
+- The first detailed pass of the array leaves 23,106 violations at 80% of its tiles, and its report by place has not been read: the pass has never reached its end.
+- The long-net split after placement has been tried on the placed database only; no placement has been run with it.
 - Timing on the array's global route: setup -99.4 ps and hold -12.2 ps at FF after the repair, on estimates.

@@ -196,9 +196,14 @@ if {$step eq "repair"} {
   # the limit it read 5 to 25% less slew than the extraction. The margin keeps the new nets clear of the limit.
   # The repair sizes its buffer trees on the Steiner length of a net, and the global routes of the nets that
   # still miss run two to three times as long (48 fF on a net whose pins lie 96 um apart). From the second
-  # pass on, those nets are buffered at a fixed wire length as well.
+  # pass on, or from the pass that ECO_SLEW_LENGTH_FROM names, those nets are buffered at a fixed wire
+  # length as well.
+  set length_from [expr {[env_var_exists_and_non_empty ECO_SLEW_LENGTH_FROM] ? $::env(ECO_SLEW_LENGTH_FROM) : 2}]
   set length_limit {}
   for {set pass 1} {$pass <= $::env(ECO_SLEW_PASSES)} {incr pass} {
+    if {$pass >= $length_from && [env_var_exists_and_non_empty ECO_SLEW_WIRE_LENGTH]} {
+      set length_limit [list -max_wire_length $::env(ECO_SLEW_WIRE_LENGTH)]
+    }
     if {$::env(ECO_SLEW_NETS) eq "missing"} {
       set nets [missing_nets]
       puts "Routed ECO: [llength $nets] nets miss the slew or capacitance limit, every other net is left as it is"
@@ -213,9 +218,6 @@ if {$step eq "repair"} {
       unset_dont_touch [get_nets *]
     }
     report_eco "slew repair $pass"
-    if {[env_var_exists_and_non_empty ECO_SLEW_WIRE_LENGTH]} {
-      set length_limit [list -max_wire_length $::env(ECO_SLEW_WIRE_LENGTH)]
-    }
   }
   report_check_types -max_slew -max_capacitance -violators
 
