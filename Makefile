@@ -76,7 +76,8 @@ bank-views-placed:
 # Each stage is keyed on its inputs (flow/stages.mk), so a second run after a stop goes on from the first stage
 # whose key is missing or stale. A layout stage that fails stops the run, and a sign-off run or an own check
 # that fails is reported at the end, after the stages that do not need it.
-SIGNOFF_BANK_LAYOUT = bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-vt-eco bank-views
+SIGNOFF_BANK_LAYOUT = bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-vt-eco $(BANK_ECO_STAGES) \
+  bank-views
 SIGNOFF_BANK_VERDICTS = signoff-bank checks-bank
 SIGNOFF_TOP_LAYOUT = top-synth top-floorplan top-place top-cts top-global-route $(TOP_ROUTE_PART_TARGETS) top-route top-final top-vt-eco
 SIGNOFF_TOP_VERDICTS = signoff-top checks-top checks-flat
@@ -118,7 +119,7 @@ signoff-%: STAGE_TOOLS = signoff openroad yosys klayout iverilog verilator
 signoff-%: STAGE_WORK = $(abspath $(SIGNOFF_OUT))
 
 signoff-bank: STAGE_KEYS = $(BANK_WORK)/keys
-signoff-bank: STAGE_AFTER = bank-vt-eco
+signoff-bank: STAGE_AFTER = $(BANK_ECO_LAST)
 signoff-bank: STAGE_RESULTS = wcc_bank/report.json
 signoff-bank: STAGE_INPUTS = $(SIGNOFF_STAGE_INPUTS) $(CURDIR)/signoff/wcc_bank.toml $(CURDIR)/signoff/wcc_bank.limits.toml \
   $(CURDIR)/designs/wcc_bank.json $(BANK_RESULTS)/1_2_yosys.v $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds

@@ -228,9 +228,70 @@ bank-eco-final:
 	$(BANK_ECO_RUN) RUN_LOG_NAME_STEM=6_eco$(BANK_ECO)_check ECO_STEP=check ECO_INPUT=6_final.odb \
 	  ECO_CHECK_SPEF=$(BANK_RESULTS_DIR)/6_final.spef
 
+# The ECO rounds in the stage chain
+# make signoff runs the rounds that took the bank to sign-off, each a keyed stage after the one before.
+# A round takes the sign-off tool's extraction of the database of the round before (signoff run --only
+# parasitics), then repairs, routes and writes its database as the final one. Round 1 wrote no database,
+# so the chain runs rounds 2 to 5, and round 2 starts from the threshold voltage ECO's final database as
+# round 0. A route that stops with violations goes on from its own database, with the wires of every net
+# in its violations taken up, at most twice; round 2's route needed such restarts by hand (run record Bank
+# routing 8). The repairs ran on 6 threads, round 2's route on 6 and the later routes on 7, and the chain
+# keeps those counts.
+BANK_ECO_ROUNDS = 2 3 4 5
+BANK_ECO_STAGES := $(foreach round,$(BANK_ECO_ROUNDS),bank-eco-round$(round))
+BANK_ECO_LAST := $(lastword $(BANK_ECO_STAGES))
+BANK_ECO_REPAIR_CORES = 6
+BANK_ECO_ROUTE_CORES_2 = 6
+bank_eco_route_cores = $(or $(BANK_ECO_ROUTE_CORES_$(1)),7)
+bank_eco_after = $(if $(filter 2,$(1)),bank-vt-eco,bank-eco-round$(shell expr $(1) - 1))
+KEYED_STAGES += $(BANK_ECO_STAGES)
+.PHONY: do-bank-eco-round bank-eco-route-resumed
+
+bank-eco-round%: STAGE_AFTER = $(call bank_eco_after,$*)
+bank-eco-round%: STAGE_INPUTS = $(BANK_STAGE_INPUTS) $(BANK_RESULTS_DIR)/6_final.odb $(BANK_RESULTS_DIR)/6_final.gds \
+  $(BANK_RESULTS_DIR)/6_1_fill.sdc $(BANK_TOP)/flow/scripts/routed_eco.tcl $(BANK_TOP)/signoff/wcc_bank.toml \
+  $(BANK_TOP)/signoff/wcc_bank.limits.toml $(BANK_TOP)/designs/wcc_bank.json
+bank-eco-round%: STAGE_TOOLS = openroad yosys klayout signoff
+bank-eco-round%: STAGE_SETTINGS = DONT_USE_CELLS=$(BANK_DONT_USE) BANK_ECO=$* $(BANK_ECO_REPAIR_$*) $(BANK_ECO_ROUTE_$*) \
+  REPAIR_CORES=$(BANK_ECO_REPAIR_CORES) ROUTE_CORES=$(call bank_eco_route_cores,$*)
+bank-eco-round%: STAGE_RESULTS = $(BANK_STAGE_RESULTS)/6_eco$*.odb $(BANK_STAGE_RESULTS)/6_eco$*.spef \
+  $(BANK_STAGE_RESULTS)/6_eco$*_edits.tcl $(BANK_STAGE_RESULTS)/6_eco$*.guide $(BANK_STAGE_LOGS)/6_eco$*_*
+bank-eco-round%:
+	$(call stage,do-bank-eco-round BANK_ECO=$*)
+
+# The round's input extraction goes to a sign-off folder of its own.
+do-bank-eco-round:
+	$(if $(filter 2,$(BANK_ECO)),cp $(BANK_RESULTS_DIR)/6_final.odb $(BANK_RESULTS_DIR)/6_eco0.odb && \
+	  cp $(BANK_RESULTS_DIR)/6_final.spef $(BANK_RESULTS_DIR)/6_eco0.spef)
+	rm -f $(BANK_RESULTS_DIR)/6_eco$(BANK_ECO)_unfinished.odb
+	signoff run signoff/wcc_bank.toml --only parasitics -D work=$(call project_path,$(BANK_WORK)) \
+	  --out $(SIGNOFF_OUT)/bank_eco$(BANK_ECO)_input
+	$(MAKE) --no-print-directory -f $(BANK_TOP)/Makefile bank-eco-repair BANK_ECO=$(BANK_ECO) \
+	  BANK_ECO_SPEF=$(SIGNOFF_OUT)/bank_eco$(BANK_ECO)_input/parasitics NUM_CORES=$(BANK_ECO_REPAIR_CORES)
+	$(MAKE) --no-print-directory -f $(BANK_TOP)/Makefile bank-eco-route-resumed BANK_ECO=$(BANK_ECO) \
+	  NUM_CORES=$(call bank_eco_route_cores,$(BANK_ECO))
+	$(MAKE) --no-print-directory -f $(BANK_TOP)/Makefile bank-eco-final BANK_ECO=$(BANK_ECO) \
+	  NUM_CORES=$(BANK_ECO_REPAIR_CORES)
+
+# Route a round, and go on from its own database twice at most while it stops with violations
+BANK_ECO_UNFINISHED = $(BANK_RESULTS_DIR)/6_eco$(BANK_ECO)_unfinished.odb
+BANK_ECO_RIPUP_REPORT = $(BANK_WORK)/reports/asap7/wcc_bank/base/6_eco$(BANK_ECO)_ripup.rpt
+bank-eco-route-resumed:
+	for attempt in 1 2 3; do \
+	  if [ $$attempt -eq 1 ]; then \
+	    $(MAKE) --no-print-directory -f $(BANK_TOP)/Makefile bank-eco-route BANK_ECO=$(BANK_ECO) && exit 0; \
+	  else \
+	    test -f $(BANK_ECO_UNFINISHED) || exit 1; \
+	    cp $(BANK_WORK)/reports/asap7/wcc_bank/base/6_eco$(BANK_ECO)_drc.rpt $(BANK_ECO_RIPUP_REPORT); \
+	    cp $(BANK_ECO_UNFINISHED) $(BANK_RESULTS_DIR)/6_eco$(BANK_ECO)_resumed.odb; \
+	    $(MAKE) --no-print-directory -f $(BANK_TOP)/Makefile bank-eco-route BANK_ECO=$(BANK_ECO) \
+	      BANK_ECO_ROUTE_INPUT=6_eco$(BANK_ECO)_resumed.odb BANK_ECO_ROUTE_RIPUP=$(BANK_ECO_RIPUP_REPORT) && exit 0; \
+	  fi; \
+	done; exit 1
+
 # Write the routed views, one corner a session, from the views SDC, which sets no driving cell
 # The flow reads a stage's SDC and SPEF by the database's name, so the final database is copied under its own.
-bank-views: STAGE_AFTER = bank-vt-eco
+bank-views: STAGE_AFTER = $(BANK_ECO_LAST)
 bank-views: STAGE_INPUTS = $(BANK_STAGE_INPUTS) $(BANK_RESULTS_DIR)/6_final.odb $(BANK_RESULTS_DIR)/6_final.spef \
   $(BANK_TOP)/sdc/wcc_bank_views.sdc
 bank-views: STAGE_RESULTS = $(BANK_STAGE_RESULTS)/6_views.* $(BANK_STAGE_RESULTS)/wcc_bank.lef \
