@@ -4,17 +4,19 @@ The four-bank wear-aware durable write-combining cache of a storage-class-memory
 
 ![The top strip after placement](doc/images/top_placed.png)
 
-The picture shows the top on its 908 x 227 um outline after detailed placement in run `top-tall-7b` (flow files of commit 8894ed9): the four banks centered in the strip with banks 2 and 3 mirrored, bands of rows above and below them, the top region between the inner banks with its wear SRAMs at its north edge and its staging SRAMs at its south edge, the staging rows as an array above the staging SRAMs (each bit a column), the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` after routing. `doc/images/top_routed.png` shows the top's signal wires after the first detailed pass of run `top-route-8`, on the retired 908 x 175 um outline. `doc/images/top_drop_grid.png`, `top_drop_grid2.png` and `top_drop_grid3.png` are the top's static drop maps before and after the grid's rework and with the row-end straps.
+The picture shows the top on its 908 x 227 um outline after detailed placement in run `top-tall-7b` (flow files of commit 8894ed9): the four banks centered in the strip with banks 2 and 3 mirrored, bands of rows above and below them, the top region between the inner banks with its wear SRAMs at its north edge and its staging SRAMs at its south edge, the staging rows as an array above the staging SRAMs (each bit a column), the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` as signed off, after its fifth ECO round (run `bank-route-11`, `make bank-picture-routed`). `doc/images/top_routed.png` shows the top's signal wires after the first detailed pass of run `top-route-8`, on the retired 908 x 175 um outline. `doc/images/top_drop_grid.png`, `top_drop_grid2.png` and `top_drop_grid3.png` are the top's static drop maps before and after the grid's rework and with the row-end straps.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 4181fa4 (runs/rtl_freeze.rst), and every figure below was built from it. Only `SIGNOFF PASS` from the `signoff` command counts as signed off.
+The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow commit 230db83); the top `wcc_top` is not. The RTL is frozen at commit 4181fa4 (runs/rtl_freeze.rst), and every figure below was built from it. Only `SIGNOFF PASS` from the `signoff` command counts as signed off.
 
 | Level | Stage reached | Verdict | Run | Flow commit |
 |---|---|---|---|---|
 | `wcc_bank` | routed, GDS, threshold voltage ECO | OPEN: setup, hold at FF and slew | `bank-route-6`, sign-off `wcc_bank_s9r` | 03ae1f7 |
 | `wcc_bank` | routed ECO stage, first incremental detailed pass | not timed, route unfinished | `bank-route-7` | 58a2f16 |
 | `wcc_bank` | routed ECO round 2, final database and GDS | OPEN at sign-off: setup -6.8 ps (1 endpoint), hold -29.7 ps at FF (47), slew on 6 pins; DRC, mutants and record not read before the stop | `bank-route-8`, sign-off `wcc_bank_s11_eco2` | 264f493 |
+| `wcc_bank` | routed ECO rounds 3 and 4 | OPEN at sign-off: round 3 setup -4.0 ps (1 endpoint) and 2 slew pins; round 4 setup +1.7 ps and 3 slew pins on one net | `bank-route-9`, `bank-route-10`, sign-off `wcc_bank_s12_eco3`, `wcc_bank_s12_eco4` | a5a08f8, d6114ed |
+| `wcc_bank` | routed ECO round 5, final database and GDS | **SIGNOFF PASS** (28 classes passed): setup +1.6 ps, hold +4.2 ps, no slew or capacitance miss, DRC and LVS clean; recorded in `runs/signoff.csv` | `bank-route-11`, sign-off `wcc_bank_s12_eco5` | 230db83 |
 | `wcc_top`, 908 x 175 um (retired) | first detailed pass, GDS | FAIL | `top-route-8`, sign-off `wcc_top_s8r1` | 4f3d76c |
 | `wcc_top`, 908 x 227 um | placement, tree, global route | not signed off | `top-tall-2` | 7b78a25 |
 | `wcc_top`, 908 x 227 um | first detailed pass | not signed off: the first pass's count is that of `top-tall-1` | `top-route-10` | 7b78a25 |
@@ -25,17 +27,17 @@ The design is not signed off. The RTL is frozen at commit 4181fa4 (runs/rtl_free
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; -32.6 ps routed (28 endpoints) | `bank-route-6`, `wcc_bank_s9r` | placement met; routed open |
+| Core clock at SS, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; +1.6 ps routed, after five ECO rounds | `bank-route-6`, `wcc_bank_s12_eco5` | met |
 | Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | without the array -59.5 ps after placement, -19.6 ps after the repair on the global route (`top-tall-2`); with it -692.4 ps after placement (one unbuffered scan input net), -189.0 ps after the tree, -99.4 ps after the repair on the global route (`top-tall-7b`) | `top-tall-2`, `top-tall-7b` | open |
-| Hold at SS and FF | met | bank -11.6 ps at FF (23 endpoints), +3.1 ps on the ECO's estimate; top -12.2 ps at FF and +2.5 ps at SS after the repair on the global route's parasitics | `wcc_bank_s9r`, `bank-route-8`, `top-tall-7b` | open |
+| Hold at SS and FF | met | bank +4.2 ps (worst corner); top -12.2 ps at FF and +2.5 ps at SS after the repair on the global route's parasitics | `wcc_bank_s12_eco5`, `top-tall-7b` | bank met; top open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3, 10 for banks 1 and 2 | bench `+test=latency` | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle | bench `+test=workload` | met at RTL |
-| Bank cells | 39,000 planned, 78,000 allowed | 38,558 at synthesis; 46,478 routed | `bank-route-6`, signoff size | met |
+| Bank cells | 39,000 planned, 78,000 allowed | 38,558 at synthesis; 51,601 in the routed block with fill excluded | `bank-route-11` (the ECO's count) | met |
 | Top cells | 43,000 planned, 86,000 allowed | 42,904 at synthesis | `top-tall-2` | met at synthesis |
 | Outline | bank at most 30,100 um2, top at most 207,000 um2 | bank 175.5 x 171.18 um (30,041 um2); top 908 x 227 um (206,116 um2) | `bank-route-6`, `top-tall-2` | met |
-| Bank utilization | 53% at the start | 53.0% routed | `wcc_bank_s9r` | met |
+| Bank utilization | 53% at the start | 53.0% before the ECO rounds | `wcc_bank_s9r` | met |
 | Channels | at most 12 um | 12 um | floorplan check | met |
-| Bank DRC and LVS | clean | deck and LVS pass, no router violation | `wcc_bank_s9r` | met |
+| Bank DRC and LVS | clean | deck and LVS pass, no router violation | `wcc_bank_s12_eco5` | met |
 | Top DRC and LVS | clean | retired outline: 64,652 router violations after one pass, 1,994 shorts in LVS; 4:1 outline: 30,250 at 80% of the first pass's tiles (stopped at the session's end), as many as at 0.45 density | `wcc_top_s8r1`, `top-route-10` | open |
 | Flat timing | passes at both corners | retired outline only: setup -882.0 ps, hold -161.7 ps at SS | `make flat-timing` on `top-route-8` | open |
 | SLVT share | at most 25% per level | bank 7.96%; top 5.58% (retired outline) | `make checks` | met so far |
@@ -54,7 +56,7 @@ Open items, one line each; the figures and reasons are in `signoff/pending` and 
 - Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, still far above the few thousand at which a full route is worth starting (runs/top_route_7.rst).
 - Top placement with the array: the slew repair after placement leaves the scan input net to bank 3 unbuffered (2.5 ns), and setup there is -692.4 ps until the repair after global routing (runs/top_route_7.rst).
 - Top hold on the global route's parasitics: -12.2 ps at FF on 5 endpoints with the array (`top-tall-7b`); without it the repair stopped at its buffer budget with one scan hop at -88.7 ps (`top-tall-3`).
-- Bank setup, hold and slew: sign-off stands at -32.6 ps, -11.6 ps at FF and 224 slew pins; the ECO's second round routes clean with 295 changed nets, and sign-off reads -6.8 ps, -29.7 ps at FF and 6 slew pins on it (`wcc_bank_s11_eco2`), so a third round from that run's parasitics is next (runs/bank_route_8.rst).
+- The bank's timing views for the top come from the signed-off round (`make bank-views`); the top's layouts so far were built on the views of an earlier bank route (`build/s9/views`), whose 1,912 pins are the same as those of the signed-off round's LEF (its obstructions start 0.066 um higher at the south edge).
 - Top static drop: met on the estimate with the row-end straps (1.30% and 1.52%); no layout has been routed with them yet (runs/top_grid.rst).
 - Sign-off's RTL comparison at the top: unmatched registers (runs/rtl_compare.rst).
 - Sign-off's gate simulation of the reset in scan mode: a `tool:` row; `check-scan-reset` stands in (runs/gatesim_scan_reset.rst).
