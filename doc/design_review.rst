@@ -127,9 +127,9 @@ The first full pass took the top to GDS on the retired 175 um outline with one d
      - ``tests/cases/verilator_gate_vif/run.sh`` repeats the fault on six cells outside the design: a net that reads only ports driven through a virtual interface and feeds a clock gate's enable keeps its start value. ``check-scan-reset`` now reads the final and the synthesized netlist.
    * - The bank's routed repair sizes cells on sign-off's parasitics and then routes the whole block again, which moves the wires that the sizing relied on. Setup was -46.8 ps as predicted and -93.7 ps after the new route (``bank-route-6``), and +10.4 ps against -432.6 ps in ``bank-route-5``.
      - serious
-     - The threshold voltage ECO, which moves no wire, follows the repair. A repair that routes only the nets it changed is still to come.
-     - ``bank-route-6`` (-32.6 ps after the ECO, ``wcc_bank_s9r``). Open for the repair itself.
+     - The threshold voltage ECO, which moves no wire, follows the repair. The routed ECO (``flow/scripts/routed_eco.tcl``) then repairs on sign-off's parasitics and routes only the nets it changed, in rounds, each from the sign-off extraction of the round before; threshold voltage swaps, which keep every wire, take the last picoseconds.
+     - ``bank-route-6`` (-32.6 ps after the ECO, ``wcc_bank_s9r``); rounds 2 to 5 end at setup +1.6 ps and ``SIGNOFF PASS`` (``bank-route-11``, ``wcc_bank_s12_eco5``, run record Bank routing 9). Rounds 2 to 5 are keyed stages of ``make signoff``; the chain has not been run from a clean checkout.
    * - The flow decided whether a stage was current from file dates. A changed clock hook or a setting on the command line did not run the stage again, and a touched file under the flow's folders ran the floorplan and placement again without need.
      - moderate
      - Each stage is keyed on a checksum of its input files, settings and tool versions and of the key of the stage before it, so that a stage runs again exactly when one of them changes.
-     - Run record Stage keys: a checkout laid anew skips current stages, a content change redoes the stage and every later one. The bank's stages are keyed once its ECO stage lands.
+     - Run record Stage keys: a checkout laid anew skips current stages, a content change redoes the stage and every later one. The bank's ECO rounds are keyed stages (``bank-eco-round2`` to ``bank-eco-round5``).

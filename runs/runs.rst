@@ -633,6 +633,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 18,832 at 50%, 23,106 at 80%
      - n/a
      - 908 x 227 die
+   * - ``top-tall-8``
+     - d6114ed (flow), staging array, density 0.32 and padding 1 in the configuration, long links split after placement
+     - top
+     - global route and its repair
+     - 0.0 after placement, -21.8 after the tree, -206.7 after the repair on the global route
+     - n/a
+     - -9.9 at FF after the repair on the global route
+     - 0
+     - not routed in detail when this row was written
+     - n/a
+     - 908 x 227 die
    * - ``bank-route-9``
      - a5a08f8 (flow), ECO round 3 from ``bank-route-8``
      - bank

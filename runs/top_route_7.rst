@@ -173,9 +173,41 @@ The stock detailed placement stage sources the platform's layer resistance and c
 
 ``place_repair.tcl`` (commit bba0102) now sets the top's estimate again and gives every signal net of fewer than 10 pins (``TOP_LONG_NET_PINS``) that spans more than 400 um (``TOP_LONG_NET_LENGTH``) repeaters at that spacing. On the placed database of ``top-tall-7b`` it finds 5 such nets, splits the 4 scan links with 8 buffers, which bank evacuation moves off the banks, and the setup repair then finds no miss on the estimate. At 250 um it found 371 such nets and split 349 of them with 358 buffers, while only 10 nets of the placement, clock and scan enable trees among them, span more than 300 um.
 
+The flow with the split (run ``top-tall-8``)
+-------------------------------------------
+
+``top-tall-8`` (``build/s14_top``, flow of commit d6114ed, which sets density 0.32 and a site of padding in the configuration and adds the split) ran from synthesis through global routing in 2 hours 4 minutes on 4 threads. Global placement repeats ``top-tall-7b`` (5,914 buffers from slew repair in 2,160 nets). Against ``top-tall-7b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``top-tall-7b``
+     - ``top-tall-8``
+   * - Setup after the repair after placement
+     - -692.4 ps (platform's estimate)
+     - 0.0 ps (top's estimate; 12 buffers in the 4 scan links)
+   * - Setup after the tree, before and after its repair
+     - -181.6 and -189.0 ps
+     - -98.9 and -21.8 ps
+   * - Hold buffers of the tree's repair (endpoints)
+     - 3,975 (1,418)
+     - 2,140 (1,419)
+   * - Global route demand M2 / M3 / M4, overflow
+     - 294,915 / 451,380 / 515,225, none
+     - 311,894 / 458,885 / 521,070, none (after the repair)
+   * - Repair on the global route, before
+     - setup -365.8 ps, hold -76.1 ps at FF
+     - setup -131.3 ps, hold -74.7 ps at FF
+   * - Repair on the global route, after
+     - setup -99.4 ps (83 endpoints), hold -12.2 ps at FF (5), 347 slew pins
+     - setup -206.7 ps (88 endpoints), hold -9.9 ps at FF (1), 283 slew pins
+
+The setup repair on the global route ended at -27.5 ps (one endpoint, the scan link into ``u_bank3/scan_in[3]``), and its hold repair then added 890 buffers; after their legalization and the incremental global route the repair reads -206.7 ps. On the placement estimate the same database reads -45.3 ps (``host_req_ready``), so the worse figure comes from the global route's layer assignment of the repaired nets; its paths have not been read.
+
 What is open
 ------------
 
 - The first detailed pass of the array leaves 23,106 violations at 80% of its tiles, and its report by place has not been read: the pass has never reached its end.
-- The long-net split after placement has been tried on the placed database only; no placement has been run with it.
+- Setup on the global route of ``top-tall-8``: -206.7 ps after the repair, on 88 endpoints whose paths have not been read.
 - Timing on the array's global route: setup -99.4 ps and hold -12.2 ps at FF after the repair, on estimates.

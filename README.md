@@ -23,12 +23,14 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 | `wcc_top`, 908 x 227 um | global route with 30% of M2 and 35% of M3 in reserve, first detailed pass to 30% | not signed off: 11,478 violations at 30%, 6% under `top-route-10` | `top-tall-3`, `top-route-11` | 8894ed9 |
 | `wcc_top`, 908 x 227 um | staging rows as an array: placement, tree, global route and its repair | not signed off: setup -99.4 ps, hold -12.2 ps at FF on the global route's parasitics | `top-tall-7b` | 8894ed9 |
 | `wcc_top`, 908 x 227 um | first detailed pass of the array, to 30% | not signed off: 9,729 violations at 30% | `top-route-12` | 8894ed9 |
+| `wcc_top`, 908 x 227 um | first detailed pass of the array, to 80% (out-of-memory kill) | not signed off: 23,106 violations at 80% | `top-route-13` | 8894ed9 |
+| `wcc_top`, 908 x 227 um | placement with the long links split, tree, global route and its repair | not signed off: setup 0.0 ps after placement, -206.7 ps after the repair on the global route; hold -9.9 ps at FF | `top-tall-8` | d6114ed |
 | both | testbench, coverage, mutants, own checks | pass | CI, `s10_bench_*` | 6ad5364 |
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; +1.6 ps routed, after five ECO rounds | `bank-route-6`, `wcc_bank_s12_eco5` | met |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | without the array -59.5 ps after placement, -19.6 ps after the repair on the global route (`top-tall-2`); with it -692.4 ps after placement (one unbuffered scan input net), -189.0 ps after the tree, -99.4 ps after the repair on the global route (`top-tall-7b`) | `top-tall-2`, `top-tall-7b` | open |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | with the array and the long links split: 0.0 ps after placement, -21.8 ps after the tree, -206.7 ps after the repair on the global route (`top-tall-8`); before the split -692.4 ps after placement on the platform's wire estimate (`top-tall-7b`) | `top-tall-8`, `top-tall-7b` | placement met; routed open |
 | Hold at SS and FF | met | bank +4.2 ps (worst corner); top -12.2 ps at FF and +2.5 ps at SS after the repair on the global route's parasitics | `wcc_bank_s12_eco5`, `top-tall-7b` | bank met; top open |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3, 10 for banks 1 and 2 | bench `+test=latency` | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle | bench `+test=workload` | met at RTL |
@@ -53,15 +55,15 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 
 Open items, one line each; the figures and reasons are in `signoff/pending` and the run records:
 
-- Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, still far above the few thousand at which a full route is worth starting (runs/top_route_7.rst).
-- Top placement with the array: the slew repair after placement leaves the scan input net to bank 3 unbuffered (2.5 ns), and setup there is -692.4 ps until the repair after global routing (runs/top_route_7.rst).
-- Top hold on the global route's parasitics: -12.2 ps at FF on 5 endpoints with the array (`top-tall-7b`); without it the repair stopped at its buffer budget with one scan hop at -88.7 ps (`top-tall-3`).
+- Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 23,106 at 80%, still far above the few thousand at which a full route is worth starting; the pass has not yet reached its end, since it needs about 30 GB, the machine to itself (runs/top_route_7.rst).
+- Top timing on the global route: -206.7 ps after the repair on 88 endpoints (`top-tall-8`), whose paths have not been read; the placement's -692.4 ps came from the stock stage's wire estimate and two long scan links, and is fixed (runs/top_route_7.rst).
+- Top hold on the global route's parasitics: -9.9 ps at FF on 1 endpoint (`top-tall-8`); without the array the repair stopped at its buffer budget with one scan hop at -88.7 ps (`top-tall-3`).
 - The bank's timing views for the top come from the signed-off round (`make bank-views`); the top's layouts so far were built on the views of an earlier bank route (`build/s9/views`), whose 1,912 pins are the same as those of the signed-off round's LEF (its obstructions start 0.066 um higher at the south edge).
 - Top static drop: met on the estimate with the row-end straps (1.30% and 1.52%); no layout has been routed with them yet (runs/top_grid.rst).
 - Sign-off's RTL comparison at the top: unmatched registers (runs/rtl_compare.rst).
 - Sign-off's gate simulation of the reset in scan mode: a `tool:` row; `check-scan-reset` stands in (runs/gatesim_scan_reset.rst).
 - Top clock pin slew and port register skew, flat timing with its partition budgets, and `make signoff` end to end: not yet run on the 4:1 outline.
-- `make signoff` needs more than one session: every stage is keyed and resumes after a stop (runs/stage_keys.rst).
+- `make signoff` needs more than one session: every stage is keyed and resumes after a stop (runs/stage_keys.rst). The bank's ECO rounds 2 to 5 are keyed stages of it, and the chain has not been run from a clean checkout; its rounds would take new sign-off extractions and may route differently from the runs recorded here.
 
 ## Layout
 
