@@ -203,11 +203,16 @@ The flow with the split (run ``top-tall-8``)
      - setup -99.4 ps (83 endpoints), hold -12.2 ps at FF (5), 347 slew pins
      - setup -206.7 ps (88 endpoints), hold -9.9 ps at FF (1), 283 slew pins
 
-The setup repair on the global route ended at -27.5 ps (one endpoint, the scan link into ``u_bank3/scan_in[3]``), and its hold repair then added 890 buffers; after their legalization and the incremental global route the repair reads -206.7 ps. On the placement estimate the same database reads -45.3 ps (``host_req_ready``), so the worse figure comes from the global route's layer assignment of the repaired nets; its paths have not been read.
+The setup repair on the global route ended at -27.5 ps (one endpoint, the scan link into ``u_bank3/scan_in[3]``), and its hold repair then added 890 buffers; after their legalization and the incremental global route the repair reads -206.7 ps. On the placement estimate the same database reads -45.3 ps (``host_req_ready``). Routed globally again in a session of its own and timed on that route (probe script ``grt_timing.tcl``, the flow's reserves and bank obstructions), it reads -206.7 ps again (TNS -1,431.9 ps):
+
+- ``host_req_ready`` (-206.7 ps): from ``u_channel3.req_credit`` in the east channel, through its link buffer and two wire buffers to a ``BUFx24`` (``wire60753``) that drives 6 loads and 45.7 fF of wire; the first load, ``_36203_`` (``AND4x1``), arrives 301.9 ps later, wire and gate together (the report did not split them), against 42 to 73 ps for the gates after it. The launching register is clocked at 670 ps, through the east channel tap's delay chain, against a capture clock of 1,868 ps less the port's 470 ps output delay.
+- The wear SRAM ``u_sram0`` address pins and the clock gates of ``u_wear.g_entry[3]`` (-43 to -56 ps), and about 25 response data and mask registers of ``u_arbiter`` (-13 to -26 ps).
+
+The setup repair on the global route does not split the ``BUFx24``'s net; the long-net split after placement looks only at nets over 400 um. That net and the wear address paths are the next timing work on the top.
 
 What is open
 ------------
 
 - The first detailed pass of the array leaves 23,106 violations at 80% of its tiles, and its report by place has not been read: the pass has never reached its end.
-- Setup on the global route of ``top-tall-8``: -206.7 ps after the repair, on 88 endpoints whose paths have not been read.
+- Setup on the global route of ``top-tall-8``: -206.7 ps after the repair on 88 endpoints, the worst a 45.7 fF net behind one ``BUFx24`` on the way to ``host_req_ready``.
 - Timing on the array's global route: setup -99.4 ps and hold -12.2 ps at FF after the repair, on estimates.

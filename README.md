@@ -56,7 +56,7 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 Open items, one line each; the figures and reasons are in `signoff/pending` and the run records:
 
 - Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 23,106 at 80%, still far above the few thousand at which a full route is worth starting; the pass has not yet reached its end, since it needs about 30 GB, the machine to itself (runs/top_route_7.rst).
-- Top timing on the global route: -206.7 ps after the repair on 88 endpoints (`top-tall-8`), whose paths have not been read; the placement's -692.4 ps came from the stock stage's wire estimate and two long scan links, and is fixed (runs/top_route_7.rst).
+- Top timing on the global route: -206.7 ps after the repair on 88 endpoints (`top-tall-8`), the worst a 45.7 fF net behind one `BUFx24` from the east channel toward `host_req_ready`, then the wear SRAM addresses (-56 ps) and the arbiter's response registers (-26 ps); the placement's -692.4 ps came from the stock stage's wire estimate and four long scan links, and is fixed (runs/top_route_7.rst).
 - Top hold on the global route's parasitics: -9.9 ps at FF on 1 endpoint (`top-tall-8`); without the array the repair stopped at its buffer budget with one scan hop at -88.7 ps (`top-tall-3`).
 - The bank's timing views for the top come from the signed-off round (`make bank-views`); the top's layouts so far were built on the views of an earlier bank route (`build/s9/views`), whose 1,912 pins are the same as those of the signed-off round's LEF (its obstructions start 0.066 um higher at the south edge).
 - Top static drop: met on the estimate with the row-end straps (1.30% and 1.52%); no layout has been routed with them yet (runs/top_grid.rst).
