@@ -190,6 +190,16 @@ top-picture:
 		openroad -no_splash -exit -threads 4 flow/wcc_top/picture.tcl
 	convert $(CURDIR)/doc/images/top_placed.png -resize 1600x -colors 16 PNG8:$(CURDIR)/doc/images/top_placed.png
 
+# Count a detailed route's violations by zone, layer, type and net, in the zones of the placed top
+# (scripts/top_drc_zones.tcl, scripts/drc_zones.py). TOP_DRC_REPORT names the report, by default the first
+# route part's.
+TOP_DRC_REPORT ?= $(TOP_WORK)/reports/asap7/wcc_top/base/5_2_route_part1_drc.rpt
+.PHONY: top-drc-zones
+top-drc-zones:
+	ZONES_DB=$(TOP_RESULTS)/3_place.odb ZONES_FILE=$(TOP_WORK)/drc_zones.txt \
+		openroad -no_splash -exit -threads 1 scripts/top_drc_zones.tcl
+	python3 scripts/drc_zones.py $(TOP_DRC_REPORT) --zones $(TOP_WORK)/drc_zones.txt
+
 # picture of the routed top with its signal wires
 top-picture-routed:
 	PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/doc/images/top_routed.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
