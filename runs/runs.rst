@@ -667,7 +667,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 51,598
      - 7,808 (cells)
    * - ``bank-route-11``
-     - ECO round 5 from ``bank-route-10`` (flow of the commit that records it)
+     - 230db83 (flow), ECO round 5 from ``bank-route-10``
      - bank
      - routed ECO, final database and GDS; ``SIGNOFF PASS`` in run ``wcc_bank_s12_eco5``
      - +1.6 at sign-off (+3.2 on the repair's estimate)
