@@ -641,7 +641,18 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - -9.9 at FF after the repair on the global route
      - 0
-     - not routed in detail when this row was written
+     - first detailed pass in ``top-route-14``
+     - n/a
+     - 908 x 227 die
+   * - ``top-route-14``
+     - d6114ed (flow), as ``top-tall-8``, 8 threads
+     - top
+     - first detailed pass to its end (``make top-route-part1``, 1 h 27 min, 31.6 GB)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 33,479 (31,918 markers in the report): 17,683 in the staging array, 3,651 at bank 1's pin edge
      - n/a
      - 908 x 227 die
    * - ``bank-route-9``

@@ -210,9 +210,31 @@ The setup repair on the global route ended at -27.5 ps (one endpoint, the scan l
 
 The setup repair on the global route does not split the ``BUFx24``'s net; the long-net split after placement looks only at nets over 400 um. That net and the wear address paths are the next timing work on the top.
 
+The first pass to its end (run ``top-route-14``)
+------------------------------------------------
+
+The first route part ran on the global route of ``top-tall-8`` with the machine to itself but for one CI run (``make top-route-part1``, 8 threads, 1 hour 27 minutes, peak 31.6 GB). It repeated ``top-route-13`` within 1% (9,771 at 30%, 18,878 at 50%) and ended its pass with 33,479 violations; its report holds 31,918 markers, counted by ``make top-drc-zones`` (zones of the placed top from ``scripts/top_drc_zones.tcl``):
+
+.. code-block:: text
+
+   by type    Lef58EolKeepOut 10,000  Metal Spacing 5,969  Recheck 5,902  Short 5,683
+              Lef58SpacingEndOfLine 2,059  Lef58CutSpacingTable 2,050  Cut Short 255
+   by layer   M2 11,722  M4 6,106  M3 5,309  M5 3,850  M6 2,490  V3 987  V4 719
+   by zone    staging_array 17,683  region_north 4,329  region_middle 3,808  region_south 2,691
+              channel_west 976  u_bank1 684  u_bank0 597  u_bank2 479  channel_east 453
+   power nets VDD 2,447  VSS 1,927
+
+The nearest whole first pass without the array is that of ``top-tall-1`` (density 0.45, reserves of 15 and 25%, ``build/s9_tall_r``): 45,683 by the router's count and 39,091 markers, 23,188 of them where the array now stands. This pass has 27% fewer by the router's count and 24% fewer in the array's zone; at 80% of the tiles, density alone had not changed the count (``top-tall-1`` and ``top-route-10``). Three places stand out (counts in 5 um columns over y = 50 to 160 um):
+
+- Bank 1's pin edge, x = 375.0 um: 3,651 markers in the 5 um column east of it, 2,946 of them exactly on the edge, mostly M5 end-of-line keepout (1,369) and spacing (654), M4 spacing (404) and M5 shorts (281), on the nets of bank 1's response pins and against its blockage. Bank 2's pin edge at x = 515.0 um has 30. The two edges differ in three ways, and which one decides is not yet known. The lane between bank 1 and the array is 6.9 um wide, against 12.6 um at bank 2. The generator's M5 pair at 378.84 um stands in bank 1's lane. And the M5 track phase differs: M5 tracks lie at 0.012 + k x 0.048 um, so the first track outside bank 1's M5 blockage keeps 0.024 um from it, against 0.032 um at bank 2.
+- The middle column of the array, x = 450 to 455 um: 1,871 markers, where each line's clock gates and read select stand in the middle of its strip, 64 of each stacked in one column.
+- The array itself (x = 385 to 500 um, y = 55 to 150 um): 15,940 markers, mostly M2 end-of-line keepout (3,465), M2 and M3 rechecks and shorts, and M3 and M4 spacing; 1,889 of them touch the supply nets, mostly M3 spacing and M4 shorts at the grid's via stacks.
+
+The part's database (``5_2_route_part1.odb``) is kept for the second part, but at this count a full route is not worth starting. The next placement should test the pin edge first, since it is a narrow, known place. Then the array's column pitch and the stacked clock gates come next.
+
 What is open
 ------------
 
-- The first detailed pass of the array leaves 23,106 violations at 80% of its tiles, and its report by place has not been read: the pass has never reached its end.
+- The first detailed pass of the array ends with 33,479 violations (``top-route-14``): about 11% at bank 1's pin edge, 6% in the array's middle column and half in the rest of the array.
 - Setup on the global route of ``top-tall-8``: -206.7 ps after the repair on 88 endpoints, the worst a 45.7 fF net behind one ``BUFx24`` on the way to ``host_req_ready``.
 - Timing on the array's global route: setup -99.4 ps and hold -12.2 ps at FF after the repair, on estimates.
