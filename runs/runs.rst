@@ -655,6 +655,17 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 33,479 (31,918 markers in the report): 17,683 in the staging array, 3,651 at bank 1's pin edge
      - n/a
      - 908 x 227 die
+   * - ``top-route-15``
+     - 8f3b771 (flow, reverted after this run), as ``top-route-14`` with the M5 blockage edges kept 0.032 um from the first free track
+     - top
+     - first detailed pass to its end, on the global route of ``top-tall-8``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 33,425 (32,518 markers); bank 1's pin edge moved to M5 shorts inside the blockage
+     - n/a
+     - 908 x 227 die
    * - ``bank-route-9``
      - a5a08f8 (flow), ECO round 3 from ``bank-route-8``
      - bank

@@ -232,9 +232,35 @@ The nearest whole first pass without the array is that of ``top-tall-1`` (densit
 
 The part's database (``5_2_route_part1.odb``) is kept for the second part, but at this count a full route is not worth starting. The next placement should test the pin edge first, since it is a narrow, known place. Then the array's column pitch and the stacked clock gates come next.
 
+The M5 gap at bank 1's pin edge (run ``top-route-15``)
+------------------------------------------------------
+
+On bank 1's pin edge the markers sit on the first M5 track outside the bank's M5 blockage, at 375.036 um, whose wire keeps 0.024 um from it (M5 spacing 528, M5 end-of-line keepout about 1,370, M5 shorts, V4 and V5 cut spacing). M5 tracks lie at 0.012 + k x 0.048 um, and at bank 2's pin edge the first free track keeps 0.032 um. Commit 8f3b771 moved every M5 blockage edge out to cover a track that kept less than 0.032 um (``TOP_BANK_M5_GAP``), which put bank 1's pin edge at 375.040 um. The first pass then ran again on the same global route with only that change (run ``top-route-15``, a probe script that applies ``bank_obstructions.tcl`` to ``5_1_grt.odb`` and routes one pass, 8 threads, 1 hour 34 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Markers
+     - ``top-route-14``
+     - ``top-route-15``
+   * - Router's count after the pass
+     - 33,479
+     - 33,425
+   * - In the report
+     - 31,918
+     - 32,518
+   * - Within 0.1 um of x = 375.0 um
+     - 4,288, most on the track at 375.036 um
+     - 4,162, most of them M5 shorts on the track at 374.940 um (637), inside the blockage over the pin bars
+   * - In the 5 um column east of the edge, full height
+     - 4,811
+     - 2,857
+
+The change moved the markers from the first track outside the blockage to a track inside it, over the pins: the router reaches bank 1's M4 pins from M5 through the blockage, and the count stays the same. Commit 8f3b771 is therefore reverted. Why the router does this at bank 1's edge and not at bank 2's, whose pins lie in the same way under the blockage's edge, is still open. The next trials are the pin access itself (the access points that the router takes on bank 1's pins) and the blockage's edge one pin length inside the bank.
+
 What is open
 ------------
 
-- The first detailed pass of the array ends with 33,479 violations (``top-route-14``): about 11% at bank 1's pin edge, 6% in the array's middle column and half in the rest of the array.
+- The first detailed pass of the array ends with 33,479 violations (``top-route-14``): about 11% at bank 1's pin edge, 6% in the array's middle column and half in the rest of the array. Keeping M5 tracks clear of bank 1's blockage did not lower the count (``top-route-15``).
 - Setup on the global route of ``top-tall-8``: -206.7 ps after the repair on 88 endpoints, the worst a 45.7 fF net behind one ``BUFx24`` on the way to ``host_req_ready``.
 - Timing on the array's global route: setup -99.4 ps and hold -12.2 ps at FF after the repair, on estimates.

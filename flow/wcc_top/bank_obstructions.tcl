@@ -62,42 +62,6 @@ proc bank_blockage_exists {block layer left bottom right top} {
   return 0
 }
 
-# Keep the first M5 track outside each bank's M5 blockage at least TOP_BANK_M5_GAP um from it
-# M5 tracks lie at 0.012 + k x 0.048 um. At bank 1's pin edge, x = 375.0 um, the first track outside the
-# blockage (375.036 um) kept only 0.024 um from it, the router used it, and the first detailed pass of run
-# top-route-14 marked 2,946 violations on that edge (M5 spacing and end-of-line keepout, M5 shorts, V4 and
-# V5 cut spacing) against 30 at bank 2's pin edge, whose first free track keeps 0.032 um. An edge closer
-# than that to the first free track outside moves out to cover that track, which leaves the next one at
-# the gap. The pins are M4 bars at the edge, so they stay open on M4.
-set m5_layer [$tech findLayer M5]
-set m5_tracks [lsort -integer [[$block findTrackGrid $m5_layer] getGridX]]
-set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
-set m5_half [expr {[$m5_layer getWidth] / 2}]
-set m5_gap [expr {round($::env(TOP_BANK_M5_GAP) * [$block getDbUnitsPerMicron])}]
-proc bank_m5_edge {edge side} {
-  upvar #0 m5_tracks tracks m5_pitch pitch m5_half half m5_gap gap
-  if {$side eq "right"} {
-    foreach track $tracks {
-      if {$track - $half >= $edge} {
-        if {$track - $half - $edge < $gap} {
-          return [expr {$track + $pitch - $half - $gap}]
-        }
-        return $edge
-      }
-    }
-  } else {
-    foreach track [lreverse $tracks] {
-      if {$track + $half <= $edge} {
-        if {$edge - $track - $half < $gap} {
-          return [expr {$track - $pitch + $half + $gap}]
-        }
-        return $edge
-      }
-    }
-  }
-  return $edge
-}
-
 set banks 0
 set added 0
 foreach inst [$block getInsts] {
@@ -126,7 +90,7 @@ foreach inst [$block getInsts] {
   }
   set south_end [expr {[$box yMin] - [$core yMin] < $rowless_gap ? [$die yMin] : [$box yMin]}]
   set north_end [expr {[$core yMax] - [$box yMax] < $rowless_gap ? [$die yMax] : [$box yMax]}]
-  set boxes [list M5 [bank_m5_edge $left left] $south_end [bank_m5_edge $right right] $north_end]
+  set boxes [list M5 $left $south_end $right $north_end]
   foreach layer_name {M1 M2 M3 M4} {
     lappend boxes $layer_name $strip_left $south_end $strip_right [expr {[$box yMin] + $y0}]
     lappend boxes $layer_name $strip_left [expr {[$box yMin] + $y1}] $strip_right $north_end

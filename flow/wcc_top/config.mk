@@ -174,8 +174,6 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/bank_evacuate.tcl
 export TOP_BANK_ROW_HALO = $(MACRO_ROWS_HALO_X)
 export TOP_BANK_ROW_HALO_Y = $(MACRO_ROWS_HALO_Y)
-# the least gap between a bank's M5 blockage and the first M5 track outside it (bank_obstructions.tcl)
-export TOP_BANK_M5_GAP = 0.032
 export DETAIL_PLACEMENT_ARGS = -max_displacement {40 40}
 export TOP_DPL_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
