@@ -26,6 +26,7 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 | `wcc_top`, 908 x 227 um | first detailed pass of the array, to 80% (out-of-memory kill) | not signed off: 23,106 violations at 80% | `top-route-13` | 8894ed9 |
 | `wcc_top`, 908 x 227 um | placement with the long links split, tree, global route and its repair | not signed off: setup 0.0 ps after placement, -206.7 ps after the repair on the global route; hold -9.9 ps at FF | `top-tall-8` | d6114ed |
 | `wcc_top`, 908 x 227 um | first detailed pass to its end, database saved | not signed off: 33,479 violations, half of them in the staging array and 11% at bank 1's pin edge | `top-route-14` | d6114ed |
+| `wcc_top`, 908 x 227 um | first detailed pass with the banks' M5 blockage edges moved (trial, reverted) | not signed off: 33,425 violations | `top-route-15` | 8f3b771 |
 | both | testbench, coverage, mutants, own checks | pass | CI, `s10_bench_*` | 6ad5364 |
 
 | Target | Specification | Measured | Run | Status |
@@ -56,7 +57,7 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 
 Open items, one line each; the figures and reasons are in `signoff/pending` and the run records:
 
-- Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 33,479 at the end of the pass (`top-route-14`), still far above the few thousand at which a full route is worth starting. Half of them stand in the array, mostly M2 end-of-line and M2 and M3 pin access, 11% along bank 1's pin edge (30 along bank 2's), and 6% in the array's middle column of clock gates and read selects (runs/top_route_7.rst).
+- Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 33,479 at the end of the pass (`top-route-14`), still far above the few thousand at which a full route is worth starting. Half of them stand in the array, mostly M2 end-of-line and M2 and M3 pin access, 11% along bank 1's pin edge (30 along bank 2's; keeping M5 tracks clear of bank 1's blockage only moved them, `top-route-15`), and 6% in the array's middle column of clock gates and read selects (runs/top_route_7.rst).
 - Top timing on the global route: -206.7 ps after the repair on 88 endpoints (`top-tall-8`), the worst a 45.7 fF net behind one `BUFx24` from the east channel toward `host_req_ready`, then the wear SRAM addresses (-56 ps) and the arbiter's response registers (-26 ps); the placement's -692.4 ps came from the stock stage's wire estimate and four long scan links, and is fixed (runs/top_route_7.rst).
 - Top hold on the global route's parasitics: -9.9 ps at FF on 1 endpoint (`top-tall-8`); without the array the repair stopped at its buffer budget with one scan hop at -88.7 ps (`top-tall-3`).
 - The bank's timing views for the top come from the signed-off round (`make bank-views`); the top's layouts so far were built on the views of an earlier bank route (`build/s9/views`), whose 1,912 pins are the same as those of the signed-off round's LEF (its obstructions start 0.066 um higher at the south edge).
