@@ -60,6 +60,8 @@ The script exits 0 only on this pattern. On a copy whose gate was taken out of t
 
 The failure is therefore the simulator's and not the netlist's, and the item stands in ``signoff/pending`` with a reason that begins with ``tool:``. The sign-off tool and its bench are left as they are. Once the tool's Verilator no longer repeats the case, the row is to be checked again.
 
+Checked again on 2026-12-28, with the sign-off tool at version 1.6d and the installed Verilator 5.046 (2026-02-28): ``tests/cases/verilator_gate_vif/run.sh`` again ends ``CASE REPEATED`` (``vif`` 0, ``module`` 1, ``ungated`` 1). The sign-off tool's gate simulation of the top was not run again, since it needs the top's final netlist and no routed top exists on this machine; the row stays a ``tool:`` row.
+
 Own check in its place
 ----------------------
 
