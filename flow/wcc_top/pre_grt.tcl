@@ -57,6 +57,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre-route mends: [llength $moving] new or resized cells to legalize"
+# The flow's global route stage checks the placement with a global padding of
+# CELL_PAD_IN_SITES_DETAIL_PLACEMENT after its antenna step, so the legalization here keeps that padding too.
+# Without it, run top-tall-9 stopped there (DPL-0033) on a padding miss beside the warning synchronizer.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 if {[llength $moving]} {
   source $::env(TOP_FLOW_DIR)/bank_evacuate.tcl
   detailed_placement {*}$::env(TOP_DPL_ARGS)
@@ -67,5 +71,10 @@ foreach inst $held {
 foreach inst $moving {
   dpl::set_padding_inst $inst 0 0
 }
-check_placement
+# If a padding miss remains, legalize every cell that is not locked, as the repair after global routing does
+if {[catch {check_placement -verbose} message]} {
+  puts "pre-route mends: the placement check failed ($message), so every cell is legalized"
+  detailed_placement {*}$::env(TOP_DPL_ARGS)
+  check_placement -verbose
+}
 global_connect

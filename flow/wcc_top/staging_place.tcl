@@ -77,8 +77,28 @@ proc staging_put {inst rows strip line column per_line x0 pitch offset} {
   $inst setPlacementStatus FIRM
 }
 
-# place the registers
+# center the columns between the inner banks
+# The pitch is floored to the site, and the last column's registers end one register's width past its start,
+# so an array that starts at the west lane leaves the east lane wider: 12.6 um at bank 2's pin edge against
+# 6.9 um at bank 1's in run top-tall-8, whose first detailed pass left 4,288 markers along bank 1's pin edge
+# and 30 along bank 2's (run top-route-14). The spare width is split between the two lanes.
 array set width_of $widths
+set reg_width 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_staging\.line_(addr|mask|index|next)\\\[(\d+)\\\]} [$inst getName]]} {
+    set reg_width [expr {max($reg_width, [[$inst getMaster] getWidth])}]
+  }
+}
+if {$reg_width == 0} {
+  error "staging array: no staging register found"
+}
+set spare [expr {($array_x1 - $array_x0) - (($per_line - 1) * $pitch + $reg_width)}]
+if {$spare < 0} {
+  error "staging array: the columns do not fit between the lanes"
+}
+set array_x0 [expr {$array_x0 + ($spare / 2) / $site * $site}]
+
+# place the registers
 set placed 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_staging\.line_(addr|mask|index|next)\\\[(\d+)\\\]} [$inst getName] -> field index]} {
@@ -93,7 +113,10 @@ if {$placed != $lines * $bits_per_row} {
   error "staging array: placed $placed registers, expected [expr {$lines * $bits_per_row}]"
 }
 
-# put each row's clock gates and read select register in the middle of its strip, in the gaps after the registers
+# put each row's clock gates and read select register near the middle of its strip, in the gaps after the registers
+# Stacked in one column for all 64 lines, they drew the clock tree's leaves and the read selects into a
+# 5 um column, which held 1,871 markers of the first detailed pass (run top-route-14). Each line now takes
+# one of four columns about the middle, in turn, so that column carries a quarter of them.
 set middle [expr {$per_line / 2}]
 set gap [expr {round(1.5 * $dbu) / $site * $site}]
 set controls 0
@@ -108,6 +131,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
+  set column [expr {$column + $line % 4 - 2}]
   staging_put $inst $rows $strip $line $column $per_line $array_x0 $pitch $gap
   incr controls
 }
