@@ -72,6 +72,21 @@ bank-views-placed:
 	cp $(BANK_RESULTS)/wcc_bank_typical.lib $(BANK_VIEWS_DIR)/wcc_bank_TT.lib
 	cp $(BANK_RESULTS)/wcc_bank_fast.lib $(BANK_VIEWS_DIR)/wcc_bank_FF.lib
 
+# bank views from the bank's global route (its tree and its repair), under the views constraints, for a top
+# run before the bank's detailed route has ended; run top-tall-9 was placed on them (runs/top_route_8.rst)
+.PHONY: bank-views-grt
+bank-views-grt:
+	cp $(BANK_RESULTS)/5_1_grt.odb $(BANK_RESULTS)/5_views.odb
+	echo "source $(CURDIR)/sdc/wcc_bank_views.sdc" > $(BANK_RESULTS)/5_views.sdc
+	$(BANK_MAKE) ABSTRACT_SOURCE=5_views CORNERS=slow do-generate_abstract
+	$(BANK_MAKE) ABSTRACT_SOURCE=5_views CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract
+	$(BANK_MAKE) ABSTRACT_SOURCE=5_views CORNERS=fast do-generate_abstract
+	mkdir -p $(BANK_VIEWS_DIR)
+	cp $(BANK_RESULTS)/wcc_bank.lef $(BANK_VIEWS_DIR)/wcc_bank.lef
+	cp $(BANK_RESULTS)/wcc_bank_slow.lib $(BANK_VIEWS_DIR)/wcc_bank_SS.lib
+	cp $(BANK_RESULTS)/wcc_bank_typical.lib $(BANK_VIEWS_DIR)/wcc_bank_TT.lib
+	cp $(BANK_RESULTS)/wcc_bank_fast.lib $(BANK_VIEWS_DIR)/wcc_bank_FF.lib
+
 # every level from a clean checkout, in stages
 # Each stage is keyed on its inputs (flow/stages.mk), so a second run after a stop goes on from the first stage
 # whose key is missing or stale. A layout stage that fails stops the run, and a sign-off run or an own check
