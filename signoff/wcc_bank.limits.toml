@@ -29,7 +29,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
 
-# the outline at the partition's starting utilization of 53%: 175.5 x 171.18 um
+# the outline of the bank as floorplanned, 175.5 x 171.18 um; the requirements' start at 53%
+# utilization is held by the floorplan check, not by this goal
 [[goal]]
 figure = "die_area_um2"
 max = 30100

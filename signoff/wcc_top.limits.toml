@@ -77,7 +77,7 @@ max = 12
 figure = "bench_host_accepts_per_cycle"
 min = 0.95
 
-# the outline: a strip of 4:1 that holds the four banks at 53% in a row, two 12 um channels,
+# the outline: a strip of 4:1 that holds the four banks in a row, two 12 um channels,
 # the top region and the sensor end, 908 x 227 um
 [[goal]]
 figure = "die_area_um2"
