@@ -699,6 +699,39 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 after the route's second pass; sign-off DRC and LVS pass
      - 51,601
      - 7,809 (cells)
+   * - ``bank-chain-1``
+     - ac35436 (flow), the bank's stages of ``make signoff`` under their keys from an empty build folder
+     - bank
+     - routed, final, threshold voltage ECO and ECO round 2's repair; round 2's route stopped in its first resume to free memory
+     - +11.6 after round 2's repair on the sign-off tool's extraction of the route
+     - 0
+     - -70.3 at FF before round 2's repair, +3.0 after it
+     - 0
+     - 0 after the route's 19th pass (22,603 after the first); round 2's route left 2,464 after its first pass and 342 at 60% of its resume
+     - 50,092 before round 2, 51,135 after its repair
+     - not read
+   * - ``top-tall-9``
+     - c22a515 (flow), staging array centered, row controls over four columns, two repair rounds on the global route; bank views from ``bank-chain-1``'s global route
+     - top
+     - global route and its two repair rounds
+     - -24.8 after placement, -21.9 after the tree, -275.3 before the repair on the global route, -71.0 after round 1 and -21.4 after round 2 (40 endpoints)
+     - -295
+     - +2.6 at FF and +2.3 at SS after round 2 (-8.1 at FF after round 1)
+     - 0
+     - first detailed pass on its tree's plain global route in ``top-route-16``
+     - n/a
+     - 908 x 227 die
+   * - ``top-route-16``
+     - c22a515 (flow), the tree of ``top-tall-9`` routed globally without the repair, 8 threads
+     - top
+     - first detailed pass to its end (``make do-top-route-part``, 1 h 50 min, 31.6 GB)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 34,990 (32,846 markers): 18,959 in the array, 4,095 at bank 1's pin edge, 77 at bank 2's
+     - n/a
+     - 908 x 227 die
 
 Records
 -------
@@ -735,5 +768,6 @@ Records
 - ``rtl_compare.rst``: why sign-off's RTL comparison left registers without partners, and the synthesis setting that keeps them.
 - ``stage_keys.rst``: the stages keyed on their inputs' checksums, and the time each stage of ``make signoff`` takes.
 - ``handoff.rst``: the hand-off views and their checks, tried on ``top-route-8``.
+- ``top_route_8.rst``: the bank's stages from an empty build folder, the staging array centered with its row controls spread, the repair on the global route in two rounds, and the first detailed pass on them.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.

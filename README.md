@@ -4,7 +4,7 @@ The four-bank wear-aware durable write-combining cache of a storage-class-memory
 
 ![The top strip after placement](doc/images/top_placed.png)
 
-The picture shows the top on its 908 x 227 um outline after detailed placement in run `top-tall-7b` (flow files of commit 8894ed9): the four banks centered in the strip with banks 2 and 3 mirrored, bands of rows above and below them, the top region between the inner banks with its wear SRAMs at its north edge and its staging SRAMs at its south edge, the staging rows as an array above the staging SRAMs (each bit a column), the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` as signed off, after its fifth ECO round (run `bank-route-11`, `make bank-picture-routed`). `doc/images/top_routed.png` shows the top's signal wires after the first detailed pass of run `top-route-8`, on the retired 908 x 175 um outline. `doc/images/top_drop_grid.png`, `top_drop_grid2.png` and `top_drop_grid3.png` are the top's static drop maps before and after the grid's rework and with the row-end straps.
+The picture shows the top on its 908 x 227 um outline after detailed placement in run `top-tall-9` (flow files of commit c22a515, on bank views written from the bank's global route): the four banks centered in the strip with banks 2 and 3 mirrored, bands of rows above and below them, the top region between the inner banks with its wear SRAMs at its north edge and its staging SRAMs at its south edge, the staging rows as an array above the staging SRAMs (each bit a column, centered between the inner banks), the channel stages of the outer banks in the 12 um channels, and the sensor at the east end. The bank is in `doc/images/bank_placed.png` after placement and in `doc/images/bank_routed.png` as signed off, after its fifth ECO round (run `bank-route-11`, `make bank-picture-routed`). `doc/images/top_routed.png` shows the top's signal wires after the first detailed pass of run `top-route-8`, on the retired 908 x 175 um outline. `doc/images/top_drop_grid.png`, `top_drop_grid2.png` and `top_drop_grid3.png` are the top's static drop maps before and after the grid's rework and with the row-end straps.
 
 ## Status
 
@@ -27,13 +27,16 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 | `wcc_top`, 908 x 227 um | placement with the long links split, tree, global route and its repair | not signed off: setup 0.0 ps after placement, -206.7 ps after the repair on the global route; hold -9.9 ps at FF | `top-tall-8` | d6114ed |
 | `wcc_top`, 908 x 227 um | first detailed pass to its end, database saved | not signed off: 33,479 violations, half of them in the staging array and 11% at bank 1's pin edge | `top-route-14` | d6114ed |
 | `wcc_top`, 908 x 227 um | first detailed pass with the banks' M5 blockage edges moved (trial, reverted) | not signed off: 33,425 violations | `top-route-15` | 8f3b771 |
+| `wcc_bank` | the bank's stages of `make signoff` under their keys from an empty build folder, to ECO round 2's repair | not signed off in this run: routed with 0 violations after 19 passes; round 2's repair reads setup +11.6 ps and hold +3.0 ps at FF on the sign-off tool's extraction; its route was stopped in its first resume | `bank-chain-1` | ac35436 |
+| `wcc_top`, 908 x 227 um | staging array centered between the inner banks, row controls over four columns, two repair rounds on the global route | not signed off: setup -21.4 ps (40 endpoints) and hold +2.6 ps at FF after the second round, on the global route's parasitics and on views of the bank's global route | `top-tall-9` | c22a515 |
+| `wcc_top`, 908 x 227 um | first detailed pass on the tree of `top-tall-9` routed globally without the repair | not signed off: 34,990 violations, 4,095 at bank 1's pin edge with equal lanes; neither change lowered the count | `top-route-16` | c22a515 |
 | both | testbench, coverage, mutants, own checks | pass | CI, `s10_bench_*` | 6ad5364 |
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Core clock at SS, bank | 1.176 ns, placed within 5% (-59 ps) | -4.5 ps after placement; +1.6 ps routed, after five ECO rounds | `bank-route-6`, `wcc_bank_s12_eco5` | met |
-| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | with the array and the long links split: 0.0 ps after placement, -21.8 ps after the tree, -206.7 ps after the repair on the global route (`top-tall-8`); before the split -692.4 ps after placement on the platform's wire estimate (`top-tall-7b`) | `top-tall-8`, `top-tall-7b` | placement met; routed open |
-| Hold at SS and FF | met | bank +4.2 ps (worst corner); top -12.2 ps at FF and +2.5 ps at SS after the repair on the global route's parasitics | `wcc_bank_s12_eco5`, `top-tall-7b` | bank met; top open |
+| Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | with two repair rounds on the global route: -24.8 ps after placement, -21.9 ps after the tree, -21.4 ps on 40 endpoints after the second round (`top-tall-9`, on views of the bank's global route); with one round -206.7 ps (`top-tall-8`) | `top-tall-9`, `top-tall-8` | placement met; routed open |
+| Hold at SS and FF | met | bank +4.2 ps (worst corner); top +2.6 ps at FF and +2.3 ps at SS after the second repair round on the global route's parasitics | `wcc_bank_s12_eco5`, `top-tall-9` | bank met; top met on the global route's estimate, not routed |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3, 10 for banks 1 and 2 | bench `+test=latency` | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle | bench `+test=workload` | met at RTL |
 | Bank cells | 39,000 planned, 78,000 allowed | 38,558 at synthesis; 51,601 in the routed block with fill excluded | `bank-route-11` (the ECO's count) | met |
@@ -57,15 +60,15 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 
 Open items, one line each; the figures and reasons are in `signoff/pending` and the run records:
 
-- Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 33,479 at the end of the pass (`top-route-14`), still far above the few thousand at which a full route is worth starting. Half of them stand in the array, mostly M2 end-of-line and M2 and M3 pin access, 11% along bank 1's pin edge (30 along bank 2's; keeping M5 tracks clear of bank 1's blockage only moved them, `top-route-15`), and 6% in the array's middle column of clock gates and read selects (runs/top_route_7.rst).
-- Top timing on the global route: -206.7 ps after the repair on 88 endpoints (`top-tall-8`), the worst a 45.7 fF net behind one `BUFx24` from the east channel toward `host_req_ready`, then the wear SRAM addresses (-56 ps) and the arbiter's response registers (-26 ps); the placement's -692.4 ps came from the stock stage's wire estimate and four long scan links, and is fixed (runs/top_route_7.rst).
-- Top hold on the global route's parasitics: -9.9 ps at FF on 1 endpoint (`top-tall-8`); without the array the repair stopped at its buffer budget with one scan hop at -88.7 ps (`top-tall-3`).
-- The bank's timing views for the top come from the signed-off round (`make bank-views`); the top's layouts so far were built on the views of an earlier bank route (`build/s9/views`), whose 1,912 pins are the same as those of the signed-off round's LEF (its obstructions start 0.066 um higher at the south edge).
+- Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 33,479 at the end of the pass (`top-route-14`), still far above the few thousand at which a full route is worth starting. Half of them stand in the array, mostly M2 end-of-line and M2 and M3 pin access, 11% along bank 1's pin edge (30 along bank 2's; keeping M5 tracks clear of bank 1's blockage only moved them, `top-route-15`), and 6% in the array's middle column of clock gates and read selects (runs/top_route_7.rst). With the array centered so that both inner banks' lanes are 10.8 um wide, and its row controls over four columns, the pass reads 34,990, with 4,095 markers still at bank 1's pin edge and 77 at bank 2's (`top-route-16`, runs/top_route_8.rst): the lane's width is not the cause.
+- Top timing on the global route: -21.4 ps on 40 endpoints after two repair rounds (`top-tall-9`), the worst ten of them the arbiter's response data and mask registers behind `u_arbiter.skid_valid`, then responses from bank 1 (-10.8 ps), TNS -295 ps; with one round the repair read -206.7 ps (`top-tall-8`), since the legalization and the new route after it changed the nets it had priced (runs/top_route_8.rst). These figures rest on the bank's views from its global route.
+- Top hold on the global route's parasitics: +2.6 ps at FF and +2.3 ps at SS after the second round (`top-tall-9`); not yet routed.
+- The bank's timing views for the top come from the signed-off round (`make bank-views`); the top's layouts so far were built on the views of an earlier bank route (`build/s9/views`), whose 1,912 pins are the same as those of the signed-off round's LEF (its obstructions start 0.066 um higher at the south edge), and `top-tall-9` on views written from the global route of `bank-chain-1`. Views from the bank's global placement (`make bank-views-placed`) do not serve for the top's timing: the bank's reset net is not buffered there, and the top's repair after placement started from -1,234.6 ps on them.
 - Top static drop: met on the estimate with the row-end straps (1.30% and 1.52%); no layout has been routed with them yet (runs/top_grid.rst).
 - Sign-off's RTL comparison at the top: unmatched registers (runs/rtl_compare.rst).
 - Sign-off's gate simulation of the reset in scan mode: a `tool:` row; `check-scan-reset` stands in (runs/gatesim_scan_reset.rst).
 - Top clock pin slew and port register skew, flat timing with its partition budgets, and `make signoff` end to end: not yet run on the 4:1 outline.
-- `make signoff` needs more than one session: every stage is keyed and resumes after a stop (runs/stage_keys.rst). The bank's ECO rounds 2 to 5 are keyed stages of it, and the chain has not been run from a clean checkout; its rounds would take new sign-off extractions and may route differently from the runs recorded here.
+- `make signoff` needs more than one session: every stage is keyed and resumes after a stop (runs/stage_keys.rst). The bank's stages ran from an empty build folder through ECO round 2's repair (`bank-chain-1`, runs/top_route_8.rst): its route differs from the signed-off run's from the first pass, round 2's route was stopped in its first resume to free memory for the top's first pass, and rounds 3 to 5, the views and the sign-off have not run on it. The bank's `SIGNOFF PASS` stands for the databases of run `wcc_bank_s12_eco5` (runs/signoff.csv), which are not on the machine of the latest runs; the chain's own result is to be signed off again.
 
 ## Layout
 
@@ -99,6 +102,7 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Ve
 | `make bank-vt-eco`, `top-vt-eco` | Swaps cell flavours on the routed level for setup and hold, which moves no wire, and writes its final database and GDS again |
 | `make bank-repair` | Repairs the routed bank with sign-off's parasitics (`BANK_REPAIR_SPEF`) and routes the whole block again from its guides, ahead of `bank-final` and `bank-vt-eco` |
 | `make bank-views-placed` | Writes the bank's LEF and Liberty views from its placed database into `build/views/` |
+| `make bank-views-grt` | Writes the bank's views from its global route (tree and repair done) into `build/views/`, one corner a session, for a top run before the bank's detailed route has ended |
 | `make top-place` | Synthesizes, floorplans and places the top into `build/wcc_top/` |
 | `make top-cts`, `top-global-route`, `top-route-part1` to `top-route-part3`, `top-route`, `top-final` | Builds the top's clock trunk and tree, its global route, its detailed route in parts that each save a database (1 pass, 3 passes, then to the end), and its GDS |
 | `make top-cts-resume` | Runs the clock tree stage's repair again from the balanced tree |
