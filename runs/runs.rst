@@ -705,7 +705,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - routed, final, threshold voltage ECO and ECO round 2's repair; round 2's route stopped in its first resume to free memory
      - +11.6 after round 2's repair on the sign-off tool's extraction of the route
      - 0
-     - -70.3 at FF before round 2's repair, +3.0 after it
+     - -70.3 at FF after round 2's swaps, +3.0 after its hold repair
      - 0
      - 0 after the route's 19th pass (22,603 after the first); round 2's route left 2,464 after its first pass and 342 at 60% of its resume
      - 50,092 before round 2, 51,135 after its repair

@@ -27,7 +27,7 @@ The stages ``bank-synth`` to ``bank-eco-round2`` ran one after the other under t
      - 96 min until it was stopped: the repair, a route of 27.4 min to its first pass, and 20 min of its first resume
      - repaired (below); the route left 2,464 violations after its first pass and 342 at 60% of the resume's pass, when it was stopped
 
-The route differs from the recorded ``bank-route-6`` (23,038, 4,481, 3,050, 107, 22, 16, 16, 0 in 8 passes, 91 min) from its first pass, so the later rounds start from another block than the rounds recorded in Bank routing 9, as ``make signoff`` warns. Round 2's repair read the sign-off tool's extraction of this route: setup +12.8 ps and hold -70.3 ps at FF on 484 endpoints before it, and setup +11.6 ps and hold +3.0 ps at FF after it.
+The route differs from the recorded ``bank-route-6`` (23,038, 4,481, 3,050, 107, 22, 16, 16, 0 in 8 passes, 91 min) from its first pass, so the later rounds start from another block than the rounds recorded in Bank routing 9, as ``make signoff`` warns. Round 2's repair read the sign-off tool's extraction of this route: after its threshold voltage swaps setup read +12.8 ps and hold -70.3 ps at FF on 484 endpoints, and after its hold repair setup +11.6 ps and hold +3.0 ps at FF.
 
 The chain was stopped after round 2, so that the top's first detailed pass below had the memory that it needs. Rounds 3 to 5, the bank's views and its sign-off were not run in this session.
 
