@@ -29,6 +29,7 @@ set_timing_derate -late 1.05
 foreach cell {fakeram7_256x32 fakeram7_64x256 power_fail_sensor} {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$cell]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$cell]
+  set_timing_derate -cell_check -late 1.10 [get_lib_cells */$cell]
 }
 
 # host interface

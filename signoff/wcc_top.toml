@@ -81,7 +81,7 @@ reason = "the handshake's request and acknowledge, and the sensor's asynchronous
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
-reason = "each reset is asserted asynchronously and released through the reset synchronizer of each domain that it resets"
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of each domain that it resets; the APB side takes rst_n as data through a two flip-flop synchronizer (u_core_reset_apb), so it sees the core reset start and end only at apb_clk edges"
 
 [[crossing]]
 scheme = "qualified"

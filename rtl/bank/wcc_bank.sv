@@ -72,6 +72,7 @@ module wcc_bank
 
   // queue
   logic                      head_ready;
+  logic                      head_held;
   logic [1:0]                head_index;
   logic [OP_W-1:0]           head_opcode;
   logic [BANK_ADDR_W-1:0]    head_addr;
@@ -258,8 +259,10 @@ module wcc_bank
     .req_be      (req_be),
     .req_tag     (req_tag),
     .req_wear    (req_wear),
+    .hold        (halt),
     .pop         (pop_request | pop_halted),
     .head_ready  (head_ready),
+    .head_held   (head_held),
     .head_index  (head_index),
     .head_opcode (head_opcode),
     .head_addr   (head_addr),
@@ -293,13 +296,13 @@ module wcc_bank
   // Issue a request or a sweep operation
   // A request issues only when the response queue has room for it and every response in flight, so the pipeline never waits for the port.
   assign sweep_run = sweep & ~sweep_finished;
-  assign issue_request = ctrl_ready & issue_phase & ~halt & ~sweep_run & head_ready & (response_space > 3'(response_inflight));
+  assign issue_request = ctrl_ready & issue_phase & ~halt & ~head_held & ~sweep_run & head_ready & (response_space > 3'(response_inflight));
   assign issue_sweep = ctrl_ready & issue_phase & sweep_run & (sweep_started | pipeline_empty);
   assign issue = issue_request | issue_sweep;
   assign issue_set = issue_sweep ? sweep_position[ROW_W-1:2] : head_addr[SET_W-1:0];
 
-  // Answer queued requests while halted
-  assign pop_halted = halt & head_ready & (response_inflight == 2'd0) & (response_space != 3'd0);
+  // Answer queued requests while halted, and those marked while halted after the halt ends
+  assign pop_halted = (halt | head_held) & head_ready & (response_inflight == 2'd0) & (response_space != 3'd0);
 
   // Load the tag stage
   always_ff @(posedge clk) begin

@@ -16,9 +16,13 @@ module wcc_bank_queue
   input  logic [HTAG_W-1:0]      req_tag,
   input  logic [WEAR_W-1:0]      req_wear,
 
+  // halt marks
+  input  logic                   hold,
+
   // head entry
   input  logic                   pop,
   output logic                   head_ready,
+  output logic                   head_held,
   output logic [1:0]             head_index,
   output logic [OP_W-1:0]        head_opcode,
   output logic [BANK_ADDR_W-1:0] head_addr,
@@ -35,6 +39,7 @@ module wcc_bank_queue
   localparam int ENTRIES = 4;
 
   logic [ENTRIES-1:0]                  entry_valid;
+  logic [ENTRIES-1:0]                  entry_held;
   logic [ENTRIES-1:0][OP_W-1:0]        entry_opcode;
   logic [ENTRIES-1:0][BANK_ADDR_W-1:0] entry_addr;
   logic [ENTRIES-1:0][LINE_W-1:0]      entry_data;
@@ -56,6 +61,7 @@ module wcc_bank_queue
       wear_pending <= 1'b0;
       wear_index <= '0;
       entry_valid <= '0;
+      entry_held <= '0;
     end else begin
       wear_pending <= req_valid;
       wear_index <= tail;
@@ -68,8 +74,12 @@ module wcc_bank_queue
       for (int i = 0; i < ENTRIES; i++) begin
         if (req_valid && tail == 2'(i)) begin
           entry_valid[i] <= 1'b1;
+          entry_held[i] <= hold;
         end else if (pop && head == 2'(i)) begin
           entry_valid[i] <= 1'b0;
+          entry_held[i] <= 1'b0;
+        end else if (hold && entry_valid[i]) begin
+          entry_held[i] <= 1'b1;
         end
       end
     end
@@ -129,6 +139,8 @@ module wcc_bank_queue
   // Present the head
   // An entry can issue at the edge that stores its wear, because the tag stage reads the wear only in the cycle after that edge.
   assign head_ready = entry_valid[head];
+  // An entry that is queued, or arrives, while intake is halted stays marked until it leaves, so it is answered HALTED also after the halt ends.
+  assign head_held = entry_held[head];
   assign head_index = head;
   assign head_opcode = entry_opcode[head];
   assign head_addr = entry_addr[head];

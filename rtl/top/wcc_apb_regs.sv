@@ -40,7 +40,6 @@ module wcc_apb_regs (
   } state_t;
 
   state_t      state;
-  logic        core_access;
   logic [31:0] read_data;
   logic        error;
   logic        ack_sync;
@@ -88,7 +87,6 @@ module wcc_apb_regs (
     if (!rst_n) begin
       state <= IDLE;
       cross_req <= 1'b0;
-      core_access <= 1'b0;
       pready <= 1'b0;
       error <= 1'b0;
       read_data <= '0;
@@ -97,7 +95,6 @@ module wcc_apb_regs (
       case (state)
         IDLE: begin
           if (psel) begin
-            core_access <= is_core;
             if (is_core && !core_reset) begin
               cross_req <= !ack_sync;
               if (ack_sync) begin
@@ -141,19 +138,23 @@ module wcc_apb_regs (
           end
         end
         default: begin
-          core_access <= 1'b0;
           pready <= 1'b0;
           error <= 1'b0;
           write_sensor <= 1'b0;
           state <= IDLE;
         end
       endcase
+      // No request stays up while the core is in reset.
+      if (core_reset) begin
+        cross_req <= 1'b0;
+      end
     end
   end
 
-  // A core reset that arrives in the last cycle of a core access still turns it into an error.
-  assign pslverr = error || (core_access && core_reset);
-  assign prdata = (core_access && core_reset) ? 32'd0 : read_data;
+  // The outputs come from registers only. core_reset is the synchronized copy, so an access sees it change only at
+  // apb_clk edges.
+  assign pslverr = error;
+  assign prdata = read_data;
 
   // Index, write flag and data stay put while the request is up, because the core samples them after its synchronizer.
   // Only the written fields of CTRL and WEIGHTS cross.

@@ -55,6 +55,7 @@ module wcc_router
   logic [MASK_W-1:0]   intake_be;
   logic [HTAG_W-1:0]   intake_tag;
   logic                intake_legal;
+  logic                intake_held;
   logic [1:0]          intake_bank;
 
   logic [BANKS-1:0][2:0] credit_count;
@@ -131,18 +132,30 @@ module wcc_router
     end
   end
 
+  // A request accepted, or held in the register, while intake is halted stays marked until it leaves, so it is
+  // answered HALTED also when the halt ends before the answer register is free.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_held <= 1'b0;
+    end else if (host_req_ready) begin
+      intake_held <= host_req_valid && halted;
+    end else if (intake_valid && halted) begin
+      intake_held <= 1'b1;
+    end
+  end
+
   // spend a credit, or one that returns in this cycle
   // Everything but the returned credit is settled from registers, so req_credit from the far banks enters last.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bound[b] = intake_valid && intake_legal && !halted && !pause && (intake_bank == 2'(b));
+      bound[b] = intake_valid && intake_legal && !halted && !intake_held && !pause && (intake_bank == 2'(b));
       credit_ok[b] = (credit_count[b] != 3'd0) || req_credit[b];
       spend[b] = bound[b] && credit_ok[b];
     end
   end
 
   assign intake_go = |spend;
-  assign intake_answer = intake_valid && (halted || !intake_legal) && !answer_valid;
+  assign intake_answer = intake_valid && (halted || intake_held || !intake_legal) && !answer_valid;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
@@ -206,7 +219,7 @@ module wcc_router
 
   always_ff @(posedge answer_clk) begin
     answer_tag <= intake_tag;
-    answer_status <= halted ? ST_HALTED : ST_ERROR;
+    answer_status <= (halted || intake_held) ? ST_HALTED : ST_ERROR;
   end
 
 endmodule

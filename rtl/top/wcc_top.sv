@@ -53,7 +53,7 @@ module wcc_top
   // resets
   logic core_rst_n;
   logic apb_sync_rst_n;
-  logic core_up_apb_n;
+  logic core_up_apb;
 
   // router and wear table
   logic                              router_ready;
@@ -179,12 +179,13 @@ module wcc_top
     .rst_out_n (apb_sync_rst_n)
   );
 
-  // The APB side sees a core reset at once and its end two APB edges late.
-  wcc_reset_sync u_core_reset_apb (
-    .clk       (apb_clk),
-    .rst_in_n  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_up_apb_n)
+  // The APB side sees the core reset through a two flip-flop synchronizer, at its start and at its end, so no APB
+  // register or output follows rst_n between apb_clk edges. It reads the core as in reset while the APB reset lasts.
+  wcc_sync2 u_core_reset_apb (
+    .clk   (apb_clk),
+    .rst_n (apb_sync_rst_n),
+    .d     (rst_n),
+    .q     (core_up_apb)
   );
 
   // open intake once the banks and the wear table are cleared
@@ -397,7 +398,7 @@ module wcc_top
   wcc_apb_regs u_apb_regs (
     .clk          (apb_clk),
     .rst_n        (apb_sync_rst_n),
-    .core_reset   (!core_up_apb_n),
+    .core_reset   (!core_up_apb),
     .scan_mode    (scan_mode),
     .paddr        (apb_paddr),
     .psel         (apb_psel),
