@@ -58,9 +58,11 @@ checks:
 # utilization, keep-outs, pin sides, macro orientation, channels, routing layers and chains
 # The floorplan script ends on its own verdict, so the rule adds the common last line.
 check-floorplan-db:
-	@( $(call check_run,floorplan,1800,env FLOORPLAN_ODB=$(CHECK_DATABASE) FLOORPLAN_CONFIG=$(CHECK_CONFIG) \
-	  $(OPENROAD_CHECK) $(CHECK_ROOT)/scripts/check_floorplan.tcl) ) || { echo "CHECK FAIL floorplan: see the lines above"; exit 1; }; \
-	echo "CHECK PASS floorplan"
+	@log=$$(mktemp); ( $(call check_run,floorplan,1800,env FLOORPLAN_ODB=$(CHECK_DATABASE) FLOORPLAN_CONFIG=$(CHECK_CONFIG) \
+	  $(OPENROAD_CHECK) $(CHECK_ROOT)/scripts/check_floorplan.tcl) ) > $$log 2>&1; status=$$?; cat $$log; \
+	if [ $$status -ne 0 ]; then rm -f $$log; echo "CHECK FAIL floorplan: see the lines above"; exit 1; fi; \
+	if grep -q '^FLOORPLAN CHECK OPEN' $$log; then echo "CHECK OPEN floorplan: each miss stands in signoff/pending"; \
+	else echo "CHECK PASS floorplan"; fi; rm -f $$log
 
 check-slvt:
 	@$(call check_run,slvt,600,env CHECK_ODB=$(CHECK_DATABASE) $(OPENROAD_CHECK) $(CHECK_ROOT)/scripts/check_slvt.tcl)

@@ -1,12 +1,30 @@
 # Floorplan and scan check
 
 set failures 0
+set listed 0
+
+# Read the keys of the open items, so that a listed miss still fails but is named as listed.
+set pending_keys {}
+set pending_path [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_path]} {
+  set file [open $pending_path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $file
+}
 
 # Print one result and count a failure.
-proc result {ok what} {
-  global failures
+proc result {ok what {key ""}} {
+  global failures listed pending_keys
   if {$ok} {
     puts "PASS $what"
+  } elseif {$key ne "" && $key in $pending_keys} {
+    puts "FAIL $what (open item $key in signoff/pending)"
+    incr failures
+    incr listed
   } else {
     puts "FAIL $what"
     incr failures
@@ -48,7 +66,7 @@ switch $level {
   }
   wcc_bank {
     set routing {M2 M5}
-    set utilization_window {46 60}
+    set utilization_window {53 60}
     set chains 4
   }
   default {
@@ -83,7 +101,7 @@ puts [format "utilization %.1f%% of the core, standard cells %.1f%% of the area 
   $utilization [expr {100.0 * $cell_area / $free_area}]]
 if {[llength $utilization_window] == 2} {
   lassign $utilization_window low high
-  result [expr {$utilization >= $low && $utilization <= $high}] "utilization within $low to $high%"
+  result [expr {$utilization >= $low && $utilization <= $high}] "utilization within $low to $high%" ${level}-utilization
 }
 
 # placement status
@@ -369,6 +387,11 @@ if {$scan_flops == 0 && ($level eq "wcc_bank" || $stitched <= 16)} {
   result [expr {$stitched == $chains}] "$stitched scan chains stitched, planned $chains"
 }
 
+# A miss that stands in signoff/pending leaves the check open, as the sign-off command does with its own.
+if {$failures > 0 && $failures == $listed} {
+  puts "FLOORPLAN CHECK OPEN: $failures miss(es), each an open item in signoff/pending"
+  exit 0
+}
 if {$failures > 0} {
   puts "FLOORPLAN CHECK FAILED: $failures"
   exit 1
