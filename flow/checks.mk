@@ -29,7 +29,8 @@ CHECK_SPEF ?= $(if $(findstring 6_final.odb,$(CHECK_DATABASE)),$(CHECK_DATABASE:
 
 # checks that apply to each level
 CHECKS_bank = check-floorplan-db check-slvt check-cells check-scan-shift
-CHECKS_top = check-floorplan-db check-slvt check-cells check-sensor check-warn-wire check-scan-shift check-scan-reset check-reset-x
+CHECKS_top = check-floorplan-db check-slvt check-cells check-sensor check-warn-wire check-scan-shift check-scan-reset check-reset-x \
+  check-apb-reset
 
 # Run a check under a time limit, so that a hang, a crash or a missing tool fails it with a reason.
 # $(1) name, $(2) seconds, $(3) command
@@ -45,7 +46,8 @@ check_setting = $$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESI
 
 OPENROAD_CHECK = openroad -no_splash -exit -threads 4
 
-.PHONY: checks check-floorplan-db check-slvt check-cells check-sensor check-warn-wire check-scan-shift check-scan-reset check-reset-x
+.PHONY: checks check-floorplan-db check-slvt check-cells check-sensor check-warn-wire check-scan-shift check-scan-reset check-reset-x \
+  check-apb-reset
 
 checks:
 	@failed=""; \
@@ -98,6 +100,15 @@ check-scan-reset:
 check-reset-x:
 	@$(call check_run,reset-x,900,env CHECK_ROOT=$(CHECK_ROOT) CHECK_WORK=$(CHECK_SCRATCH)/reset_x \
 	  $(CHECK_ROOT)/scripts/check_reset_x.sh)
+
+# rst_n reaches no apb_clk register but the reset synchronizers' and no APB output without a register between,
+# checked on the synthesized top, where the registers keep their RTL names
+TOP_CHECK_SYNTH_ODB ?= $(CHECK_TOP_WORK)/results/asap7/wcc_top/base/1_synth.odb
+
+check-apb-reset:
+	@if [ "$(CHECK_LEVEL)" != top ]; then echo "CHECK FAIL apb-reset: the APB port is at the top, not at $(CHECK_LEVEL)"; exit 1; fi
+	@$(call check_run,apb-reset,600,env CHECK_ODB=$(TOP_CHECK_SYNTH_ODB) CHECK_LIBS="$(call check_setting,WC_NLDM_LIB_FILES)" \
+	  $(OPENROAD_CHECK) $(CHECK_ROOT)/scripts/check_apb_reset.tcl)
 
 # flat timing of the top with each bank's netlist and parasitics, a session for each corner and mode
 FLAT_TOP_RESULTS ?= $(CHECK_TOP_WORK)/results/asap7/wcc_top/base
@@ -165,7 +176,7 @@ do-checks-bank:
 checks-top: STAGE_KEYS = $(CHECK_TOP_WORK)/keys
 checks-top: STAGE_AFTER = top-vt-eco
 checks-top: STAGE_INPUTS = $(CHECK_STAGE_INPUTS) $(CHECK_ROOT)/flow/wcc_top/config.mk $(TOP_CHECK_ODB) \
-  $(TOP_CHECK_ODB:.odb=.spef) $(TOP_CHECK_SYNTH) $(BANK_CHECK_ODB) $(TOP_BANK_VIEWS)
+  $(TOP_CHECK_ODB:.odb=.spef) $(TOP_CHECK_SYNTH) $(TOP_CHECK_SYNTH_ODB) $(BANK_CHECK_ODB) $(TOP_BANK_VIEWS)
 checks-top:
 	$(call stage,do-checks-top)
 

@@ -33,6 +33,9 @@ Sign-off covers most targets. The checks below cover the rest, and each is a mak
    * - ``check-reset-x``
      - top (RTL)
      - Icarus, four-state, on the RTL of ``designs/wcc_top.json``: both resets at their minimum length from an unknown state, with every input but the clocks and resets unknown. The handshake outputs are 0 in reset, and the control outputs are never unknown in the 400 cycles after it.
+   * - ``check-apb-reset``
+     - top (synthesized)
+     - No ``apb_clk`` flip-flop other than those of the reset synchronizers ``u_apb_reset`` and ``u_core_reset_apb`` has ``rst_n`` in the logic in front of its data pins, and no APB output (``apb_prdata``, ``apb_pslverr``, ``apb_pready``) follows ``rst_n`` without a register between. It reads the synthesized top (``1_synth.odb``, named with ``TOP_CHECK_SYNTH_ODB``), where the registers keep their RTL names.
 
 Check details
 -------------
@@ -42,6 +45,8 @@ The SLVT share and the cell counts are taken from the database, where the flow's
 The scan shift check traces each chain from ``scan_in[i]`` through buffers, inverters, scan flops and, at the top, the bank instances, whose chains come from the bank database. It passes a two-input AND whose other input is ``scan_mode`` like a buffer, since the mode is held at 1 while the chains shift, which is how the top gates its scan outputs. With the other input of ``scan_out_gate_0`` moved to ``scan_en`` on a copy of the tree database of ``top-cts-5``, the trace failed as it should (chain 0 forks or breaks after 2,560 flops). A fork, a break, a loop or a chain that ends on another port fails the trace. It writes the netlist from the database and simulates it in Icarus with the kit's RVT cell models, to which the LVT and SLVT cells are renamed. Every flip-flop has 20 ps added from clock to output, because the zero-delay clock tree would otherwise let a register on a deeper branch sample its neighbour's new value. Every macro other than the bank is a stub whose outputs are unknown, so a chain that depends on an SRAM or the sensor fails. The shift clock runs at 100 MHz on every clock port that reaches a chain.
 
 The reset bench is ``tb/reset_x/wcc_reset_x_tb.sv``, with its own models of the sensor (``tb/reset_x/power_fail_sensor.v``, warning unknown until the core reset ends) and of the integrated clock gate (``tb/reset_x/icg_model.v``). The SRAM models are those of ``macros/fakeram``. ``scan_en`` and ``scan_mode`` are held at 0, as the chip holds them in functional mode. After release the valid, ready, select and enable inputs go idle, and the payload inputs stay unknown. The watched outputs are ``host_req_ready``, ``host_rsp_valid``, ``media_wr_valid``, ``apb_pready`` and ``apb_pslverr`` at the ports, the wear table's ``init_done``, and each bank's ``req_credit``, ``rsp_valid``, ``evict_valid``, ``ctrl_ready``, ``ctrl_swept`` and ``ctrl_empty``. The bench also fails if ``host_req_ready`` has not risen 300 cycles after the core reset. It tests for unknown bits by reduction, because Icarus 13 gives ``$isunknown`` of a concatenation as 1 even when every bit is known.
+
+The APB reset check takes every arc from the cells' Liberty views. It finds the ``apb_clk`` flip-flops by following the port through combinational arcs (buffers, inverters, clock gates) up to pins that have a clock-to-output arc, and it stops there and at macros. It then follows ``rst_n`` through combinational arcs and through the clear and preset arcs of flip-flops, because an asynchronous clear passes the reset to the register's output at once, and it stops at data pins and macros. A flip-flop fails when a pin with a setup check (``D``, and also ``SI`` and ``SE`` on a scan flop) is on a net that the reset reaches. Each failure is printed with the first cells of the shortest path, and buffers and inverters are counted there but not named. The check also fails when the database, a Liberty file, ``rst_n``, an APB output or every ``apb_clk`` flip-flop is missing, or when a synchronizer has no flop. On the synthesized top of the RTL before commit d442770, with its asynchronously asserted ``u_core_reset_apb`` and combinational ``pslverr``, it failed with 39 data pins and 33 outputs (``CHECK FAIL apb-reset: 39 data pins of apb_clk flip-flops follow rst_n without a register between; 33 APB outputs follow rst_n without a register between``). The pins are the ``D`` pins of ``u_apb_regs`` ``state[1]`` to ``state[3]``, ``cross_req``, ``pready``, ``error``, ``write_sensor`` and the 32 bits of ``read_data``, and the outputs are every ``apb_prdata`` bit and ``apb_pslverr``, each through the clear arc of ``u_core_reset_apb.sync_n``. On the tree database of that build, where the APB registers are scan flops (``SDFHx1``), it found the same 39 ``D`` pins and no ``SI`` or ``SE``. On the synthesized top of commit d4a9b6b it passed, with 75 flip-flops on ``apb_clk``, 71 of them judged, and the reset reaching only ``u_core_reset_apb.meta`` (``CHECK PASS apb-reset``). A run takes about 12 s.
 
 Results on the placed databases
 -------------------------------
@@ -215,6 +220,12 @@ Each check was run once on a bad input, made as a doctored copy of a database or
    * - ``check-scan-reset``
      - The synthesized netlist with an empty ``CHECK_LEFS``, so that no SRAM has a stub
      - ``CHECK FAIL scan-reset: no netlist or LEF for the macro fakeram7_256x32 (CHECK_LEFS)``
+   * - ``check-apb-reset``
+     - The synthesized top of the RTL before commit d442770
+     - ``CHECK FAIL apb-reset: 39 data pins of apb_clk flip-flops follow rst_n without a register between; 33 APB outputs follow rst_n without a register between``
+   * - ``check-apb-reset``
+     - The synthesized top of commit d4a9b6b with every pin of the ``apb_clk`` net disconnected, and again with ``rst_n`` renamed
+     - ``CHECK FAIL apb-reset: no flip-flop is clocked from apb_clk``, and ``CHECK FAIL apb-reset: no connected port rst_n``
    * - ``check-warn-wire``
      - The final database of ``top-route-8`` as it is, with the synchronizer in the west strip
      - ``CHECK FAIL warn-wire: the first flop u_flush.u_warn_sync.meta$_SDFF_PN0_/D is 895.5 um from the warn pin, over 30.0 um``
