@@ -117,4 +117,4 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Ve
 
 Every stage of `make signoff` is keyed on a checksum of what it reads: the committed files of its level, the hooks it runs and what they source, the database of the stage before, the variables given on the make command line with the stage's own thread count, the installed flow and kit, and the tool versions. A stage whose key matches the one stored in its work folder's `keys/` is skipped whatever the files' dates, and a changed input redoes its stage and every later one (runs/stage_keys.rst). `make do-top-cts` and the like run a stage without its key.
 
-CI runs `.ci/run`: the bench and the sign-off tool's coverage check at both levels, mutants at both levels, the bank through global placement with the sign-off tool's early checks, the top's synthesis with its early checks, and the floorplan check.
+CI runs `.ci/run`: the bench and the sign-off tool's coverage check at both levels, mutants at both levels, the bank through global placement with the sign-off tool's early checks, the top's synthesis with its early checks and the APB reset check on its netlist, and the floorplan check.
