@@ -180,10 +180,11 @@ module wcc_top
   );
 
   // The APB side sees the core reset through a two flip-flop synchronizer, at its start and at its end, so no APB
-  // register or output follows rst_n between apb_clk edges. It reads the core as in reset while the APB reset lasts.
+  // register or output follows rst_n between apb_clk edges. The APB reset leaves the copy alone, so that a core
+  // register can be accessed right after an APB reset alone.
   wcc_sync2 u_core_reset_apb (
     .clk   (apb_clk),
-    .rst_n (apb_sync_rst_n),
+    .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_up_apb)
   );
