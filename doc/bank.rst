@@ -135,4 +135,4 @@ The response of a request is written into a four-entry response queue in the mer
 Halt and sweep
 --------------
 
-With ``ctrl_halt`` set, the bank issues no request into the pipeline, and answers every queued request ``HALTED``, in order, as the response queue has room. With ``ctrl_sweep`` set, once the pipeline is empty, the bank issues sweep operations for every (set, way) in turn. Each one moves a valid way into a free slot and invalidates it, through the same stages as a request. ``ctrl_swept`` rises after the last one. A sweep operation on an invalid way does nothing, and one that finds no free slot is replayed. A request replayed after ``ctrl_halt`` rises is answered ``HALTED`` like a queued one. The top sets ``ctrl_sweep`` only after ``ctrl_halt``.
+With ``ctrl_halt`` set, the bank issues no request into the pipeline and marks each queued entry, including one that arrives. It answers a marked head ``HALTED``, in order, as the response queue has room, also after ``ctrl_halt`` falls. With ``ctrl_sweep`` set, once the pipeline is empty, the bank issues sweep operations for every (set, way) in turn. Each one moves a valid way into a free slot and invalidates it, through the same stages as a request. ``ctrl_swept`` rises after the last one. A sweep operation on an invalid way does nothing, and one that finds no free slot is replayed. A request replayed after ``ctrl_halt`` rises is answered ``HALTED`` like a queued one. The top sets ``ctrl_sweep`` only after ``ctrl_halt``.

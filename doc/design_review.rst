@@ -49,7 +49,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - Run ``warn`` (request held in the router at the warning).
    * - ``rst_n`` falls just after an edge, and a synchronously reset ready accepts and then drops a request.
      - serious
-     - Port handshakes are gated by the raw reset, and the APB side ends a pending core access with ``apb_pslverr`` while the core is in reset.
+     - Port handshakes are gated by the raw reset, and the APB side ends a pending core access with ``apb_pslverr`` once its two-flop copy of ``rst_n`` shows the core in reset (Interface, Resets).
      - Run ``reset`` (each reset at several points of a cycle, ``rst_n`` in each cycle of a core-register read and write, ``apb_rst_n`` in each cycle of a core-register write).
    * - The top is about 22,000 cells, not 16,000, because of the staging buffer's flip-flops.
      - serious for the budget

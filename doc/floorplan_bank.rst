@@ -32,7 +32,7 @@ They write into ``build/wcc_bank/``, or into the folder that you give as ``BANK_
 Outline
 -------
 
-The height of the block is set by the strip and is the same as in the plan. The width was set from the synthesized area, with the scan flops in, at the 53% utilization that the requirements set for a partition, when the netlist had no clock gates. The plan assumed about 22,000 cells a bank, and synthesis of that RTL gave about 56,500 at ``EVICT_SLOTS`` = 4, so the block is wider than the plan's 133 um.
+The height of the block is set by the strip and is the same as in the plan. The width was set from the synthesized area, with the scan flops in, at the 53% utilization that the requirements set for a partition, when the netlist had no clock gates. The plan assumed about 22,000 cells a bank, and synthesis of that RTL gave about 56,500 at ``EVICT_SLOTS`` = 4.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +57,8 @@ The height of the block is set by the strip and is the same as in the plan. The 
      - 48%
 
 All cell counts are the flow's own synthesis statistics. The clock gates remove the hold multiplexer in front of every enabled register, so the gated netlist fills 48% of the block. Its own 53% width would be 159.3 um, which leaves a strip of only 39 um between the tag SRAM and the port edge. That strip carries every net from the SRAM pockets to the eviction slots in the south-east, and a trial global route at that width, with ten rerouting passes, overflowed 4,554 edges against 1,559 at 175.5 um. The width therefore stays at 175.5 um.
+
+At that width the bank starts at 48% at floorplan and 49.2% after global placement (run ``bank-chain-1``), and so misses the required 53% start. The miss stands as an open item in the pending list (``signoff/pending``, key ``wcc_bank-utilization``), and the floorplan check holds the bank to 53% (Top floorplan, Checking the floorplan).
 
 SRAM placement
 --------------

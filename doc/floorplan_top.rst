@@ -10,7 +10,7 @@ The bank comes in as a hard macro from ``build/views/wcc_bank.lef`` and its Libe
 Outline
 -------
 
-The strip is sized from the bank abstract. The widths below are those of the current bank, which is 175.5 x 171.18 um. The core starts 2.16 um above the south edge and is exactly as high as a bank, so the banks sit flush with the core and leave no rows above or below them.
+The strip is sized from the bank abstract. The widths below are those of the current bank, which is 175.5 x 171.18 um.
 
 .. list-table::
    :header-rows: 1
@@ -46,11 +46,11 @@ The strip is sized from the bank abstract. The widths below are those of the cur
      - 30
      - 878 to 908
 
-The die is 908 x 175 um, about 5.2:1, and the core is 0.54 to 907.416 um by 2.16 to 173.34 um. The channels take the full 12 um that the plan allows. Each holds the channel stage of its outer bank, about 1,850 flip-flops, and with 2 um kept free beside each bank only 6 um of rows were left in a 10 um channel. There the stage filled the channel's north end to over 90%, and the clock tree's buffers could not be legalized (DPL-0036). The plan's 694 um assumed banks of 133 um and a top region of 100 um. The banks are wider because each synthesizes to far more cells than planned (see the bank floorplan page). The top region is 140 um because the top synthesizes to about 58,800 cells, of which 12,249 are flip-flops, in place of the planned 16,000. At 100 um its cells would have filled the free area of the top region to about 75% before any buffering. ``TOP_REGION`` in the configuration sets the width, and the die follows.
+The die is 908 x 227 um, 4:1, and the core is 0.54 to 907.416 um by 2.16 to 225.18 um (``DIE_AREA`` and ``CORE_AREA`` in the configuration). The banks stand at y = 28.08 to 199.26 um, centered in the core on a multiple of 2.16 um above its south edge, which keeps them on the rows and their pins on the M4 tracks. That leaves bands of rows 25.92 um high above and below them, open on every layer. The channels take the full 12 um that the plan allows. Each holds the channel stage of its outer bank, about 1,850 flip-flops, and with 2 um kept free beside each bank only 6 um of rows were left in a 10 um channel. There the stage filled the channel's north end to over 90%, and the clock tree's buffers could not be legalized (DPL-0036). The banks are 175.5 um wide because each synthesizes to far more cells than planned (Bank floorplan, Outline). The top region is 140 um because the top synthesizes to about 58,800 cells, of which 12,249 are flip-flops, in place of the planned 16,000. In a top region of 100 um its cells would have filled the free area of the top region to about 75% before any buffering. ``TOP_REGION`` in the configuration sets the width, and the die follows.
 
 The bank width of 175.5 um is 2 x 1.35 + 32 x 5.4 um, so a mirrored bank's supply straps fall on the same x positions as an unmirrored bank's, and one via stack grid serves all four.
 
-``TOP_DIE_HEIGHT`` sets the die's height (default 175 um, the floorplan above). A taller die centers the banks on a multiple of 2.16 um above the core's south edge and leaves bands of rows above and below them, open on every layer, and the top region grows with it. The M8 straps keep their offset from the banks' south edge, the bumps repeat up the whole die, and the M5 blockage over a bank stops at the bank's edge where a band of rows lies beyond it. At 227 um, the 4:1 of the specification, global routing converged after seven passes with M2 to M6 at most 26% used, against seventeen passes and 43% for the 175 um die (run record Top outline study).
+``TOP_DIE_HEIGHT`` sets the die's height (default 227 um), and the bands and the top region follow it. The M8 straps keep their offset from the banks' south edge, the bumps repeat up the whole die, and the M5 blockage over a bank stops at the bank's edge where a band of rows lies beyond it. At 227 um global routing converged after seven passes with M2 to M6 at most 26% used, against seventeen passes and 43% for the retired die of 175 um, in which the banks filled the core's height (run record Top outline study).
 
 Macros
 ------
@@ -66,11 +66,11 @@ Macros
      - Pin edge
    * - ``u_bank0``, ``u_bank1``
      - R0
-     - 12, 2.16 and 199.5, 2.16
+     - 12, 28.08 and 199.5, 28.08
      - east
    * - ``u_bank2``, ``u_bank3``
      - MY
-     - 515, 2.16 and 702.5, 2.16
+     - 515, 28.08 and 702.5, 28.08
      - west
    * - Staging SRAMs (``fakeram7_64x256``)
      - MY and R0
@@ -78,11 +78,11 @@ Macros
      - toward the center, each 14 um from its inner bank
    * - Wear SRAMs (``fakeram7_256x32``)
      - MY (west pair), R0 (east pair)
-     - 389, 409.36, 472.28 and 492.64, all at 131.328
+     - 389, 409.36, 472.28 and 492.64, all at 183.168
      - toward the center, the SRAM beside each lane across a 12 um gap to the back of the other
    * - ``u_sensor``
      - R0
-     - 885.504, 93.168
+     - 885.504, 119.088
      - west
 
 A soft placement blockage covers the east end (``TOP_BLOCKED_ENDS``), so that the top's own logic stays out of it during global placement while repair and clock buffers can still be placed there. The clock trunk hook removes it before the tree is built. The west strip is left open for the APB slave beside its pins.
@@ -138,11 +138,11 @@ Pins
    * - ``apb_*``
      - west
      - M4
-     - y = 89.5 to 171
+     - y = 115.5 to 223
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, chain by chain
      - west
      - M4
-     - y = 4 to 85.5
+     - y = 4 to 111.5
 
 Bank routing blockages
 ----------------------
@@ -152,7 +152,7 @@ The bank's LEF closes M1 to M5 over the whole bank with one obstruction per laye
 Sensor keep-out
 ---------------
 
-The sensor has a 4 um halo on every side, from 877.52 to 900.52 um in x and 89.168 to 121.168 um in y. ``flow/wcc_top/keepouts.tcl`` runs before the taps and gives the sensor an instance halo, which the row cutter takes, and a placement blockage of the same box, so no row, tap or cell lies in it. The same script puts routing blockages on M1 to M7 over the halo and the sensor. On M4 and M5 it leaves one corridor open at the west side, from the halo's edge to the sensor's signal pins, over the pins' band from 102.65 to 109.16 um in y. The corridor ends at the pins.
+The sensor has a 4 um halo on every side, from 881.504 to 904.504 um in x and 115.088 to 147.088 um in y. ``flow/wcc_top/keepouts.tcl`` runs before the taps and gives the sensor an instance halo, which the row cutter takes, and a placement blockage of the same box, so no row, tap or cell lies in it. The same script puts routing blockages on M1 to M7 over the halo and the sensor. On M4 and M5 it leaves one corridor open at the west side, from the halo's edge to the sensor's signal pins, over the pins' band from 128.57 to 134.97 um in y. The corridor ends at the pins.
 
 The sensor's views are in ``macros/power_fail_sensor/``. Its signal pins, inputs and outputs alike, are M4 bars 0.24 um long at its west edge, 0.384 um apart, which lie on M4 tracks when its origin is on a 0.048 um grid, as the macro placement keeps it. Its obstruction leaves M4 open over the pins' band for their length. Outputs on M5 at the edge had no access point for the router (DRT-0073). Its supply pins are M8 bars, each within M8's maximum width of 2 um. The ``VSS`` bar lies under a ``VSS`` strap of the top's M8 grid, and the five ``VDD_PFS`` bars lie under the sensor's own bump.
 
@@ -340,7 +340,7 @@ The core clock enters at the ``clk`` pin in the middle of the north edge. ``flow
      - under the ``clk`` pin at the north edge
      - ``clk_trunk`` down to the hub
    * - ``clk_trunk_hub``
-     - middle of the top region, level with the bank clock pins (y = 87.76 um)
+     - middle of the top region, level with the bank clock pins (y = 113.67 um)
      - ``clk_hub``, to the core tap and the four bank branches
    * - ``clk_core_tap``
      - next to the hub
@@ -410,7 +410,7 @@ Constraints
      - 1,176 ps
      - 1,176 ps
 
-Port delays count from the mean clock arrival of ``at_mean_arrival``, with a minimum of 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Cells and nets carry a 5% derate. The SRAMs have a typical view only and carry 10%, and so does the sensor, whose views hold the same figures at every corner. The bounded paths use ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and each exception has its reason above it in the file.
+Port delays count from the mean clock arrival of ``at_mean_arrival``, with a minimum of 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 4 fF. Uncertainty is 35 ps for setup and 10 ps for hold. Cells and nets carry a 5% derate. The SRAMs have a typical view only and carry 10% on their delays and a 10% later setup, and so does the sensor, whose views hold the same figures at every corner. The bounded paths use ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and each exception has its reason above it in the file.
 
 Scan
 ----
@@ -432,7 +432,7 @@ Checking the floorplan
    FLOORPLAN_CONFIG=flow/wcc_top/config.mk \
    openroad -no_splash -exit scripts/check_floorplan.tcl
 
-``make check-floorplan-top`` does the same on the placed top. The check covers the following.
+``make check-floorplan-top`` does the same on the placed top. The check covers the following. A miss whose key stands in the pending list (``signoff/pending``) still fails its item. When every miss is listed there, the check ends ``FLOORPLAN CHECK OPEN`` with status 0.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +440,7 @@ Checking the floorplan
    * - Target
      - Rule
    * - Utilization
-     - reported at both levels, and held to 46 to 60% of the core for a bank
+     - reported at both levels, and held to 53 to 60% of the core for a bank
    * - Placement
      - every instance placed
    * - Routing layers

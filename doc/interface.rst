@@ -135,7 +135,7 @@ A line address is split as follows.
      - ``CAS``
      - Replaces the addressed word with the swap value if it equals the compare value
 
-An atomic (``ADD``, ``SWAP``, ``CAS``) works on the 8-byte word ``k`` whose byte enables ``be[8k+7:8k]`` are all 1, and every other byte enable must be 0. Words are little-endian: byte ``8k`` holds the least significant bits. The operand and the compare value are data word ``k`` (``data[64k+63:64k]``). The swap value of ``CAS`` is data word ``k ^ 1``. An atomic executes only when all 8 bytes of word ``k`` are held. Otherwise it answers ``ABSENT`` and changes nothing. An atomic never allocates a line.
+An atomic (``ADD``, ``SWAP``, ``CAS``) works on the 8-byte word ``k`` whose byte enables ``be[8k+7:8k]`` are all 1, and every other byte enable must be 0. Words are little-endian: byte ``8k`` holds the least significant bits. The operand and the compare value are data word ``k`` (``data[64k+63:64k]``). The swap value of ``CAS`` is data word ``k ^ 1``. An atomic executes only when all 8 bytes of word ``k`` are held. Otherwise it answers ``ABSENT`` and changes no byte. An atomic never allocates a line.
 
 A request is answered ``ERROR`` and has no effect when its opcode is not in the table, when it is a ``WRITE`` with all byte enables 0, or when it is an atomic whose byte enables do not select exactly one word as above.
 
@@ -155,7 +155,7 @@ The host keeps the tags of outstanding requests distinct. Every accepted request
      - Executed
    * - ``ABSENT``
      - 1
-     - Atomic on a word that the cache does not hold in full, no effect
+     - Atomic on a word that the cache does not hold in full, no byte changed
    * - ``HALTED``
      - 2
      - Refused because intake is halted (power-fail warning or flush), no effect
@@ -199,14 +199,18 @@ A write that allocates a line in a full set evicts a victim way. Invalid ways ar
 
 ``score = (age << AGE_SHIFT) + ((255 - wear) << WEAR_SHIFT) + (busy ? 0 : BUSY_PENALTY)``
 
-where ``age`` counts the requests executed on the set since the way was last hit or allocated (saturating at 255), ``wear`` is the region's wear count divided by 256 (saturating at 255) when the line was allocated, and ``busy`` is the partition's ``media_busy`` bit. Ties go to the lowest way. The weights are in the ``WEIGHTS`` register. A region's wear count is the number of media writes of that region accepted since the core reset. Every request that passes its bank's tag stage counts as an access to its set for ``age``, a ``READ`` miss and an atomic answered ``ABSENT`` included. The victim can be seen at the ports through the media writes and through ``READ`` requests to the lines of its set after the miss.
+where ``age`` counts the requests executed on the set since the way was last hit or allocated (saturating at 255). A request whose tag matches a valid way hits it, an atomic answered ``ABSENT`` included. Every request that passes its bank's tag stage counts as an access to its set for ``age``, a ``READ`` miss included. The score uses the ages before the evicting write's own access.
+
+``wear`` is the region's wear count divided by 256 (saturating at 255) as the wear table held it when the request that allocated the line left the router. A region's wear count is the number of media writes of that region accepted since the core reset. An accepted media write's increment can wait while requests look up the same wear SRAM, so the estimate may lag the count. ``busy`` is the partition's ``media_busy`` bit at one of the edges between the evicting write's acceptance and its response, any one of them. Ties go to the lowest way. The weights are in the ``WEIGHTS`` register. The victim can be seen at the ports through the media writes and through ``READ`` requests to the lines of its set after the miss.
 
 Halt and flush
 --------------
 
-Intake halts when the power-fail sensor's warning rises, and when software writes ``CTRL.FLUSH``. While intake is halted, every request accepted at the host port is answered ``HALTED``, as is every request still queued in a bank. Requests that have passed a bank's tag stage complete. A request that the bank replays after the halt is answered ``HALTED``.
+Intake halts when the power-fail sensor's warning rises, and when software writes ``CTRL.FLUSH``. Every request accepted at the host port while intake is halted is answered ``HALTED``, an illegal one included. So is every legal request that has not issued into its bank's pipeline when intake halts, and every request that its bank replays after that. These answers are given also when the halt has ended before they can be sent. Requests that have passed a bank's tag stage complete. An illegal request accepted before the halt is answered ``ERROR`` or ``HALTED``.
 
 The warning passes a two-flop synchronizer and one register. Every request accepted at the fourth rising edge of ``clk`` after the warning rises, or later, is answered ``HALTED``, and no bank issues a request into its pipeline later than the fifth rising edge. A request accepted earlier may complete or be answered ``HALTED``. One that completes with ``OK`` is in the flush.
+
+A write to ``CTRL`` or ``WEIGHTS`` takes effect before its access completes, so the halt of a ``CTRL.FLUSH`` is in force once the access completes, and a request accepted during the access may complete before the flush or be answered ``HALTED``. A ``CTRL.FLUSH`` written while a flush runs has no effect.
 
 A flush evicts every held line to the media. Each bank starts its sweep once its pipeline is empty, whether or not the host takes responses. The flush is done when every line that the cache held at its start, and every write that completed with ``OK`` before it, has been accepted by ``media_wr``. ``STATUS.FLUSH_DONE`` then rises, and ``STATUS.FLUSHING`` falls.
 
@@ -236,7 +240,14 @@ While ``rst_n`` is low, ``host_req_ready``, ``host_rsp_valid`` and ``media_wr_va
 
 While ``apb_rst_n`` is low, ``apb_pready`` is 0. An APB reset alone leaves the core domain running with its register settings.
 
-An APB access to a core-domain register while the core domain is in reset, or while ``rst_n`` falls during the access, completes with ``apb_pslverr`` 1 and read data 0. A core-domain register write that is interrupted by ``apb_rst_n`` is performed once or not at all.
+The APB side sees ``rst_n`` through a two-flop synchronizer clocked by ``apb_clk``, at its fall and at its rise. ``APB_STATUS.CORE_RESET`` therefore follows ``rst_n`` at the second or third rising edge of ``apb_clk`` after each change. The APB reset clears the synchronizer, so ``CORE_RESET`` is also 1 while ``apb_rst_n`` is low and until the fourth rising edge of ``apb_clk`` after it rises (the fifth when it rises close to the first edge). ``apb_pslverr`` and ``apb_prdata`` come from registers.
+
+A core-domain register access ends with ``apb_pslverr`` 1 and read data 0 in these cases:
+
+- ``CORE_RESET`` is 1 during its setup phase. The access then completes in the first cycle of its access phase.
+- ``rst_n`` falls during the access. Count the rising edges of ``apb_clk`` after the fall. An access that would complete at the third edge or earlier completes normally. One that would complete later completes at the fourth edge, with the error. When ``rst_n`` falls too close to the first edge for the synchronizer to take it there, both counts move one edge later.
+
+An access whose setup phase comes after ``CORE_RESET`` has returned to 0 is served by the core. A core-domain register write that is interrupted by ``apb_rst_n`` is performed once or not at all.
 
 Registers
 ---------
@@ -271,7 +282,7 @@ APB-domain registers complete in the first cycle of the access phase (``apb_prea
    * - 0x00C
      - ``APB_STATUS``
      - APB
-     - [0] ``CORE_RESET``, 1 while the core domain is in reset, read-only
+     - [0] ``CORE_RESET``, ``rst_n`` low as seen through the APB side's synchronizer (Resets), read-only
      - 1
    * - 0x100
      - ``CTRL``
@@ -317,6 +328,10 @@ Performance
      - At most 12 cycles from the edge that accepts the request to the edge that transfers its response
    * - Sustained workload
      - At least 0.95 requests accepted per cycle
+   * - Media write port
+     - At most one line every two cycles
+
+The sustained workload offers a request in every cycle and takes every response at once. A quarter of the requests are full-line writes to new lines, each of which evicts a line once the cache is full. The rest go to 192 hot lines, 80% of them writes with random byte enables, 14% reads and 6% atomics. Each ``media_busy`` bit toggles, busy for 4 to 40 cycles and idle for 20 to 160, and ``media_wr_ready`` is 0 in a random 10% of cycles. The figure counts accepted requests over 8,000 cycles, from the 5,000th cycle of the workload on. It is the testbench's ``workload`` run (Testbench, Runs).
 
 Power-fail sensor
 -----------------
@@ -326,4 +341,4 @@ The sensor ``power_fail_sensor`` (instance ``u_sensor``) is clocked by ``apb_clk
 Scan
 ----
 
-With ``scan_mode`` 1 the reset synchronizers are bypassed and the clock gates are held open. With ``scan_en`` 1 as well, every flip-flop shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 are four chains of each bank (bank ``b`` has chains ``4b`` to ``4b+3``), chains 16 to 20 are the top's ``clk`` chains and chain 21 is its ``apb_clk`` chain. In functional mode both are 0, and every ``scan_out`` bit is held at 0, because the layout gates each chain's end with ``scan_mode`` beside its pin.
+With ``scan_mode`` 1 the reset synchronizers are bypassed and the clock gates are held open. ``APB_STATUS.CORE_RESET`` still follows ``rst_n`` through its two-flop synchronizer. With ``scan_en`` 1 as well, every flip-flop shifts from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 15 are four chains of each bank (bank ``b`` has chains ``4b`` to ``4b+3``), chains 16 to 20 are the top's ``clk`` chains and chain 21 is its ``apb_clk`` chain. In functional mode both are 0, and every ``scan_out`` bit is held at 0, because the layout gates each chain's end with ``scan_mode`` beside its pin.

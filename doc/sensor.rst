@@ -8,7 +8,7 @@ This page holds each requirement of the specification on the sensor against its 
 Views
 -----
 
-The views are written by hand from the specification's figures and stand in ``macros/power_fail_sensor/``. The three Liberty files differ only in their operating conditions (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), so the constraints derate the sensor's delays by 10%, as they do the typical-only SRAMs.
+The views are written by hand from the specification's figures and stand in ``macros/power_fail_sensor/``. The three Liberty files differ only in their operating conditions (0.63 V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C), so the constraints derate the sensor's delays and setup checks by 10%, as they do the typical-only SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +124,7 @@ Note that the wire from ``warn`` is timed, although the pin has no arc in the se
 
 You run ``make check-warn-wire`` (or ``make checks CHECK_LEVEL=top``) to hold the routed top to both halves of the rule. It times every path from ``u_sensor/warn`` at the slow corner on the level's extracted parasitics under the functional constraints, and fails unless each is bounded by the constraints' ``set_max_delay`` and meets it, with the first flop's library setup time taken from its data slew. It also fails unless the first flop (``u_flush.u_warn_sync.meta``) has its ``D`` pin within 30 um (Manhattan) of the ``warn`` pin, which reaches the east end's rows on every side of the halo. On ``top-route-8`` it fails, with the flop 895.5 um away. The placement now locks the synchronizer in the first rows north of the halo (``flow/wcc_top/anchors.tcl``). No routed database has it there yet.
 
-The testbench's run ``warn`` (task ``run_warn`` in ``tb/wcc_env_pkg.sv``) checks the halt. It raises the warning a third of a cycle after an edge, at each of the cycles 0 to 13 after the first acceptance of a burst of 24 writes, sends eight writes and eight reads behind it, and checks that every request accepted from the fourth edge on answers ``HALTED``, that every write answered ``OK`` reaches the media in the flush, and the status bits before ``CTRL.RESUME``. A last case raises the warning while the router holds a request and the host takes no responses. The run passes on the RTL and, in sign-off's gate simulation of ``wcc_top_s8r1``, on the synthesized and the final netlist without delays.
-
-The run does not cover every cycle of a burst. A burst of 24 writes takes at least 24 cycles to enter, so the warning never falls in its last ten or more cycles. The 14 cycles that are covered span both phases of the bank's two-cycle rhythm and more than the 12 cycles from the host port to a write's acknowledgement. The run also checks the bound at the host port only, and does not watch a bank's issue against the fifth edge.
+The testbench's run ``warn`` checks the halt at the ports, as the Testbench page describes (Power-fail warning). It raises the warning 0.3 of a cycle after every edge from the first accept of a burst of 24 writes until the whole burst has answered before the warning (offsets 0 to 48), each offset once on each phase of the banks' two-cycle rhythm. Every request accepted from the fourth edge on must answer ``HALTED``, as must every request that cannot reach its bank's issue by the fifth edge. A last case raises the warning while the router holds a request and the host takes no responses. The run passes on the RTL. Sign-off's gate simulation of ``wcc_top_s8r1`` ran an earlier form of it, with the warning in the first 14 cycles of a burst only, and passed on the synthesized and the final netlist without delays.
 
 Register paths
 --------------
@@ -162,4 +160,4 @@ Open
 - ``check-warn-wire`` fails on the only routed top. Its pass rests on the synchronizer's new place, seen so far only on a copy of ``top-route-8`` with the first flop moved beside the sensor and its old wires kept (18.4 um, ``CHECK PASS warn-wire``).
 - Hold into ``trim[3]`` and ``trim[1]`` misses by up to 23.8 ps at FF.
 - LVS does not clear ``VDD_PFS`` until the top's route is free of shorts.
-- The bench checks the warning in the first 14 cycles of a burst, at the host port.
+- The netlists have run only the earlier form of the ``warn`` run, with the warning in the first 14 cycles of a burst.

@@ -92,7 +92,7 @@ Wear lookups have priority over increments, which wait in a small coalescing que
 Halt and flush
 --------------
 
-A power-fail warning or a ``CTRL.FLUSH`` write halts intake. The halt reaches the router and every bank together. The router answers ``HALTED`` from then on, and each bank answers its queued requests ``HALTED`` without issuing them. Requests already in a bank's pipeline complete. A request in an outer bank's channel stage when the halt arrives reaches the bank's queue before the bank sees the sweep, and is answered ``HALTED`` like any queued request. Each bank then sweeps its 256 ways through its pipeline into its slots as soon as the pipeline is empty, whatever the host does with its responses. The flush is done when every bank has swept and is empty, the staging buffer is empty and the media output register is empty.
+A power-fail warning or a ``CTRL.FLUSH`` write halts intake. The halt reaches the router and every bank together. The router answers ``HALTED`` from then on, and each bank marks its queued requests and answers them ``HALTED`` without issuing them. Both answer a request that they marked ``HALTED`` also once the halt has ended. Requests already in a bank's pipeline complete. A request in an outer bank's channel stage when the halt arrives reaches the bank's queue before the bank sees the sweep, and is answered ``HALTED`` like any queued request. Each bank then sweeps its 256 ways through its pipeline into its slots as soon as the pipeline is empty, whatever the host does with its responses. The flush is done when every bank has swept and is empty, the staging buffer is empty and the media output register is empty.
 
 A power-fail warning is latched until software writes ``CTRL.RESUME`` after the flush is done and the warning is low. A register flush ends its own halt when it is done.
 
@@ -162,48 +162,22 @@ Clocks, resets and modes
      - 10 ns, asynchronous to ``core_clk``
      - 10 ns
 
-In ``shift``, ``scan_en`` and ``scan_mode`` are 1. Timing uses 35 ps of setup and 10 ps of hold uncertainty in both modes, with 5% OCV on cells and nets and 10% on the SRAMs, which have a typical view only. Every figure that rests on the SRAM models is an estimate. Setup is closed at SS, 0.63 V, 100 C, and hold at SS and FF.
+In ``shift``, ``scan_en`` and ``scan_mode`` are 1. Timing uses 35 ps of setup and 10 ps of hold uncertainty in both modes, with 5% OCV on cells and nets. The SRAMs, which have a typical view only, and the sensor, whose views hold the same figures at every corner, take 10% on their delays and setup checks. Every figure that rests on the SRAM models is an estimate. Setup is closed at SS, 0.63 V, 100 C, and hold at SS and FF.
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously and released through a synchronizer in its own domain, and the rest of the logic resets synchronously, because ASAP7 scan flip-flops have no asynchronous reset. The banks receive the synchronized core reset. The handshakes at the top's ports are gated by the raw reset so that no transfer is taken in the cycle the reset arrives.
 
 The sensor's warning passes a two-flop synchronizer in the core domain next to the top's control logic, then one register fans out to the router and the four banks' halt inputs.
 
-The core-domain registers are reached from APB through a four-phase request and acknowledge handshake whose address and data are held stable while the request is up. The core side loads its read data register with every request that it acknowledges, and the APB side reads that register only after the acknowledge, so the register has no reset. The APB side also synchronizes ``rst_n``, asserted asynchronously, and ends a pending access with ``apb_pslverr`` while the core is in reset.
+The core-domain registers are reached from APB through a four-phase request and acknowledge handshake whose address and data are held stable while the request is up. The core side loads its read data register with every request that it acknowledges, and the APB side reads that register only after the acknowledge, so the register has no reset. The APB side sees ``rst_n`` through a two-flop synchronizer on ``apb_clk``, at its fall and at its rise, and ends a pending core-register access with ``apb_pslverr`` once that copy shows the core in reset. The Interface page (Resets) gives the bound in ``apb_clk`` edges.
 
 Scan has four chains in each bank and six at the top (five on ``core_clk`` and one on ``apb_clk``), 22 in all. ``scan_mode`` bypasses the reset synchronizers and holds the clock gates open. No chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
 
-The die is a strip of about 694 x 175 um. From west to east it holds a 12 um strip for the APB and scan pins, bank 0, a 10 um channel, bank 1, the top region of about 100 um, bank 2, a 10 um channel, bank 3 and a 30 um east end for the sensor. Banks 2 and 3 are mirrored about the y axis, so one pin placement serves all four and every bank's pins face the center. Each bank is about 133 x 171 um. The floorplan pages of each level give the exact figures.
+The die is a strip of 908 x 227 um, 4:1. From west to east it holds a strip for the APB and scan pins, bank 0, a channel, bank 1, the top region, bank 2, a channel, bank 3 and an east end for the sensor. Banks 2 and 3 are mirrored about the y axis, so one pin placement serves all four and every bank's pins face the center. The banks stand centered in the height, with bands of rows above and below them. The Top floorplan page (Outline) gives every width and how it follows from the bank, and the Bank floorplan page the bank's own outline.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Width (um)
-   * - West pin strip
-     - 12
-   * - Bank 0
-     - 133
-   * - Channel
-     - 10
-   * - Bank 1
-     - 133
-   * - Top region
-     - 100
-   * - Bank 2 (mirrored)
-     - 133
-   * - Channel
-     - 10
-   * - Bank 3 (mirrored)
-     - 133
-   * - Sensor end
-     - 30
-   * - Total
-     - 694
-
-The host pins span about 70 um centered on the north edge and the media pins a similar span centered on the south edge. The top region puts the host registers and router at the north, the wear SRAMs in the middle, and the staging SRAMs and media registers at the south. Each outer bank's link climbs to M6 in its channel and crosses its inner neighbor on M6, with M7 for jogs.
+The host pins span about 70 um centered on the north edge and the media pins a similar span centered on the south edge. The top region holds the wear SRAMs at its north end and the staging SRAMs at its south end, beside its east and west edges, and leaves its middle columns open for the buses that cross it. Each outer bank's link climbs to M6 in its channel and crosses its inner neighbor on M6, with M7 for jogs.
 
 Partitions route on M1 to M5. The top routes on M1 to M7, with only M6 and M7 over the banks. M8 and M9 carry power only.
 
