@@ -587,7 +587,7 @@ Resets
      - 30 ns (3 cycles of ``apb_clk``)
      - The APB-domain registers and the APB side of the crossing
 
-Both resets may be asserted at any time, alone or together and in either order, and each is released through a synchronizer in its own domain. Stop the host's requests, then flush the cache with ``CTRL.FLUSH`` and wait for ``STATUS.FLUSH_DONE`` before you reset the core, because a core reset discards every held line and a register flush ends its halt when it is done. While ``rst_n`` is low, ``host_req_ready``, ``host_rsp_valid`` and ``media_wr_valid`` are 0 from the moment it falls. After it rises, the block clears its tag rows and wear counts and raises ``host_req_ready`` within 300 cycles (cycle 260 in the own check ``check-reset-x``). An APB reset alone leaves the core running with its settings. After either reset, read ``APB_STATUS`` until ``CORE_RESET`` is 0 before you access a core-domain register, because until then such an access ends with ``apb_pslverr`` 1 (Interface, Resets).
+Both resets may be asserted at any time, alone or together and in either order, and each is released through a synchronizer in its own domain. Stop the host's requests, then flush the cache with ``CTRL.FLUSH`` and wait for ``STATUS.FLUSH_DONE`` before you reset the core, because a core reset discards every held line and a register flush ends its halt when it is done. While ``rst_n`` is low, ``host_req_ready``, ``host_rsp_valid`` and ``media_wr_valid`` are 0 from the moment it falls. After it rises, the block clears its tag rows and wear counts and raises ``host_req_ready`` within 300 cycles (cycle 260 in the own check ``check-reset-x``). An APB reset alone leaves the core running with its settings. After a core reset, read ``APB_STATUS`` until ``CORE_RESET`` is 0 before you access a core-domain register, because until then such an access ends with ``apb_pslverr`` 1 (Interface, Resets).
 
 Modes
 -----

@@ -240,7 +240,7 @@ While ``rst_n`` is low, ``host_req_ready``, ``host_rsp_valid`` and ``media_wr_va
 
 While ``apb_rst_n`` is low, ``apb_pready`` is 0. An APB reset alone leaves the core domain running with its register settings.
 
-The APB side sees ``rst_n`` through a two-flop synchronizer clocked by ``apb_clk``, at its fall and at its rise. ``APB_STATUS.CORE_RESET`` therefore follows ``rst_n`` at the second or third rising edge of ``apb_clk`` after each change. The APB reset clears the synchronizer, so ``CORE_RESET`` is also 1 while ``apb_rst_n`` is low and until the fourth rising edge of ``apb_clk`` after it rises (the fifth when it rises close to the first edge). ``apb_pslverr`` and ``apb_prdata`` come from registers.
+The APB side sees ``rst_n`` through a two-flop synchronizer clocked by ``apb_clk``, at its fall and at its rise. ``APB_STATUS.CORE_RESET`` therefore follows ``rst_n`` at the second or third rising edge of ``apb_clk`` after each change. The APB reset leaves the synchronizer running, so an APB reset alone does not change ``CORE_RESET``. ``apb_pslverr`` and ``apb_prdata`` come from registers.
 
 A core-domain register access ends with ``apb_pslverr`` 1 and read data 0 in these cases:
 
