@@ -489,6 +489,6 @@ These figures are from the ``top-place-2`` run (see the run record Top placement
 
 The bank links meet timing. The remaining misses are the staging read into the media output register (-501 ps) and, in functional mode, the top's own scan ports (-181 ps). The global placer spread about 800 of the top's flip-flops into the channels and both ends of the strip, most of them staging mask and address bits in the east end, so the staging read select crosses two banks and back. The top's scan chains end in the top region, 400 um from their ports on the west edge.
 
-M6 over the inner banks overflows at global route. 1,963 nets cross the middle of bank 1 and 2,475 the middle of bank 2, against 2,675 M6 tracks over a bank, of which the router keeps 25% in reserve. Bank 2 carries about 500 more nets than bank 1 because of the staging flops in the east channel and the east end. After five rip-up iterations every gcell column over bank 1 still overflows by 42 nets on average and 79 at most, and over bank 2 by 70 on average. The global router does not see the via stacks onto the banks' straps, whose M6 pads are as tall as the 1.6 um M8 straps and meet about 30% of the M6 tracks over a bank every 5.4 um, far above the 4% that the Floorplan section of the specification assumes. The run record gives the figures and the changes that are open.
+M6 over the inner banks overflows at global route. 1,963 nets cross the middle of bank 1 and 2,475 the middle of bank 2, against 2,675 M6 tracks over a bank, of which the router keeps 25% in reserve. Bank 2 carries about 500 more nets than bank 1 because of the staging flops in the east channel and the east end. After five rip-up iterations every gcell column over bank 1 still overflows by 42 nets on average and 79 at most, and over bank 2 by 70 on average. The global router does not see the via stacks onto the banks' straps, whose M6 pads are as tall as the 1.6 um M8 straps and meet about 30% of the M6 tracks over a bank every 5.4 um. The run record gives the figures and the changes that are open.
 
 The run ``top-place-3`` (run record Top placement 3) placed the clock-gated top of commit 04de42a, with its channel stages, on views of the bank after its own tree. With the strip ends blocked, the staging read and the bank links meet timing, and the worst setup slack after placement is -65.3 ps, over 20 endpoints of the register read crossing. That placement has no tree or global route yet.
