@@ -80,4 +80,30 @@ On ``top-route-8`` with the routed bank of ``bank-route-4`` both netlists pass, 
 
 The synthesized netlist with every register kept (run record RTL comparison of the top) passes in the same way.
 
-In both netlists the bypass term is one NOR2 of ``~scan_mode`` and ``rst_n``. In the synthesized netlist it feeds two gates of ``u_core_reset_apb``'s output, an AO21 for the reset and an AOI21 for its complement, which APB_STATUS reads. With the bypass input of both gates tied to 0 on a copy, the check failed at the first read (Own checks). With only the AO21's input tied, it passed, since the status bit does not read that gate.
+In both netlists the bypass term is one NOR2 of ``~scan_mode`` and ``rst_n``. In the synthesized netlist it feeds two gates of ``u_core_reset_apb``'s output, an AO21 for the reset and an AOI21 for its complement, which APB_STATUS reads. With the bypass input of both gates tied to 0 on a copy, that bench failed at the first read. With only the AO21's input tied, it passed, since the status bit does not read that gate.
+
+Since commit d442770
+--------------------
+
+Commit d442770 replaced ``u_core_reset_apb`` by a two flip-flop synchronizer that samples ``rst_n`` on ``apb_clk``, is cleared by the APB reset and has no scan bypass. CORE_RESET now changes at the second ``apb_clk`` edge after ``rst_n`` in either direction and in either mode, and a read registers it at the third. The bench was changed to match. It moves ``rst_n`` 5 ns before an ``apb_clk`` edge and reads APB_STATUS back to back, so that the data is registered at the first and third, or the second and fourth, edge after the change. The first two edges must give the old value and the later ones the new value, after each rise and fall of ``rst_n`` in scan mode and in functional mode. Scan mode is still entered and left during a core reset.
+
+On the synthesized top of commit d4a9b6b with the routed bank, ``scripts/check_scan_reset.sh`` passed in about 3 minutes:
+
+.. code-block:: text
+
+   198.300 ns: APB_STATUS with rst_n released in scan mode, data registered at edge 2 read 0x00000001, pslverr 0, after 2 cycles
+   218.300 ns: APB_STATUS with rst_n released in scan mode, data registered at edge 4 read 0x00000000, pslverr 0, after 2 cycles
+   308.300 ns: APB_STATUS with rst_n released in scan mode, data registered at edge 1 read 0x00000001, pslverr 0, after 2 cycles
+   328.300 ns: APB_STATUS with rst_n released in scan mode, data registered at edge 3 read 0x00000000, pslverr 0, after 2 cycles
+   SCAN RESET PASSED
+   CHECK PASS scan-reset
+
+On the synthesized top of the RTL before commit d442770 it failed, because the old bypass passes ``rst_n`` at once in scan mode and the old synchronizer asserts the reset at once:
+
+.. code-block:: text
+
+   198.300 ns: APB_STATUS with rst_n released in scan mode, data registered at edge 2 read 0x00000000, pslverr 0, after 2 cycles
+   error at 198.300 ns: APB_STATUS with rst_n released in scan mode, data registered at edge 2: CORE_RESET is 0, expected 1
+   CHECK FAIL scan-reset: synthesized netlist: APB_STATUS with rst_n released in scan mode, data registered at edge 2: CORE_RESET is 0, expected 1
+
+The bench also passed on the RTL in Icarus. With the synchronizer's edge count set to 1, and again to 3, on a copy of the bench, the RTL failed at the edge 2 reads and at the edge 3 reads, so each read checks the exact edge. No routed top of the new RTL exists, so the final netlist was not run.

@@ -29,7 +29,7 @@ Sign-off covers most targets. The checks below cover the rest, and each is a mak
      - With ``scan_mode`` and ``scan_en`` at 1 and every other input unknown, a random pattern shifts through every chain of the level's netlist, with the length and inversion traced from the netlist, and comes out unchanged at ``scan_out``. At the top the banks' netlists are included, so all 22 chains are shifted.
    * - ``check-scan-reset``
      - top
-     - Icarus, four-state, with the bank's netlist and the kit's cell models, on the level's netlist written from its database and on its synthesized netlist (``1_2_yosys.v``, named with ``TOP_CHECK_SYNTH``), each from a plain module bench (``tb/scan_reset/scan_reset_tb.v``): with ``scan_mode`` at 1, APB_STATUS reads 1 while ``rst_n`` is low and 0 when ``rst_n`` rises 3 ns before the edge that registers the read data, so the core reset reaches the APB side without its synchronizer. It also reads 1 in reset in functional mode and 0 after scan mode ends, with ``pslverr`` at 0 and no unknown bit at every read. It stands in for the reset test of sign-off's gate simulation (Gate simulation of the reset in scan mode).
+     - Icarus, four-state, with the bank's netlist and the kit's cell models, on the level's netlist written from its database and on its synthesized netlist (``1_2_yosys.v``, named with ``TOP_CHECK_SYNTH``), each from a plain module bench (``tb/scan_reset/scan_reset_tb.v``). APB_STATUS.CORE_RESET follows ``rst_n`` through a two flip-flop synchronizer on ``apb_clk`` in both modes, and a read registers it one edge later. The bench moves ``rst_n`` up and down 5 ns before an ``apb_clk`` edge, in scan mode and in functional mode, and reads APB_STATUS back to back. A read whose data is registered at the first or second edge after the change must return the old value, and one registered at the third or fourth the new value. It also reads 1 during the core reset after scan mode is entered and after it is left, with ``pslverr`` at 0 and no unknown bit at every read. It stands in for the reset test of sign-off's gate simulation (Gate simulation of the reset in scan mode).
    * - ``check-reset-x``
      - top (RTL)
      - Icarus, four-state, on the RTL of ``designs/wcc_top.json``: both resets at their minimum length from an unknown state, with every input but the clocks and resets unknown. The handshake outputs are 0 in reset, and the control outputs are never unknown in the 400 cycles after it.
@@ -209,11 +209,8 @@ Each check was run once on a bad input, made as a doctored copy of a database or
      - The final database of ``top-route-8`` with the other input of ``scan_out_gate_0`` moved from the ``scan_mode`` buffer tree onto ``scan_en``
      - ``chain 0 forks or breaks after 2560 flops at net net1964 (0 scan targets)``, then ``CHECK FAIL scan-shift: tracing failed``
    * - ``check-scan-reset``
-     - The final database of ``top-route-8`` with the bypass of ``u_core_reset_apb`` broken: the two gates that the synchronizer's output feeds take a tie-high cell in place of ``~scan_mode`` and a tie-low cell in place of ``scan_mode & ~rst_n``
-     - ``SCAN RESET FAILED: APB_STATUS with rst_n released in scan mode: CORE_RESET is 1, expected 0``, then ``CHECK FAIL scan-reset``
-   * - ``check-scan-reset``
-     - The synthesized netlist of ``top-route-8`` with the bypass input of both gates of ``u_core_reset_apb``'s output (an AO21 for the reset and an AOI21 for its complement) tied to 0. With the AO21's input alone tied, the check passed, since APB_STATUS reads the AOI21.
-     - ``SCAN RESET FAILED: APB_STATUS during core reset in scan mode: CORE_RESET is 0, expected 1``, then ``CHECK FAIL scan-reset: synthesized netlist: APB_STATUS during core reset in scan mode: CORE_RESET is 0, expected 1``
+     - The synthesized top of the RTL before commit d442770, whose ``u_core_reset_apb`` asserted the reset at once and passed ``rst_n`` straight through in scan mode
+     - ``SCAN RESET FAILED: APB_STATUS with rst_n released in scan mode, data registered at edge 2: CORE_RESET is 0, expected 1``, then ``CHECK FAIL scan-reset: synthesized netlist: ...`` with the same reason. Six of the 18 reads failed: the four at the first or second edge in scan mode and the two at the first or second edge after ``rst_n`` fell in functional mode.
    * - ``check-scan-reset``
      - ``SCAN_RESET_TIMEOUT=5``, on the final netlist and again on the synthesized one
      - ``CHECK FAIL scan-reset: the simulation timed out``, and ``CHECK FAIL scan-reset: synthesized netlist: the simulation timed out``

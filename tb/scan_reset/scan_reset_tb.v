@@ -8,6 +8,10 @@ module scan_reset_tb;
   localparam real RESET_NS = 40.0;
   localparam integer ACCESS_LIMIT = 8;
 
+  // CORE_RESET changes at the second apb_clk edge after rst_n, and a read registers it at the edge after that. So
+  // the data registered at the first two edges after a change holds the old value, and from the third on the new.
+  localparam integer CORE_RESET_EDGES = 2;
+
   reg         clk = 1'b0;
   reg         rst_n = 1'b0;
   reg         apb_clk = 1'b0;
@@ -84,30 +88,29 @@ module scan_reset_tb;
     end
   endtask
 
-  // Read APB_STATUS and compare CORE_RESET. With release set, rst_n rises 3 ns before the edge at which the
-  // completer registers the read data, which the bypass must pass straight through.
-  task read_status(input release_reset, input expected, input [8*64:1] name);
+  // Drive the setup phase of an APB_STATUS read.
+  task setup_read;
+    begin
+      apb_paddr = APB_STATUS;
+      apb_pwrite = 1'b0;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+    end
+  endtask
+
+  // Finish a read whose setup phase is on the bus and compare CORE_RESET. The next apb_clk edge registers the read
+  // data. The bus is left in the access phase.
+  task finish_read(input expected, input [8*96:1] name);
     integer cycles;
     reg     done;
     begin
       @(posedge apb_clk);
       #1.0;
-      apb_paddr = APB_STATUS;
-      apb_pwrite = 1'b0;
-      apb_psel = 1'b1;
-      apb_penable = 1'b0;
-      if (release_reset) begin
-        #6.0;
-        rst_n = 1'b1;
-        $display("%0.3f ns: rst_n high, 3 ns before the edge that registers the read data", $realtime);
-      end
-
-      // The outputs are read at the clock edge itself, since every flip-flop output trails it.
-      @(posedge apb_clk);
-      #1.0;
       apb_penable = 1'b1;
       cycles = 1;
       done = 1'b0;
+
+      // The outputs are read at the clock edge itself, since every flip-flop output trails it.
       while (!done) begin
         @(posedge apb_clk);
         cycles = cycles + 1;
@@ -134,7 +137,53 @@ module scan_reset_tb;
           fail({name, expected ? ": CORE_RESET is 0, expected 1" : ": CORE_RESET is 1, expected 0"});
         end
       end
+    end
+  endtask
+
+  // Read APB_STATUS once, well away from any change of rst_n.
+  task read_status(input expected, input [8*96:1] name);
+    begin
+      @(posedge apb_clk);
       #1.0;
+      setup_read;
+      finish_read(expected, name);
+      #1.0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
+  // Move rst_n to level in the middle of an apb_clk cycle and read APB_STATUS in two back-to-back reads, whose data
+  // is registered at the first_edge-th and the (first_edge + 2)-th rising edge after the change.
+  task step_reset(input level, input integer first_edge, input [8*48:1] name);
+    reg [8*96:1] label;
+    integer      edge_count;
+    begin
+      @(posedge apb_clk);
+      #1.0;
+      if (first_edge == 1) begin
+        setup_read;
+      end
+      #4.0;
+      rst_n = level;
+      $display("%0.3f ns: %0s, 5 ns before an apb_clk edge", $realtime, name);
+
+      // reach the setup phase of the first read
+      if (first_edge > 1) begin
+        repeat (first_edge - 1) @(posedge apb_clk);
+        #1.0;
+        setup_read;
+      end
+
+      // read twice, going from the access phase of the first straight to the setup phase of the second
+      for (edge_count = first_edge; edge_count <= first_edge + 2; edge_count = edge_count + 2) begin
+        $sformat(label, "APB_STATUS with %0s, data registered at edge %0d", name, edge_count);
+        finish_read(edge_count > CORE_RESET_EDGES ? !level : level, label);
+        #1.0;
+        if (edge_count == first_edge) begin
+          setup_read;
+        end
+      end
       apb_psel = 1'b0;
       apb_penable = 1'b0;
     end
@@ -157,26 +206,26 @@ module scan_reset_tb;
     scan_mode = 1'b1;
     $display("%0.3f ns: scan_mode 1 with rst_n low", $realtime);
     repeat (2) @(posedge clk);
-    read_status(1'b0, 1'b1, "APB_STATUS during core reset in scan mode");
+    read_status(1'b1, "APB_STATUS during core reset in scan mode");
 
-    // release the core reset inside a read
+    // release and assert the core reset in scan mode, reading at edges 2 and 4, then at 1 and 3
     #(RESET_NS);
-    read_status(1'b1, 1'b0, "APB_STATUS with rst_n released in scan mode");
+    step_reset(1'b1, 2, "rst_n released in scan mode");
+    step_reset(1'b0, 2, "rst_n asserted in scan mode");
+    step_reset(1'b1, 1, "rst_n released in scan mode");
+    step_reset(1'b0, 1, "rst_n asserted in scan mode");
 
-    // leave scan mode during a core reset
-    repeat (4) @(posedge apb_clk);
-    #2.0;
-    rst_n = 1'b0;
-    $display("%0.3f ns: rst_n low", $realtime);
+    // leave scan mode during the core reset
     #1.176;
     scan_mode = 1'b0;
-    $display("%0.3f ns: scan_mode 0", $realtime);
-    read_status(1'b0, 1'b1, "APB_STATUS during core reset in functional mode");
-    #(RESET_NS);
-    rst_n = 1'b1;
-    $display("%0.3f ns: rst_n high", $realtime);
-    repeat (4) @(posedge apb_clk);
-    read_status(1'b0, 1'b0, "APB_STATUS after leaving scan mode");
+    $display("%0.3f ns: scan_mode 0 with rst_n low", $realtime);
+    read_status(1'b1, "APB_STATUS during core reset in functional mode");
+
+    // release and assert the core reset in functional mode
+    step_reset(1'b1, 2, "rst_n released in functional mode");
+    step_reset(1'b0, 2, "rst_n asserted in functional mode");
+    step_reset(1'b1, 1, "rst_n released in functional mode");
+    step_reset(1'b0, 1, "rst_n asserted in functional mode");
 
     // verdict
     if (failures == 0) begin
