@@ -271,6 +271,9 @@ package wcc_env_pkg;
     real         apb_done_ns;
     real         apb_release_ns;
 
+    // set while the testbench requires apb_prdata and apb_pslverr to change only at apb_clk rising edges
+    bit          apb_outputs_watched;
+
     function new(virtual wcc_ports ports);
       this.ports = ports;
       model = new();
@@ -323,6 +326,7 @@ package wcc_env_pkg;
       apb_phase = 0;
       apb_start_ns = 0.0;
       apb_release_ns = -1000.0;
+      apb_outputs_watched = 1'b0;
       host_req_ready = 1'b0;
       host_rsp_valid = 1'b0;
       media_wr_valid = 1'b0;
@@ -930,6 +934,79 @@ package wcc_env_pkg;
         error($sformatf("APB access to 0x%03h %s took %0d cycles", addr, why, cycles));
       end
     endtask
+
+    // Count apb_clk rising edges from an event: 1 is the first edge after it, 0 or less an edge before it
+    function int edge_after(real event_ns, real edge_ns);
+      return int'($floor((edge_ns - event_ns) / APB_PERIOD_NS)) + 1;
+    endfunction
+
+    function string edge_name(int index, string event_name);
+      if (index < 1) begin
+        return $sformatf("an edge before %s", event_name);
+      end
+      return $sformatf("edge %0d after %s", index, event_name);
+    endfunction
+
+    // Judge a core-register access near a falling rst_n. The APB side sees rst_n only through its two-flop
+    // synchronizer, so its state machine sees the reset from the third apb_clk edge after the fall. An access that would
+    // have completed by that edge must complete there as usual, and any other must complete at the fourth edge with
+    // pslverr and read data 0.
+    function void check_reset_cut(string what, bit write, real fall_ns, real usual_ns, logic [31:0] value, real done_ns,
+                                  logic [31:0] rdata, bit slverr, bit aborted);
+      int usual_edge = edge_after(fall_ns, usual_ns);
+      int done_edge = edge_after(fall_ns, done_ns);
+      bit served = usual_edge <= 3;
+      string expected;
+      string seen;
+      if (served && write) begin
+        expected = $sformatf("pslverr 0 at %s", edge_name(usual_edge, "rst_n fell"));
+      end else if (served) begin
+        expected = $sformatf("pslverr 0 data 0x%08h at %s", value, edge_name(usual_edge, "rst_n fell"));
+      end else if (write) begin
+        expected = $sformatf("pslverr 1 at %s", edge_name(4, "rst_n fell"));
+      end else begin
+        expected = $sformatf("pslverr 1 data 0x00000000 at %s", edge_name(4, "rst_n fell"));
+      end
+      seen = $sformatf("pslverr %0b data 0x%08h at %s", slverr, rdata, edge_name(done_edge, "rst_n fell"));
+      note($sformatf("%s: expected %s, seen %s", what, expected, seen));
+      if (aborted) begin
+        error($sformatf("%s was aborted", what));
+      end else if (served && (done_edge != usual_edge || slverr || (!write && rdata != value))) begin
+        error($sformatf("%s: expected %s, seen %s", what, expected, seen));
+      end else if (!served && (done_edge != 4 || !slverr || (!write && rdata != 0))) begin
+        error($sformatf("%s: expected %s, seen %s", what, expected, seen));
+      end
+    endfunction
+
+    // Judge a read whose setup phase ended close after rst_n rose. APB_STATUS.CORE_RESET reads 1 up to the second
+    // apb_clk edge after the rise, and a core-register read whose setup phase ends while it is 1 is refused.
+    function void check_after_rise(logic [11:0] addr, real rise_ns, logic [31:0] value, real done_ns, logic [31:0] rdata,
+                                   bit slverr, int cycles, bit aborted);
+      int setup_edge = edge_after(rise_ns, done_ns - (cycles - 1) * APB_PERIOD_NS);
+      bit copy = setup_edge <= 2;
+      bit refused = copy && core_register(addr);
+      logic [31:0] expected;
+      string what;
+      if (addr == REG_APB_STATUS) begin
+        expected = {31'd0, copy};
+      end else if (refused) begin
+        expected = '0;
+      end else begin
+        expected = value;
+      end
+      what = $sformatf("read of 0x%03h with its setup phase ending at %s (CORE_RESET %0b)", addr,
+                       edge_name(setup_edge, "rst_n rose"), copy);
+      note($sformatf("%s: expected pslverr %0b data 0x%08h, seen pslverr %0b data 0x%08h in %0d cycles", what, refused,
+                     expected, slverr, rdata, cycles));
+      if (aborted) begin
+        error($sformatf("%s was aborted", what));
+      end else if (slverr != refused || rdata != expected) begin
+        error($sformatf("%s: expected pslverr %0b data 0x%08h, seen pslverr %0b data 0x%08h", what, refused, expected,
+                        slverr, rdata));
+      end else if (cycles > CORE_REG_CYCLES) begin
+        error($sformatf("%s took %0d cycles", what, cycles));
+      end
+    endfunction
 
     // Flushes
     task poll_flush_done(int limit_apb, output logic [31:0] status);
@@ -2225,16 +2302,22 @@ package wcc_env_pkg;
       check_counters("after both resets");
 
       // core reset in each cycle of a core-register read and write
+      // Every outcome is judged against the usual length of the access, and the APB outputs must move only at apb_clk
+      // edges, since the APB side sees rst_n only through its synchronizer.
       media_stall_percent = 0;
       rsp_stall_percent = 0;
+      apb_outputs_watched = 1'b1;
       reg_write(REG_WEIGHTS, 32'h0000_1012);
       apb_access(1'b0, REG_WEIGHTS, 0, rdata, slverr, normal, aborted);
       for (int access = 0; access < 2; access++) begin
         bit write = access == 1;
-        note($sformatf("rst_n in each of the %0d cycles of a core-register %s", normal, access_name(write)));
-        for (int k = 0; k <= normal; k++) begin
+        int usual;
+        apb_access(write, REG_WEIGHTS, 32'h0000_1012, rdata, slverr, usual, aborted);
+        note($sformatf("rst_n in each of the %0d cycles of a core-register %s", usual, access_name(write)));
+        for (int k = 0; k <= usual; k++) begin
           real fall_ns;
           real done_ns;
+          real usual_ns;
           reg_write(REG_WEIGHTS, 32'h0000_1012);
           fall_ns = 0.0;
           apb_start(write, REG_WEIGHTS, 32'h0000_3322);
@@ -2250,23 +2333,14 @@ package wcc_env_pkg;
           join_none
           apb_finish(rdata, slverr, cycles, aborted);
           done_ns = apb_done_ns;
-          if (fall_ns > 0.0) begin
-            note($sformatf("rst_n fell %0.1f ns into the access: pslverr %0b, data 0x%08h, %0d cycles", fall_ns - apb_start_ns,
-                           slverr, rdata, cycles));
-          end else begin
-            note($sformatf("rst_n fell after the access completed: pslverr %0b, data 0x%08h, %0d cycles", slverr, rdata, cycles));
+          usual_ns = apb_start_ns + APB_PERIOD_NS * usual;
+          while (fall_ns == 0.0) begin
+            @(posedge ports.clk);
           end
-          if (aborted) begin
-            error($sformatf("core-register %s aborted with rst_n falling in cycle %0d", access_name(write), k));
-          end else if (fall_ns > 0.0 && fall_ns < done_ns && (!slverr || (!write && rdata != 0))) begin
-            error($sformatf("rst_n fell in cycle %0d of a core-register %s, %0.1f ns before it completed with pslverr %0b data 0x%08h",
-                            k, access_name(write), done_ns - fall_ns, slverr, rdata));
-          end else if (!write && !slverr && (rdata & 32'hff33) != 32'h0000_1012) begin
-            error($sformatf("core-register read answered 0x%08h without pslverr", rdata));
-          end else if (!write && slverr && rdata != 0) begin
-            error($sformatf("core-register read with pslverr returned data 0x%08h", rdata));
-          end
-          while (fall_ns == 0.0 || !ports.rst_n) begin
+          check_reset_cut($sformatf("core-register %s with rst_n %0.1f ns into it", access_name(write),
+                                    fall_ns - apb_start_ns), write, fall_ns, usual_ns, 32'h0000_1012, done_ns, rdata,
+                          slverr, aborted);
+          while (!ports.rst_n) begin
             @(posedge ports.clk);
           end
           wait_ready(INIT_CYCLES + 100);
@@ -2275,48 +2349,84 @@ package wcc_env_pkg;
 
       // core reset in each cycle of the second of two core-register reads with no idle cycle between them
       // The second one starts while the acknowledge of the first is still on its way back through the synchronizer.
-      note("rst_n in each cycle of a core-register read right behind another");
-      for (int k = 0; k <= normal + 1; k++) begin
-        real fall_ns;
+      begin
         logic [31:0] first_data;
         bit first_slverr;
         int first_cycles;
         bit first_aborted;
+        int usual;
         reg_write(REG_WEIGHTS, 32'h0000_1012);
-        fall_ns = 0.0;
         apb_start(1'b0, REG_WEIGHTS, 32'h0);
         apb_start(1'b0, REG_WEIGHTS, 32'h0);
-        fork
-          begin
-            wait_apb_start();
-            wait_ns(apb_start_ns + APB_PERIOD_NS * k + 4.3 - $realtime);
-            fall_ns = $realtime;
-            ports.rst_n = 1'b0;
-            wait_ns(rst_len_ns);
-            ports.rst_n = 1'b1;
-          end
-        join_none
         apb_finish(first_data, first_slverr, first_cycles, first_aborted);
-        if (first_aborted || first_slverr || (first_data & 32'hff33) != 32'h0000_1012) begin
-          error($sformatf("core-register read ahead of a reset answered 0x%08h, pslverr %0b, aborted %0b", first_data,
-                          first_slverr, first_aborted));
+        apb_finish(rdata, slverr, usual, aborted);
+        note($sformatf("rst_n in each of the %0d cycles of a core-register read right behind another", usual));
+        for (int k = 0; k <= usual; k++) begin
+          real fall_ns;
+          real usual_ns;
+          reg_write(REG_WEIGHTS, 32'h0000_1012);
+          fall_ns = 0.0;
+          apb_start(1'b0, REG_WEIGHTS, 32'h0);
+          apb_start(1'b0, REG_WEIGHTS, 32'h0);
+          fork
+            begin
+              wait_apb_start();
+              wait_ns(apb_start_ns + APB_PERIOD_NS * k + 4.3 - $realtime);
+              fall_ns = $realtime;
+              ports.rst_n = 1'b0;
+              wait_ns(rst_len_ns);
+              ports.rst_n = 1'b1;
+            end
+          join_none
+          apb_finish(first_data, first_slverr, first_cycles, first_aborted);
+          if (first_aborted || first_slverr || first_data != 32'h0000_1012) begin
+            error($sformatf("core-register read ahead of a reset answered 0x%08h, pslverr %0b, aborted %0b", first_data,
+                            first_slverr, first_aborted));
+          end
+          apb_finish(rdata, slverr, cycles, aborted);
+          usual_ns = apb_start_ns + APB_PERIOD_NS * usual;
+          while (fall_ns == 0.0) begin
+            @(posedge ports.clk);
+          end
+          check_reset_cut($sformatf("second core-register read with rst_n %0.1f ns into it", fall_ns - apb_start_ns), 1'b0,
+                          fall_ns, usual_ns, 32'h0000_1012, apb_done_ns, rdata, slverr, aborted);
+          while (!ports.rst_n) begin
+            @(posedge ports.clk);
+          end
+          wait_ready(INIT_CYCLES + 100);
         end
-        apb_finish(rdata, slverr, cycles, aborted);
-        if (aborted) begin
-          error($sformatf("second core-register read aborted with rst_n falling in its cycle %0d", k));
-        end else if (fall_ns > 0.0 && fall_ns < apb_done_ns && (!slverr || rdata != 0)) begin
-          error($sformatf("rst_n fell in cycle %0d of a second core-register read, which completed with pslverr %0b data 0x%08h",
-                          k, slverr, rdata));
-        end else if (!slverr && (rdata & 32'hff33) != 32'h0000_1012) begin
-          error($sformatf("second core-register read answered 0x%08h without pslverr", rdata));
-        end else if (slverr && rdata != 0) begin
-          error($sformatf("second core-register read with pslverr returned data 0x%08h", rdata));
+      end
+
+      // core-register reads close after the end of a core reset
+      // rst_n rises 4.3 ns after an apb_clk edge. In the first pass the first read starts at the next edge, so its setup
+      // phase ends while APB_STATUS.CORE_RESET still reads 1, and in the second pass one edge later. An APB_STATUS read
+      // and a second core-register read follow it.
+      note("core-register reads while APB_STATUS.CORE_RESET still shows a core reset that has ended");
+      for (int lead = 1; lead <= 2; lead++) begin
+        real rise_ns;
+        logic [11:0] order[3];
+        order = '{REG_WEIGHTS, REG_APB_STATUS, REG_WEIGHTS};
+        reg_write(REG_WEIGHTS, 32'h0000_1012);
+        @(posedge ports.apb_clk);
+        #4.3;
+        ports.rst_n = 1'b0;
+        wait_ns(rst_len_ns);
+        @(posedge ports.apb_clk);
+        #4.3;
+        ports.rst_n = 1'b1;
+        rise_ns = $realtime;
+        repeat (lead - 1) @(posedge ports.apb_clk);
+        #0.1;
+        foreach (order[i]) begin
+          apb_start(1'b0, order[i], 32'h0);
         end
-        while (fall_ns == 0.0 || !ports.rst_n) begin
-          @(posedge ports.clk);
+        foreach (order[i]) begin
+          apb_finish(rdata, slverr, cycles, aborted);
+          check_after_rise(order[i], rise_ns, 32'h0000_4011, apb_done_ns, rdata, slverr, cycles, aborted);
         end
         wait_ready(INIT_CYCLES + 100);
       end
+      apb_outputs_watched = 1'b0;
 
       // APB reset in each cycle of a core-register write
       note("apb_rst_n in each cycle of a core-register write");

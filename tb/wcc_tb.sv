@@ -25,6 +25,7 @@ module wcc_tb;
   logic                  apb_pready;
   logic                  apb_pslverr;
   logic [CHAINS-1:0]     scan_out;
+  real                   apb_rise_ns;
 
   wcc_top dut (
     .clk             (ports.clk),
@@ -84,11 +85,15 @@ module wcc_tb;
     end
   end
 
+  // Note the time of each rising edge of apb_clk before the edge itself, so that no process at that time sees an older one.
   initial begin
     ports.apb_clk = 1'b0;
     #3.3;
     forever begin
       #(APB_PERIOD_NS / 2.0);
+      if (!ports.apb_clk) begin
+        apb_rise_ns = $realtime;
+      end
       ports.apb_clk = ~ports.apb_clk;
     end
   end
@@ -122,6 +127,14 @@ module wcc_tb;
         env.error("apb_pready is 1 while apb_rst_n is low");
       end
       env.apb_edge(apb_prdata, apb_pready, apb_pslverr);
+    end
+  end
+
+  // APB read data and error move only at rising edges of apb_clk
+  always @(apb_prdata or apb_pslverr) begin
+    if (env != null && env.apb_outputs_watched && $realtime != apb_rise_ns) begin
+      env.error($sformatf("apb_pslverr %0b apb_prdata 0x%08h changed at %0.1f ns, %0.1f ns after a rising edge of apb_clk",
+                          apb_pslverr, apb_prdata, $realtime, $realtime - apb_rise_ns));
     end
   end
 
