@@ -73,7 +73,6 @@
       "+test=latency",
       "+test=workload",
       "+test=hazard",
-      "+test=stream",
       "+test=staging",
       "+test=order",
       "+test=warn",

@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work started, by wo
    * - With two credits an outer bank behind retiming stages takes one request in three cycles, and random traffic gives 0.77 accepts a cycle.
      - serious
      - Four queue entries and four credits per bank, and a returned credit is usable in the cycle it arrives, so an outer bank behind its channel stages still takes one request every two cycles.
-     - Run ``workload`` (``host_accepts_per_cycle`` at least 0.95). Run ``stream`` (outer banks 0 and 3 at one request every two cycles).
+     - Run ``workload`` (``host_accepts_per_cycle`` at least 0.95). Run ``latency`` (outer banks 0 and 3 at one request every two cycles).
    * - A slot stays occupied until the media accepts its line, so staging holds at most 4 x ``EVICT_SLOTS`` lines and banks stall with rows free.
      - serious
      - A slot is freed when the top takes its data, and its address moves to a 16-entry staged list, against which reads and atomics wait.

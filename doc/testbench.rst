@@ -14,13 +14,11 @@ The testbench has twelve runs, each selected by ``+test=NAME``. Every run starts
    * - Run
      - What it provokes and checks
    * - ``latency``
-     - A write and a read waiting at the release of reset, so the first request is accepted in the first cycle of ``host_req_ready``. Then single writes and reads to every bank on an idle cache, and writes that evict from a full set. It prints ``write_ack_cycles`` and the largest acknowledge of each bank, and fails above 12 cycles.
+     - A write and a read waiting at the release of reset, so the first request is accepted in the first cycle of ``host_req_ready``. Then single writes and reads to every bank on an idle cache, and writes that evict from a full set. It prints ``write_ack_cycles`` and the largest acknowledge of each bank, and fails above 12 cycles. Finally each outer bank alone, at one write every two cycles, where the host port must never stall.
    * - ``workload``
      - A request offered in every cycle for 13,000 cycles, three quarters to 192 hot lines (writes, reads and atomics) and a quarter to streaming full-line writes that evict, with ``media_busy`` toggling and 10% media stalls. It prints ``host_accepts_per_cycle`` over the last 8,000 cycles, fails below 0.95, and gives the activity for power. The window opens after 5,000 cycles, when the cache is full and media writes run at their steady rate.
    * - ``hazard``
      - Writes and reads to the ways of a set right after the miss that evicts one of them, writes 0 to 23 cycles after that miss, back-to-back writes to one line and to alternating lines of one row (forwarding), atomics between writes, and all four banks evicting at once with reads of the offered lines.
-   * - ``stream``
-     - Each outer bank alone, at one write every two cycles. The host port must never stall.
    * - ``staging``
      - Every partition busy until the cache, the eviction slots and the staging buffer are full. Writes to the lines held in all four eviction slots of every bank must merge and answer at once. Reads of the line in each of the 16 staged-list entries of every bank must wait, and freeing one partition at a time must answer exactly one of them in each bank. Then a drain with ``media_busy`` toggling, and the same fill and reads with the set, tag and partition of every line inverted, so that each staged-list entry holds each address bit once at 0 and once at 1. Finally one bank at a time fills its staged list.
    * - ``order``

@@ -2705,10 +2705,12 @@ package wcc_env_pkg;
       reg_expect(REG_STATUS, 32'h1, 32'h1, "STATUS.INIT_DONE");
 
       case (test_name)
-        "latency": run_latency();
+        "latency": begin
+          run_latency();
+          run_stream();
+        end
         "workload": run_workload();
         "hazard": run_hazard();
-        "stream": run_stream();
         "staging": run_staging();
         "order": run_order();
         "warn": run_warn();
