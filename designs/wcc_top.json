@@ -77,6 +77,7 @@
       "+test=order",
       "+test=warn",
       "+test=flush",
+      "+test=held",
       "+test=wear",
       "+test=reset +verilator+rand+reset+2",
       "+test=regs",

@@ -27,6 +27,8 @@ The testbench has twelve runs, each selected by ``+test=NAME``. Every run starts
      - The power-fail warning at every offset of one write burst, described below. Then a warning while the router holds a request and the host takes no responses.
    * - ``flush``
      - A register flush with reads arriving during the sweep, a warning that falls mid-sweep with ``CTRL.RESUME`` ignored until the flush is done, a second warning while ``PF_LATCHED`` is set, ``CTRL.RESUME`` with the warning high, a warning after ``CTRL.RESUME``, a warning during a register flush, and a flush while the host takes no responses.
+   * - ``held``
+     - Writes waiting in bank 1's queue and in the router when intake halts, with the host taking no responses until the halt has ended, once for ``CTRL.FLUSH`` and once for the warning and ``CTRL.RESUME``. Described below.
    * - ``wear``
      - Wear lookups to one wear SRAM in every cycle while a read waits on a staged line, which must be answered within a bounded time. Then victim choices by age, busy state and ``WEIGHTS`` in every bank, and by wear estimate alone, with one region in each of the four wear SRAMs brought to exactly 768, 256, 236 and 512 media writes. Then four regions of wear SRAM 1 are brought to exactly 512 media writes while every host request looks up that SRAM, so that their increments wait in every entry of the increment queue. With equal estimates the oldest way must leave, which a single lost increment would change.
    * - ``reset``
@@ -71,6 +73,21 @@ The checks were tried on copies of the RTL with one fault each.
      - Fails at offset 0, where a media write carries bytes of a write answered ``HALTED``.
    * - The sweep leaves way 3 of every set valid
      - Fails at offset 6 on the read after ``CTRL.RESUME``. The earlier form of the run, with the warning 0 to 13 cycles into a random burst and no read after the flush, passes this fault.
+
+Requests held across a halt
+---------------------------
+
+The ``held`` run offers 24 full-line writes to bank 1 back to back, one to each set (line 0x50001 + 0x104 n for the register flush, 0x60001 + 0x104 n for the warning), with ``host_rsp_ready`` at 0 from before the first accept. Eleven are accepted before the host port stalls with the next write offered. The first six execute and fill the bank's response path, four wait in the bank's request queue, and the newest waits in the router for a credit. Sixty cycles after the last accept, intake is halted by ``CTRL.FLUSH`` in the first case and by the warning in the second. The router then answers its write and accepts one more while intake is halted. The flush completes with the responses still held back, and the halt ends before ``host_rsp_ready`` rises, when the flush is done in the first case and with ``CTRL.RESUME`` after the warning falls in the second.
+
+The run's messages count edges from the first accept (E0). The testbench checks at the ports that:
+
+* every write accepted before the halt ended that answers ``OK`` was written to the media, with its data, before ``FLUSH_DONE`` was read,
+* every write accepted while the halt was certainly up answers ``HALTED``. The halt is certainly up from the fourth edge after the warning, or from the end of the ``STATUS`` read after ``CTRL.FLUSH`` that shows ``HALTED``, until the start of the last read that still shows it,
+* a ``READ`` of every line after the halt answers mask 0, except for lines whose write was accepted after the halt ended, which hold the whole line,
+* no line of a write answered ``HALTED`` reaches the media in a second flush after the reads,
+* some write accepted before the newest one ahead of the halt was left out of the flush, so that one did wait in bank 1's queue.
+
+On the RTL of commit 7219864, before a request waiting at a halt was marked, the run fails in both cases. The four writes in bank 1's queue and the write accepted while halted answer ``OK``, although the flush did not write their lines.
 
 Mutants
 -------

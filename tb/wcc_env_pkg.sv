@@ -155,6 +155,21 @@ package wcc_env_pkg;
     int         wear[WAYS];
   } victim_set_t;
 
+  // one write of a halt case, as the ports showed it
+  typedef struct {
+    longint              accept_cycle;
+    line_t               data;
+    bit                  answered;
+    logic [STATUS_W-1:0] status;
+    bit                  read_done;
+    mask_t               read_mask;
+    int                  media_writes;
+    line_t               media_data;
+    mask_t               media_mask;
+    line_t               flushed_data;
+    mask_t               flushed_mask;
+  } halt_line_t;
+
   typedef struct {
     bit          write;
     logic [11:0] addr;
@@ -247,6 +262,9 @@ package wcc_env_pkg;
     longint victim_tag;
     int     victims_checked;
     longint staging_tags[64];
+
+    // writes of a halt case, by line
+    halt_line_t halt_lines[line_addr_t];
 
     // design outputs, sampled at each rising edge of clk
     logic                  host_req_ready;
@@ -574,6 +592,9 @@ package wcc_env_pkg;
         model.media_write(media_wr_addr, media_wr_data, media_wr_mask, cycle);
         region_writes[region_of(media_wr_addr)]++;
         media_count++;
+        if (halt_lines.exists(media_wr_addr)) begin
+          halt_media(media_wr_addr, media_wr_data, media_wr_mask);
+        end
       end
       media_prev_valid = media_wr_valid;
       media_prev_ready = ports.media_wr_ready;
@@ -610,6 +631,9 @@ package wcc_env_pkg;
                               host_rsp_tag, request.addr, host_rsp_mask, held_expect[request.addr]));
             end
             held_expect.delete(request.addr);
+          end
+          if (halt_lines.exists(request.addr)) begin
+            halt_answer(request, host_rsp_status, host_rsp_mask);
           end
           if (latency > slowest_response) begin
             slowest_response = latency;
@@ -658,6 +682,10 @@ package wcc_env_pkg;
       if (ports.host_req_valid && host_req_ready) begin
         model.accept(host_tag, ports.host_req_opcode, ports.host_req_addr, ports.host_req_data, ports.host_req_be, cycle);
         accept_count++;
+        if (ports.host_req_opcode == OP_WRITE && halt_lines.exists(ports.host_req_addr)) begin
+          halt_lines[ports.host_req_addr].accept_cycle = cycle;
+          halt_lines[ports.host_req_addr].data = ports.host_req_data;
+        end
         host_active = 1'b0;
         since_accept = 0;
 
@@ -2126,6 +2154,278 @@ package wcc_env_pkg;
       check_counters("flush");
     endtask
 
+    // Record the media writes and answers of a halt case's lines
+    function void halt_media(line_addr_t addr, line_t data, mask_t mask);
+      halt_line_t entry = halt_lines[addr];
+      entry.media_writes = entry.media_writes + 1;
+      for (int b = 0; b < MASK_W; b++) begin
+        if (mask[b]) begin
+          entry.media_data[8*b +: 8] = byte_of(data, b);
+        end
+      end
+      entry.media_mask = entry.media_mask | mask;
+      halt_lines[addr] = entry;
+    endfunction
+
+    function void halt_answer(request_t request, logic [STATUS_W-1:0] status, mask_t mask);
+      halt_line_t entry = halt_lines[request.addr];
+      if (request.opcode == OP_WRITE) begin
+        entry.answered = 1'b1;
+        entry.status = status;
+      end else if (request.opcode == OP_READ) begin
+        entry.read_done = 1'b1;
+        entry.read_mask = mask;
+      end
+      halt_lines[request.addr] = entry;
+    endfunction
+
+    // Wait for the next edge of clk and for the monitor to sample it
+    task sampled_edge();
+      @(posedge ports.clk);
+      #0.1;
+    endtask
+
+    // Full-line writes to bank 1, one set each, more than its response path holds, with no responses taken until the
+    // halt has ended. Edges are counted from the first accept (E0).
+    task halt_case(bit power_fail, line_addr_t base);
+      line_addr_t lines[$];
+      string what;
+      string reason;
+      logic [31:0] status;
+      mask_t expected;
+      longint start_accepts;
+      longint first_accept;
+      longint last_early;
+      longint halt_start;
+      longint halt_sure;
+      longint halt_until;
+      longint issued;
+      int accepted_early;
+      int accepted_halted;
+      int polls;
+      int flushed;
+      int halted_early;
+      int halted_late;
+      int executed_late;
+      int left_out;
+      bit in_flush;
+      bit flagged[line_addr_t];
+
+      what = power_fail ? "warning" : "CTRL.FLUSH";
+      halt_lines.delete();
+      for (int n = 0; n < 24; n++) begin
+        halt_line_t entry;
+        entry.accept_cycle = -1;
+        entry.data = '0;
+        entry.answered = 1'b0;
+        entry.status = ST_OK;
+        entry.read_done = 1'b0;
+        entry.read_mask = '0;
+        entry.media_writes = 0;
+        entry.media_data = '0;
+        entry.media_mask = '0;
+        entry.flushed_data = '0;
+        entry.flushed_mask = '0;
+        lines.push_back(base + line_addr_t'(n) * line_addr_t'(12'h104));
+        halt_lines[lines[n]] = entry;
+      end
+
+      // stop taking responses, then offer the writes back to back
+      rsp_hold = 1'b1;
+      wait_cycles(2);
+      start_accepts = accept_count;
+      foreach (lines[n]) begin
+        send_write(lines[n], '1, 0);
+      end
+      while (accept_count == start_accepts) begin
+        sampled_edge();
+      end
+      first_accept = cycle;
+
+      // wait until no write has been accepted for 60 edges
+      while (since_accept < 60 && cycle < first_accept + 3000) begin
+        sampled_edge();
+      end
+      accepted_early = int'(accept_count - start_accepts);
+      last_early = cycle - since_accept;
+      note($sformatf("%s case: %0d writes to bank 1 accepted from E0 to E0+%0d, then host_req_ready 0 for %0d edges",
+                     what, accepted_early, last_early - first_accept, since_accept));
+      if (!host_active) begin
+        error($sformatf("%s case: the host port took all %0d writes with no response taken, so none waits for bank 1",
+                        what, accepted_early));
+      end
+
+      // halt intake
+      if (power_fail) begin
+        raise_warning();
+        halt_start = cycle;
+        halt_sure = cycle + HALT_EDGE;
+        repeat (3) @(posedge ports.apb_clk);
+        reg_read(REG_STATUS, status);
+        if (!status[HALTED] || !status[PF_LATCHED] || !(status[FLUSHING] || status[FLUSH_DONE])) begin
+          error($sformatf("%s case: after the warning STATUS is 0x%02h, expected HALTED, FLUSHING and PF_LATCHED", what,
+                          status));
+        end
+      end else begin
+        halt_start = cycle;
+        model.set_halt_possible();
+        reg_write(REG_CTRL, CTRL_FLUSH);
+        reg_read(REG_STATUS, status);
+        halt_sure = cycle + 1;
+        if (!status[HALTED] || !(status[FLUSHING] || status[FLUSH_DONE])) begin
+          error($sformatf("%s case: after CTRL.FLUSH STATUS is 0x%02h, expected HALTED and FLUSHING", what, status));
+        end
+      end
+      note($sformatf("%s case: halt requested at E0+%0d, certain from E0+%0d", what, halt_start - first_accept,
+                     halt_sure - first_accept));
+
+      // Poll until the flush is done. The halt was up at least until the last read that saw it began.
+      halt_until = halt_start;
+      polls = 0;
+      do begin
+        issued = cycle;
+        reg_read(REG_STATUS, status);
+        if (status[HALTED]) begin
+          halt_until = issued;
+        end
+        polls++;
+      end while (!status[FLUSH_DONE] && polls < 400);
+      if (!status[FLUSH_DONE]) begin
+        error($sformatf("%s case: STATUS.FLUSH_DONE not set after %0d polls (STATUS 0x%02h)", what, polls, status));
+        verdict();
+      end
+      foreach (lines[n]) begin
+        halt_lines[lines[n]].flushed_data = halt_lines[lines[n]].media_data;
+        halt_lines[lines[n]].flushed_mask = halt_lines[lines[n]].media_mask;
+      end
+      accepted_halted = int'(accept_count - start_accepts) - accepted_early;
+      note($sformatf("%s case: flush done at E0+%0d with STATUS 0x%02h and %0d writes unanswered, of which %0d accepted after the halt began",
+                     what, cycle - first_accept, status, model.pending_count(), accepted_halted));
+      if (accepted_halted == 0) begin
+        error($sformatf("%s case: no write was accepted after the halt began", what));
+      end
+
+      // end the halt with the responses still held back
+      if (power_fail) begin
+        if (!status[HALTED] || !status[PF_LATCHED]) begin
+          error($sformatf("%s case: power-fail flush done, but STATUS 0x%02h shows intake running", what, status));
+        end
+        lower_warning();
+        halt_until = cycle;
+        resume(1'b1, $sformatf("%s case", what));
+      end else if (status[HALTED]) begin
+        error($sformatf("%s case: register flush done, but STATUS 0x%02h still shows HALTED", what, status));
+      end else begin
+        model.clear_halt_possible();
+      end
+      wait_cycles(20);
+      note($sformatf("%s case: halt over with %0d writes unanswered, host_rsp_ready rises at E0+%0d", what,
+                     model.pending_count(), cycle - first_accept));
+      rsp_hold = 1'b0;
+      wait_idle(4000, $sformatf("%s case, answers", what));
+
+      // A write accepted before the halt ended answers OK only if the flush took its line
+      flushed = 0;
+      halted_early = 0;
+      halted_late = 0;
+      executed_late = 0;
+      left_out = 0;
+      foreach (lines[n]) begin
+        halt_line_t entry = halt_lines[lines[n]];
+        string where = $sformatf("%s case: WRITE %0d (addr 0x%0h) accepted at E0+%0d", what, n, lines[n],
+                                 entry.accept_cycle - first_accept);
+        if (entry.accept_cycle < 0 || !entry.answered) begin
+          error($sformatf("%s case: WRITE %0d (addr 0x%0h) was not accepted and answered", what, n, lines[n]));
+          continue;
+        end
+        in_flush = entry.flushed_mask == '1 && entry.flushed_data == entry.data;
+        if (entry.accept_cycle >= halt_sure && entry.accept_cycle <= halt_until && entry.status != ST_HALTED) begin
+          error($sformatf("%s, while intake was halted, answered %s instead of HALTED", where, status_name(entry.status)));
+          flagged[lines[n]] = 1'b1;
+        end
+        if (entry.accept_cycle > halt_start && entry.accept_cycle <= halt_until) begin
+          note($sformatf("%s case: WRITE %0d accepted at E0+%0d, after the halt began, answered %s", what, n,
+                         entry.accept_cycle - first_accept, status_name(entry.status)));
+        end
+        if (entry.status == ST_OK && entry.accept_cycle <= halt_until) begin
+          if (in_flush) begin
+            flushed++;
+          end else begin
+            error($sformatf("%s, before the halt ended, answered OK, but the flush did not write its line (media mask 0x%016h), so it executed after the halt",
+                            where, entry.flushed_mask));
+            flagged[lines[n]] = 1'b1;
+          end
+        end
+        if (entry.status == ST_OK && entry.accept_cycle > halt_until) begin
+          executed_late++;
+        end
+        if (entry.status == ST_HALTED && entry.accept_cycle <= halt_start) begin
+          halted_early++;
+        end
+        if (entry.status == ST_HALTED && entry.accept_cycle > halt_start) begin
+          halted_late++;
+        end
+        if (entry.accept_cycle < last_early && !(entry.status == ST_OK && in_flush)) begin
+          left_out++;
+        end
+      end
+      note($sformatf("%s case: %0d writes answered OK and were in the flush, %0d accepted before the halt and %0d after it answered HALTED, %0d accepted after the halt executed",
+                     what, flushed, halted_early, halted_late, executed_late));
+
+      // The newest write before the halt may wait in the router, so an earlier one must have waited in bank 1
+      if (left_out == 0) begin
+        error($sformatf("%s case: every write before the one accepted at E0+%0d was in the flush, so none waited in bank 1 across the halt",
+                        what, last_early - first_accept));
+      end
+
+      // Read every line back. Only writes accepted after the halt ended may still be held, and a line already reported
+      // above is left out.
+      foreach (lines[n]) begin
+        send_read(lines[n], 0);
+      end
+      wait_idle(2000, $sformatf("%s case, reads", what));
+      foreach (lines[n]) begin
+        halt_line_t entry = halt_lines[lines[n]];
+        if (flagged.exists(lines[n])) begin
+          continue;
+        end
+        expected = '0;
+        reason = "its write was accepted before the halt ended and the flush left the cache empty";
+        if (entry.status == ST_HALTED) begin
+          reason = "its write answered HALTED";
+        end else if (entry.accept_cycle > halt_until) begin
+          expected = '1;
+          reason = "its write executed after the halt";
+        end
+        if (!entry.read_done) begin
+          error($sformatf("%s case: READ of addr 0x%0h not answered", what, lines[n]));
+        end else if (entry.read_mask != expected) begin
+          error($sformatf("%s case: READ of addr 0x%0h answered mask 0x%016h, expected 0x%016h because %s", what, lines[n],
+                          entry.read_mask, expected, reason));
+        end
+      end
+
+      // A write answered HALTED reaches the media in no flush
+      register_flush($sformatf("%s case, second flush", what));
+      foreach (lines[n]) begin
+        halt_line_t entry = halt_lines[lines[n]];
+        if (entry.status == ST_HALTED && entry.media_writes != 0) begin
+          error($sformatf("%s case: WRITE %0d (addr 0x%0h) answered HALTED, but media_wr took its line %0d times", what, n,
+                          lines[n], entry.media_writes));
+        end
+      end
+      halt_lines.delete();
+    endtask
+
+    // Requests waiting in bank 1 and in the router when intake halts, answered after the halt has ended
+    task run_held();
+      note("CTRL.FLUSH with writes waiting in bank 1 and in the router, flush done before the host takes responses");
+      halt_case(1'b0, 46'h50001);
+      note("warning with writes waiting in bank 1 and in the router, CTRL.RESUME before the host takes responses");
+      halt_case(1'b1, 46'h60001);
+      check_counters("held");
+    endtask
+
     // Wear lookups to one wear SRAM every cycle while a read waits on a staged line
     task run_wear();
       line_addr_t target;
@@ -2715,6 +3015,7 @@ package wcc_env_pkg;
         "order": run_order();
         "warn": run_warn();
         "flush": run_flush();
+        "held": run_held();
         "wear": run_wear();
         "reset": run_reset();
         "regs": run_regs();
