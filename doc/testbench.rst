@@ -32,7 +32,7 @@ The testbench has twelve runs, each selected by ``+test=NAME``. Every run starts
    * - ``wear``
      - Wear lookups to one wear SRAM in every cycle while a read waits on a staged line, which must be answered within a bounded time. Then victim choices by age, busy state and ``WEIGHTS`` in every bank, and by wear estimate alone, with one region in each of the four wear SRAMs brought to exactly 768, 256, 236 and 512 media writes. Then four regions of wear SRAM 1 are brought to exactly 512 media writes while every host request looks up that SRAM, so that their increments wait in every entry of the increment queue. With equal estimates the oldest way must leave, which a single lost increment would change.
    * - ``reset``
-     - A random start state. ``rst_n`` alone in mid-traffic at four points of a cycle and three times in the middle of a flush sweep, ``apb_rst_n`` alone with an access right after it, and both together. ``rst_n`` in each cycle of a core-register read and write, and of the second of two core-register reads with no idle cycle between them. Counted from the first rising edge of ``apb_clk`` after ``rst_n`` falls, an access that would complete by the third edge must complete there as usual, and any other must complete at the fourth edge with ``apb_pslverr`` 1 and read data 0. Throughout these cases ``apb_prdata`` and ``apb_pslverr`` may change only at rising edges of ``apb_clk``. Then a core-register read whose setup phase ends while ``APB_STATUS.CORE_RESET`` still reads 1 after ``rst_n`` has risen, which must be refused, and reads after it, which must be served. ``apb_rst_n`` in each cycle of a core-register write. Finally ``rst_n`` released in scan mode, where ``APB_STATUS.CORE_RESET`` must follow the port without the synchronizer.
+     - A random start state. ``rst_n`` alone in mid-traffic at four points of a cycle and three times in the middle of a flush sweep, ``apb_rst_n`` alone with an access right after it, and both together. ``rst_n`` in each cycle of a core-register read and write, and of the second of two core-register reads with no idle cycle between them. Counted from the first rising edge of ``apb_clk`` after ``rst_n`` falls, an access that would complete by the third edge must complete there as usual, and any other must complete at the fourth edge with ``apb_pslverr`` 1 and read data 0. Throughout these cases ``apb_prdata`` and ``apb_pslverr`` may change only at rising edges of ``apb_clk``. Then a core-register read whose setup phase ends while ``APB_STATUS.CORE_RESET`` still reads 1 after ``rst_n`` has risen, which must be refused, and reads after it, which must be served. ``apb_rst_n`` in each cycle of a core-register write. Finally ``rst_n`` in scan mode, which is entered and left during a core reset. ``APB_STATUS.CORE_RESET`` must read 1 during the reset and follows ``rst_n`` through its synchronizer as in functional mode. Across two rises and two falls of ``rst_n``, each 5 ns from the nearest ``apb_clk`` edge, a read whose data is registered at the first or second rising edge after the change must return the old value, and one registered at the third edge or later the new value, with ``apb_pslverr`` 0. Once scan mode is left and the core is up again, ``CORE_RESET`` must read 0.
    * - ``regs``
      - Reset values, writable and read-only fields of every register, the sensor's control and level, back-to-back accesses, the counters after traffic and after ``HALTED`` answers, ``STATUS`` across a warning and ``CTRL.RESUME``, unmapped addresses, and core registers refused during a core reset.
    * - ``mixed``

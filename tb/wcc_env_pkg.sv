@@ -2756,32 +2756,65 @@ package wcc_env_pkg;
       end
 
       // Enter and leave scan mode only while rst_n is low, and send no traffic in it, because the open clock gates change
-      // the function. Let rst_n rise 3 ns before the edge that samples an APB_STATUS read, which must see the core out of reset.
-      note("rst_n with scan_mode 1: APB_STATUS.CORE_RESET follows the port without the synchronizer");
+      // the function. The APB side's copy of rst_n has no scan bypass, so CORE_RESET still changes at the second apb_clk
+      // edge after rst_n, and a read registers it at the edge after that.
+      note("rst_n with scan_mode 1: APB_STATUS.CORE_RESET follows the port two apb_clk edges late");
       @(posedge ports.clk);
       wait_ns(period_ns * 0.4);
       ports.rst_n = 1'b0;
       wait_ns(period_ns);
       ports.scan_mode = 1'b1;
-      reg_expect(REG_APB_STATUS, 32'h1, 32'h1, "APB_STATUS during core reset in scan mode");
       wait_ns(rst_len_ns);
-      apb_start(1'b0, REG_APB_STATUS, 32'h0);
-      wait_apb_start();
-      wait_ns(apb_start_ns + APB_PERIOD_NS - 3.0 - $realtime);
-      ports.rst_n = 1'b1;
-      apb_finish(rdata, slverr, cycles, aborted);
-      if (aborted || slverr || rdata[0]) begin
-        error($sformatf("APB_STATUS read 3 ns after rst_n rose in scan mode answered 0x%08h, pslverr %0b, aborted %0b", rdata,
-                        slverr, aborted));
+      reg_expect(REG_APB_STATUS, 32'hffff_ffff, 32'h1, "APB_STATUS during core reset in scan mode");
+
+      // Raise and lower rst_n twice in scan mode, under three back-to-back APB_STATUS reads
+      // In the first rise and fall rst_n moves 5 ns after the edge that starts the first read, so the reads register
+      // their data at the first, third and fifth edge after the change. In the second it moves one cycle later, which
+      // gives an edge before the change, the second and the fourth. The three reads outlast the minimum core reset.
+      for (int pass = 0; pass < 4; pass++) begin
+        bit level = pass % 2 == 0;
+        int lead = 1 + pass / 2;
+        bit reset_before;
+        real change_ns;
+        string change = level ? "rst_n rose" : "rst_n fell";
+        apb_start(1'b0, REG_APB_STATUS, 32'h0);
+        wait_apb_start();
+        apb_start(1'b0, REG_APB_STATUS, 32'h0);
+        apb_start(1'b0, REG_APB_STATUS, 32'h0);
+        wait_ns(apb_start_ns + APB_PERIOD_NS * (lead - 1) + 5.0 - $realtime);
+        reset_before = !ports.rst_n;
+        ports.rst_n = level;
+        change_ns = $realtime;
+        for (int n = 0; n < 3; n++) begin
+          int data_edge;
+          logic [31:0] expected;
+          string what;
+          apb_finish(rdata, slverr, cycles, aborted);
+          data_edge = edge_after(change_ns, apb_done_ns - (cycles - 1) * APB_PERIOD_NS);
+          expected = '0;
+          expected[0] = data_edge <= APB_SYNC_CYCLES ? reset_before : !reset_before;
+          what = $sformatf("APB_STATUS in scan mode with its data registered at %s", edge_name(data_edge, change));
+          note($sformatf("%s: expected pslverr 0 data 0x%08h, seen pslverr %0b data 0x%08h in %0d cycles", what, expected,
+                         slverr, rdata, cycles));
+          if (aborted) begin
+            error($sformatf("%s was aborted", what));
+          end else if (slverr || rdata != expected) begin
+            error($sformatf("%s: expected pslverr 0 data 0x%08h, seen pslverr %0b data 0x%08h", what, expected, slverr,
+                            rdata));
+          end else if (cycles != 2) begin
+            error($sformatf("%s took %0d cycles; an APB-domain register completes in the first access cycle", what, cycles));
+          end
+        end
       end
-      wait_cycles(4);
-      ports.rst_n = 1'b0;
+
+      // Leave scan mode during the last core reset
+      note("scan_mode 0 during a core reset: APB_STATUS.CORE_RESET reads 0 once the core is up");
       wait_ns(period_ns);
       ports.scan_mode = 1'b0;
       wait_ns(rst_len_ns);
       ports.rst_n = 1'b1;
       wait_ready(INIT_CYCLES + 100);
-      reg_expect(REG_APB_STATUS, 32'h1, 32'h0, "APB_STATUS after leaving scan mode");
+      reg_expect(REG_APB_STATUS, 32'hffff_ffff, 32'h0, "APB_STATUS after leaving scan mode");
 
       note("final traffic and flush");
       foreach (pool[i]) begin
