@@ -38,7 +38,7 @@ The testbench has twelve runs, each selected by ``+test=NAME``. Every run starts
    * - ``mixed``
      - 5,000 random requests to 96 lines, with atomics, undefined opcodes, writes without byte enables and atomics with bad byte enables, random gaps between requests, and 30% stalls on both the response and the media port with ``media_busy`` toggling.
 
-Together the runs reach every line of the RTL at both levels. The sign-off coverage check measured 100% of lines and 99.48% of branches at the top (run ``s10_bench_cov_top``, on the frozen RTL of commit 4181fa4 with this testbench) and 100% of both in the bank (run ``h7_cov_bank``, on the RTL of commit 8ab3391 with the testbench of that time). Two branches of the top are not reached. The wear estimate saturates at 255 only after 65,536 media writes of one region, which at one media write every two cycles takes at least 131,072 cycles, several times the length of the longest run. The register crossing waits a second cycle for the acknowledge of the access before it only if the core clock is slower than about 3.3 ns, since the core lowers the acknowledge within three of its cycles.
+The sign-off coverage check measured 99.53% of lines (1,053 of 1,058) and 99.24% of branches (389 of 392) at the top, and 100% of both in the bank (run ``cov-14``, ``signoff run --only lock,design,bench,coverage`` at both levels on the RTL of commit 25115ea with this testbench). At the top the runs do not reach the refusal of a core-register access that waits for the previous acknowledge to fall (state ``WAIT_FREE``) when the synchronized core reset rises, so that refusal is not simulated. Two more branches of the top are not reached. The wear estimate saturates at 255 only after 65,536 media writes of one region, which at one media write every two cycles takes at least 131,072 cycles, several times the length of the longest run. The register crossing waits a second cycle for the acknowledge of the access before it only if the core clock is slower than about 3.3 ns, since the core lowers the acknowledge within three of its cycles.
 
 Every clock gate is a clock of its own for Verilator, so each timed step of the testbench costs an evaluation of all of them. The testbench therefore toggles ``clk`` with one constant delay at the specified 1.176 ns, and uses the stepped wait only for another ``+period_ns``, which halves the run time. All twelve runs took 21.7 s of simulation together (figure ``rtl_simulation_s``) in run ``s10_bench_top``, on a machine shared with other jobs, against the 40 s that the runs may take together. The ``warn`` run alone took 7.4 s of them. Before it covered every offset of its burst it took 2.7 s, and all runs 14.8 s (run ``s10_bench_before``).
 

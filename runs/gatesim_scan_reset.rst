@@ -85,7 +85,7 @@ In both netlists the bypass term is one NOR2 of ``~scan_mode`` and ``rst_n``. In
 Since commit d442770
 --------------------
 
-Commit d442770 replaced ``u_core_reset_apb`` by a two flip-flop synchronizer that samples ``rst_n`` on ``apb_clk``, is cleared by the APB reset and has no scan bypass. CORE_RESET now changes at the second ``apb_clk`` edge after ``rst_n`` in either direction and in either mode, and a read registers it at the third. The bench was changed to match. It moves ``rst_n`` 5 ns before an ``apb_clk`` edge and reads APB_STATUS back to back, so that the data is registered at the first and third, or the second and fourth, edge after the change. The first two edges must give the old value and the later ones the new value, after each rise and fall of ``rst_n`` in scan mode and in functional mode. Scan mode is still entered and left during a core reset.
+Commit d442770 replaced ``u_core_reset_apb`` by a two flip-flop synchronizer that samples ``rst_n`` on every ``apb_clk`` edge, is left alone by the APB reset (commit 25115ea) and has no scan bypass. CORE_RESET now changes at the second ``apb_clk`` edge after ``rst_n`` in either direction and in either mode, and a read registers it at the third. The bench was changed to match. It moves ``rst_n`` 5 ns before an ``apb_clk`` edge and reads APB_STATUS back to back, so that the data is registered at the first and third, or the second and fourth, edge after the change. The first two edges must give the old value and the later ones the new value, after each rise and fall of ``rst_n`` in scan mode and in functional mode. Scan mode is still entered and left during a core reset.
 
 On the synthesized top of commit d4a9b6b with the routed bank, ``scripts/check_scan_reset.sh`` passed in about 3 minutes:
 
