@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 4181fa4, the last commit that changed ``rtl/``. Every layout, sign-off run, flat timing run and own check of the first full pass was built from it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and it starts both levels' layouts again from synthesis.
+The RTL was frozen at commit 4181fa4. Every layout, sign-off run, flat timing run and own check of the first full pass, and every layout up to run ``bank-chain-1`` and ``top-route-16``, was built from it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and it starts both levels' layouts again from synthesis. The changes after the freeze are listed at the end.
 
 Changes before the freeze
 -------------------------
@@ -56,3 +56,16 @@ The reports of the first full pass were read for anything that the RTL must answ
    * - Clock pin slew, port register skew, static IR drop (``wcc_top_s8r1``)
      - 195.7 ps against 60 ps, 64.6 ps against 58.8 ps, 5.84% against 2%
      - The clock tree and the grid.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - d442770, 25115ea
+     - Each bank queue entry queued, or arriving, while the bank's halt is up is marked and answered ``HALTED`` without issue, also after the halt ends; the router marks a request accepted or held while halted the same way. The APB side takes ``rst_n`` through a two flip-flop synchronizer that the APB reset leaves alone, clears ``cross_req`` while that copy is up, and drives ``apb_pslverr`` and ``apb_prdata`` from registers only.
+     - With responses stalled, writes queued in bank 1 during a ``CTRL.FLUSH`` executed after the flush and answered ``OK`` while their lines stayed in the cache (bench run ``held``: 12 errors on the RTL of 7219864, none after). The APB state machine and outputs took the core reset's asynchronous assertion through different cones, so one access could both fail and be performed after the reset (own check ``check-apb-reset``: 39 data pins and 33 outputs on the synthesized netlist before, none after).

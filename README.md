@@ -8,7 +8,7 @@ The picture shows the top on its 908 x 227 um outline after detailed placement i
 
 ## Status
 
-The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow commit 230db83); the top `wcc_top` is not. The RTL is frozen at commit 4181fa4 (runs/rtl_freeze.rst), and every figure below was built from it. Only `SIGNOFF PASS` from the `signoff` command counts as signed off.
+Neither level is signed off on the current RTL. The RTL changed after its freeze at commits d442770 and 25115ea (runs/rtl_freeze.rst): a request held in a bank queue or in the router while intake is halted is now answered `HALTED` also after the halt ends, and the APB side takes the core reset through a two flip-flop synchronizer. The bank's `SIGNOFF PASS` (run `wcc_bank_s12_eco5`, flow commit 230db83, `runs/signoff.csv`) was given to the RTL of commit 4181fa4, and so was every layout figure below unless its row names a later commit. Only `SIGNOFF PASS` from the `signoff` command counts as signed off.
 
 | Level | Stage reached | Verdict | Run | Flow commit |
 |---|---|---|---|---|
@@ -42,7 +42,7 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 | Bank cells | 39,000 planned, 78,000 allowed | 38,558 at synthesis; 51,601 in the routed block with fill excluded | `bank-route-11` (the ECO's count) | met |
 | Top cells | 43,000 planned, 86,000 allowed | 42,904 at synthesis | `top-tall-2` | met at synthesis |
 | Outline | bank at most 30,100 um2, top at most 207,000 um2 | bank 175.5 x 171.18 um (30,041 um2); top 908 x 227 um (206,116 um2) | `bank-route-6`, `top-tall-2` | met |
-| Bank utilization | 53% at the start | 53.0% before the ECO rounds | `wcc_bank_s9r` | met |
+| Bank utilization | 53% at the start | 48% at floorplan with the clock gates in, 49.2% after global placement; the block keeps its 175.5 um width for routability (doc/floorplan_bank.rst) | `bank-chain-1`, `make check-floorplan-bank` | missed, open item `wcc_bank-utilization` |
 | Channels | at most 12 um | 12 um | floorplan check | met |
 | Bank DRC and LVS | clean | deck and LVS pass, no router violation | `wcc_bank_s12_eco5` | met |
 | Top DRC and LVS | clean | retired outline: 64,652 router violations after one pass, 1,994 shorts in LVS; 4:1 outline with the staging array: 33,479 after the first pass | `wcc_top_s8r1`, `top-route-14` | open |
@@ -51,11 +51,12 @@ The bank `wcc_bank` is signed off (`SIGNOFF PASS`, run `wcc_bank_s12_eco5`, flow
 | Scan | 22 chains, none ending on a synchronizer | all 22 shift through the retired outline's final netlist (3,434 edges) | `check_scan_shift.sh` on `top-route-8` | met on that netlist |
 | Static IR drop | 3% core (1% bank, 2% top), 2% sensor rail | bank 0.64% (VSS, with the mid-height landings); top 1.30% on VDD and 1.52% on VSS with the row-end straps, 2.33% and 2.28% without them; sensor rail 0.016 mV (estimate on the 4:1 outline's first detailed pass with its grid built again) | `s11_grid_bank`, `top-grid-3` | bank met; top met on the estimate, not yet on a layout routed with this grid |
 | Power | not specified | bank 44.4 mW in the workload; top 234.2 mW with each bank at its own run's figure | `wcc_bank_s9r`, `top-grid-2` | estimate |
-| Halt after a warning | within 5 core cycles | checked at the ports for a warning at every offset of a write burst, on both bank phases | bench `+test=warn` (`s10_bench_top`) | met at RTL |
+| Halt after a warning | within 5 core cycles | checked at the ports for a warning at every offset of a write burst, on both bank phases | bench `+test=warn` (`cov-14`) | met at RTL |
+| Requests held across a halt | answered `HALTED` | checked with responses stalled through a `CTRL.FLUSH` and through a warning ended by `CTRL.RESUME` | bench `+test=held` (`cov-14`) | met at RTL |
 | Sensor warning wire | bounded, synchronizer beside the sensor | first flop 13 um north of the sensor (placement); `check-warn-wire` fails on the retired outline (895.5 um) | `top-tall-2`, `make checks` | open until routed |
-| Coverage | 90% of lines and branches | top 100% and 99.48%, bank 100% and 100% | `s10_bench_cov_top`, doc/testbench.rst | met |
-| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, bank 28/30 and 20/20 | `s10_bench_mut_top`, CI | met |
-| Bench time | all runs under 40 s together | 21.7 s | `s10_bench_top` | met |
+| Coverage | 90% of lines and branches | top 99.53% and 99.24%, bank 100% and 100%, on the RTL of 25115ea | `cov-14`, CI, doc/testbench.rst | met |
+| Mutants | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, bank 28/30 and 20/20, on the RTL of 25115ea | `mut-14`, CI | met |
+| Bench time | all runs under 40 s together | 23.5 s at the top, on a machine shared with layout runs | `cov-14` | met |
 | Protocol models | no violation | both models pass, 8 fault switches caught | `make model` (doc/models.rst) | met |
 
 Open items, one line each; the figures and reasons are in `signoff/pending` and the run records:
