@@ -107,3 +107,5 @@ On the synthesized top of the RTL before commit d442770 it failed, because the o
    CHECK FAIL scan-reset: synthesized netlist: APB_STATUS with rst_n released in scan mode, data registered at edge 2: CORE_RESET is 0, expected 1
 
 The bench also passed on the RTL in Icarus. With the synchronizer's edge count set to 1, and again to 3, on a copy of the bench, the RTL failed at the edge 2 reads and at the edge 3 reads, so each read checks the exact edge. No routed top of the new RTL exists, so the final netlist was not run.
+
+The sign-off tool's gate simulation was run again on the synthesized netlist of the RTL of commit 25115ea (sign-off run ``gatesim_top14``, ``signoff run signoff/wcc_top.toml --only gatesim``, 171 s). Every run passes from the three random starts and from all ones, the reset test in scan mode included, because ``APB_STATUS.CORE_RESET`` now comes from the synchronizer's flip-flops and no longer reads the bypass term. The final netlist item fails only because no routed top of this RTL exists. The six-cell case (``tests/cases/verilator_gate_vif/run.sh``) still repeats the simulator's fault on 2026-12-29, so the fault stands, but it no longer reaches this design's reset test.

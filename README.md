@@ -67,7 +67,7 @@ Open items, one line each; the figures and reasons are in `signoff/pending` and 
 - The bank's timing views for the top come from the signed-off round (`make bank-views`); the top's layouts so far were built on the views of an earlier bank route (`build/s9/views`), whose 1,912 pins are the same as those of the signed-off round's LEF (its obstructions start 0.066 um higher at the south edge), and `top-tall-9` on views written from the global route of `bank-chain-1`. Views from the bank's global placement (`make bank-views-placed`) do not serve for the top's timing: the bank's reset net is not buffered there, and the top's repair after placement started from -1,234.6 ps on them.
 - Top static drop: met on the estimate with the row-end straps (1.30% and 1.52%); no layout has been routed with them yet (runs/top_grid.rst).
 - Sign-off's RTL comparison at the top: unmatched registers (runs/rtl_compare.rst).
-- Sign-off's gate simulation of the reset in scan mode: a `tool:` row; `check-scan-reset` stands in (runs/gatesim_scan_reset.rst).
+- Sign-off's gate simulation: every run passes on the synthesized netlist of the current RTL, the reset test in scan mode included (`gatesim_top14`); the final netlist waits for a routed top. The simulator's fault that the earlier `tool:` row named no longer reaches the reset test (runs/gatesim_scan_reset.rst), and `check-scan-reset` still reads that step on the netlists.
 - Top clock pin slew and port register skew, flat timing with its partition budgets, and `make signoff` end to end: not yet run on the 4:1 outline.
 - `make signoff` needs more than one session: every stage is keyed and resumes after a stop (runs/stage_keys.rst). The bank's stages ran from an empty build folder through ECO round 2's repair (`bank-chain-1`, runs/top_route_8.rst): its route differs from the signed-off run's from the first pass, round 2's route was stopped in its first resume to free memory for the top's first pass, and rounds 3 to 5, the views and the sign-off have not run on it. The bank's `SIGNOFF PASS` stands for the databases of run `wcc_bank_s12_eco5` (runs/signoff.csv), which are not on the machine of the latest runs; the chain's own result is to be signed off again.
 
