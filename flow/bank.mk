@@ -161,7 +161,7 @@ BANK_ECO_REPAIR_1 = ECO_SLEW_NETS=all ECO_SLEW_PASSES=1 ECO_SLEW_MARGIN=20 ECO_C
   ECO_SETUP_MARGIN=15 ECO_SETUP_SEQUENCES=sizeup,swap,buffer ECO_HOLD_MARGIN=10
 BANK_ECO_REPAIR_2 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH=40 ECO_SLEW_MARGIN=10 \
   ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_SETUP_SEQUENCES="vt_swap sizeup,swap" ECO_HOLD_MARGIN=3 \
-  ECO_CLOCK_MOVES="u_tag.u_macro/clk clkbuf_3_6__f_clk_regs" \
+  ECO_CLOCK_MOVES="u_tag.u_macro/clk parent" \
   CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 # Round 2's route gave the parent net of the moved tag SRAM clock pin 30 fF more and a longer wire, and the
 # 13 leaves under it arrive 12 to 38 ps later than the repair's estimate of that net, which left 48 hold

@@ -149,13 +149,19 @@ if {$step eq "repair"} {
   }
 
   # Move clock pins to an earlier net of the tree
-  # Each entry names a clock pin and the tree buffer whose output net takes it. The sign-off parasitics of
-  # both nets no longer fit, so those nets keep their global route estimate.
+  # Each entry names a clock pin and the tree buffer whose output net takes it, or "parent" for the net at
+  # the input of the buffer that drives the pin now, since the tree's buffer names change with each tree.
+  # The sign-off parasitics of both nets no longer fit, so those nets keep their global route estimate.
   set moved_nets {}
   foreach {pin_name driver_name} [env_var_or_empty ECO_CLOCK_MOVES] {
     lassign [split $pin_name /] inst_name term_name
     set iterm [[$block findInst $inst_name] findITerm $term_name]
-    set new_net [[[$block findInst $driver_name] findITerm Y] getNet]
+    if {$driver_name eq "parent"} {
+      set driver_name [[[[$iterm getNet] getFirstOutput] getInst] getName]
+      set new_net [[[$block findInst $driver_name] findITerm A] getNet]
+    } else {
+      set new_net [[[$block findInst $driver_name] findITerm Y] getNet]
+    }
     lappend moved_nets [[$iterm getNet] getName] [$new_net getName]
     puts "Routed ECO: $pin_name moves from [[$iterm getNet] getName] to [$new_net getName]"
     $iterm disconnect
@@ -387,6 +393,10 @@ if {[info exists ::env(ECO_ROUTE_RIPUP)] && $::env(ECO_ROUTE_RIPUP) ne ""} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "routed ECO: net $name of $::env(ECO_ROUTE_RIPUP) is not in the block"
+    }
+    # Supply nets are drawn by the grid, not routed, so a violation that names one takes up no wire.
+    if {[$net isSpecial]} {
+      continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
