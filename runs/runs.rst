@@ -732,6 +732,28 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 34,990 (32,846 markers): 18,959 in the array, 4,095 at bank 1's pin edge, 77 at bank 2's
      - n/a
      - 908 x 227 die
+   * - ``bank-chain-2``
+     - d442770 (RTL), c22a515 (flow), the bank's stages of ``make signoff`` from synthesis on the repaired RTL
+     - bank
+     - routed, final, threshold voltage ECO, ECO round 2's repair; round 2's route stopped at its time limit and its resumes failed on the supply nets
+     - -233.9 after the repair on the global route, -173.0 after the threshold voltage ECO, -64.7 after round 2's slew repair and -105.8 on its estimate after its swaps
+     - -389,913 after the repair on the global route
+     - +3.0 at FF after round 2's repair
+     - 0
+     - 0 after the route's 17th pass (23,021 after the first); round 2's route left 2,564 after two passes
+     - 38,251 at synthesis, 50,601 after round 2's repair
+     - 175.5 x 171.18 block
+   * - ``top-tall-10``
+     - d442770 and 25115ea (RTL), c22a515 (flow); bank views from ``bank-chain-2``'s global route
+     - top
+     - global route and its two repair rounds
+     - +0.1 after placement, -45.7 after the tree, -283.0 before the repair on the global route, -90.2 after round 1 and -32.0 after round 2 (2 endpoints)
+     - n/a
+     - -4.6 at FF and +6.0 at SS after round 2
+     - 0
+     - n/a
+     - n/a
+     - 908 x 227 die
 
 Records
 -------
@@ -771,3 +793,4 @@ Records
 - ``top_route_8.rst``: the bank's stages from an empty build folder, the staging array centered with its row controls spread, the repair on the global route in two rounds, and the first detailed pass on them.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.
+- ``rtl_repair_layout.rst``: both levels laid out again on the repaired RTL, the bank's placement misses that the ECO rounds cannot take, and the resumed route's failure on the supply nets.

@@ -30,7 +30,9 @@ Neither level is signed off on the current RTL. The RTL changed after its freeze
 | `wcc_bank` | the bank's stages of `make signoff` under their keys from an empty build folder, to ECO round 2's repair | not signed off in this run: routed with 0 violations after 19 passes; round 2's repair reads setup +11.6 ps and hold +3.0 ps at FF on the sign-off tool's extraction; its route was stopped in its first resume | `bank-chain-1` | ac35436 |
 | `wcc_top`, 908 x 227 um | staging array centered between the inner banks, row controls over four columns, two repair rounds on the global route | not signed off: setup -21.4 ps (40 endpoints) and hold +2.6 ps at FF after the second round, on the global route's parasitics and on views of the bank's global route | `top-tall-9` | c22a515 |
 | `wcc_top`, 908 x 227 um | first detailed pass on the tree of `top-tall-9` routed globally without the repair | not signed off: 34,990 violations, 4,095 at bank 1's pin edge with equal lanes; neither change lowered the count | `top-route-16` | c22a515 |
-| both | testbench, coverage, mutants, own checks | pass | CI, `s10_bench_*` | 6ad5364 |
+| `wcc_bank`, repaired RTL | the bank's stages from synthesis: routed with 0 violations, threshold voltage ECO, ECO round 2's repair; round 2's route stopped at its time limit and its resumes failed on the supply nets | not signed off: -173.0 ps after the threshold voltage ECO, -105.8 ps on round 2's estimate; the merge logic is placed in two clusters and the array address tree detours (runs/rtl_repair_layout.rst) | `bank-chain-2` | c22a515, mended in de8e586 |
+| `wcc_top`, repaired RTL | placement, tree, global route and two repair rounds, on views of `bank-chain-2`'s global route | not signed off: +0.1 ps after placement, -32.0 ps (2 endpoints) and hold -4.6 ps at FF after the second round, on the global route's parasitics | `top-tall-10` | c22a515 |
+| both | testbench, coverage, mutants, own checks | pass on the repaired RTL | CI, `cov-14`, `mut-14` | 25115ea |
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -61,6 +63,9 @@ Neither level is signed off on the current RTL. The RTL changed after its freeze
 
 Open items, one line each; the figures and reasons are in `signoff/pending` and the run records:
 
+- Both levels on the repaired RTL: neither is signed off. The bank's layout of run `bank-chain-2` misses setup by about 100 to 170 ps where `bank-chain-1` missed by a few picoseconds, for placement causes that the ECO rounds cannot take (the merge logic in two clusters 65 um apart, the array address tree's detour past the data SRAMs); round 2's route stopped at its time limit, and its resume, mended in de8e586, has not run. The top reads -32.0 ps on the global route of run `top-tall-10` (runs/rtl_repair_layout.rst).
+- Bank start utilization: 48% at floorplan and 49.2% after global placement against the required 53%, kept for routability; the floorplan check fails on it and names the open item `wcc_bank-utilization`.
+- Coverage: the refusal of a core-register access in state `WAIT_FREE` when the synchronized core reset rises is not simulated (doc/testbench.rst).
 - Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 33,479 at the end of the pass (`top-route-14`), still far above the few thousand at which a full route is worth starting. Half of them stand in the array, mostly M2 end-of-line and M2 and M3 pin access, 11% along bank 1's pin edge (30 along bank 2's; keeping M5 tracks clear of bank 1's blockage only moved them, `top-route-15`), and 6% in the array's middle column of clock gates and read selects (runs/top_route_7.rst). With the array centered so that both inner banks' lanes are 10.8 um wide, and its row controls over four columns, the pass reads 34,990, with 4,095 markers still at bank 1's pin edge and 77 at bank 2's (`top-route-16`, runs/top_route_8.rst): the lane's width is not the cause.
 - Top timing on the global route: -21.4 ps on 40 endpoints after two repair rounds (`top-tall-9`), the worst ten of them the arbiter's response data and mask registers behind `u_arbiter.skid_valid`, then responses from bank 1 (-10.8 ps), TNS -295 ps; with one round the repair read -206.7 ps (`top-tall-8`), since the legalization and the new route after it changed the nets it had priced (runs/top_route_8.rst). These figures rest on the bank's views from its global route.
 - Top hold on the global route's parasitics: +2.6 ps at FF and +2.3 ps at SS after the second round (`top-tall-9`); not yet routed.
