@@ -91,7 +91,7 @@ bank-views-grt:
 # Each stage is keyed on its inputs (flow/stages.mk), so a second run after a stop goes on from the first stage
 # whose key is missing or stale. A layout stage that fails stops the run, and a sign-off run or an own check
 # that fails is reported at the end, after the stages that do not need it.
-SIGNOFF_BANK_LAYOUT = bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-vt-eco $(BANK_ECO_STAGES) \
+SIGNOFF_BANK_LAYOUT = bank-synth bank-floorplan bank-place bank-cts bank-global-route bank-route bank-final bank-vt-eco $(BANK_ECO_STAGES) \
   bank-views
 SIGNOFF_BANK_VERDICTS = signoff-bank checks-bank
 SIGNOFF_TOP_LAYOUT = top-synth top-floorplan top-place top-cts top-global-route $(TOP_ROUTE_PART_TARGETS) top-route top-final top-vt-eco

@@ -18,8 +18,10 @@ The flow is OpenROAD-flow-scripts with the settings in ``flow/wcc_bank/config.mk
      - placement, scan stitching and setup repair
    * - ``make bank-cts``
      - clock tree and repair of setup and hold
+   * - ``make bank-global-route``
+     - global routing with repair of slew, capacitance and setup
    * - ``make bank-route``
-     - global and detailed routing, fill cells
+     - detailed routing from the global route's database, fill cells
    * - ``make bank-final``
      - final report with extracted parasitics, ``6_final.odb`` and ``6_final.gds``
    * - ``make bank-views``
@@ -83,10 +85,12 @@ The 424 um of pin edge of the six SRAMs cannot all face open logic in a 171 um h
      - 58.0
      - Data quarter 3
    * - D
-     - 86.72
+     - 86.72 (tag SRAM), 103.25 (mask SRAM)
      - Mask SRAM, tag SRAM
 
 Column A stands full height, because nothing lies west of it. Columns B to D stand on the south edge and end at 89.6 um or lower, so the nets of every pocket leave north into one open band, about 80 um high, that runs from column A to the ports.
+
+The mask SRAM is 16.5 um narrower than the tag SRAM above it and stands flush with the tag SRAM's east edge, so that the two pin edges form one line and nothing lies under the tag SRAM's east part. With the mask SRAM flush with the column's west edge (run ``bank-chain-2``), the corner east of it, under the tag SRAM, was closed to the north and held 1,447 cells of the mask and merge logic. Their nets to the band north of the tag SRAM ran around its east end, and after the detailed route 264 nets longer than 40 um were more than twice their bounding box plus 10 um, the longest 268 um against 70 um, with 522 ps in one wire of the merge stage. A soft placement blockage now covers the corner west of the mask SRAM, which is reached only through the pocket in front of column C. It is soft like those of the pockets, because the rows there keep their end cells, which the detailed placement's check fails inside a hard blockage.
 
 Soft placement blockages cover the pockets behind columns B to D up to the top of the data SRAMs. Global placement keeps ordinary logic out of them, because cells there would reach the east side only across the SRAMs, while hold and repair buffers can still be placed in them.
 

@@ -24,18 +24,18 @@ BANK_STAGE_LOGS = logs/asap7/wcc_bank/base
 BANK_STAGE_INPUTS = $(STAGE_FLOW) $(BANK_TOP)/flow/wcc_bank/config.mk $(BANK_TOP)/sdc/wcc_bank.sdc
 BANK_VT_ECO_SETTINGS = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_GUARD=40 VT_ECO_HOLD_FLOOR=15
 
-# The detailed route runs on 8 threads, and its result repeats only at that count.
-BANK_ROUTE_CORES = 8
-KEYED_STAGES += bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-vt-eco bank-views
+# The global and detailed routes run on 11 threads, and their results repeat only at that count.
+BANK_ROUTE_CORES = 11
+KEYED_STAGES += bank-synth bank-floorplan bank-place bank-cts bank-global-route bank-route bank-final bank-vt-eco bank-views
 
 bank-%: STAGE_KEYS = $(BANK_WORK)/keys
 bank-%: STAGE_WORK = $(BANK_WORK)
 bank-%: STAGE_TOOLS = openroad yosys klayout
 bank-%: STAGE_SETTINGS = NUM_CORES=$(or $(NUM_CORES),4) DONT_USE_CELLS=$(BANK_DONT_USE)
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-repair bank-final bank-vt-eco bank-eco bank-views \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-global-route bank-route bank-repair bank-final bank-vt-eco bank-eco bank-views \
   bank-eco-repair bank-eco-route bank-eco-final bank-signoff bank-picture bank-picture-routed bank-clean
-.PHONY: do-bank-synth do-bank-floorplan do-bank-place do-bank-cts do-bank-route do-bank-final do-bank-vt-eco do-bank-views
+.PHONY: do-bank-synth do-bank-floorplan do-bank-place do-bank-cts do-bank-global-route do-bank-route do-bank-final do-bank-vt-eco do-bank-views
 
 bank-synth: STAGE_INPUTS = $(BANK_STAGE_INPUTS) $(BANK_TOP)/rtl/wcc_pkg.sv $(BANK_TOP)/rtl/lib $(BANK_TOP)/rtl/bank
 bank-synth: STAGE_RESULTS = $(BANK_STAGE_RESULTS)/clock_period.txt $(BANK_STAGE_RESULTS)/1_* $(BANK_STAGE_LOGS)/1_*
@@ -78,19 +78,29 @@ do-bank-cts:
 	$(BANK_MAKE) do-cts
 
 # Global routing repairs slew and setup only, because its hold repair legalizes after every few buffers
-# and placed 37 in ten minutes. Hold is repaired after the tree.
-bank-route: STAGE_AFTER = bank-cts
-bank-route: STAGE_INPUTS = $(BANK_STAGE_INPUTS) $(BANK_RESULTS_DIR)/4_cts.odb $(BANK_RESULTS_DIR)/4_cts.sdc \
+# and placed 37 in ten minutes. Hold is repaired after the tree. The global route is a stage of its own, so
+# that its timing and congestion can be read before the detailed route starts from its database.
+bank-global-route: STAGE_AFTER = bank-cts
+bank-global-route: STAGE_INPUTS = $(BANK_STAGE_INPUTS) $(BANK_RESULTS_DIR)/4_cts.odb $(BANK_RESULTS_DIR)/4_cts.sdc \
   $(BANK_TOP)/flow/scripts/grt_layers.tcl
-bank-route: STAGE_SETTINGS = NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS=$(BANK_DONT_USE) HOLD_SLACK_MARGIN=-100
-bank-route: STAGE_RESULTS = $(BANK_STAGE_RESULTS)/5_1_* $(BANK_STAGE_RESULTS)/5_2_* $(BANK_STAGE_RESULTS)/5_3_* \
-  $(BANK_STAGE_RESULTS)/5_route.* $(BANK_STAGE_RESULTS)/route.guide $(BANK_STAGE_LOGS)/5_1_* $(BANK_STAGE_LOGS)/5_2_* \
-  $(BANK_STAGE_LOGS)/5_3_*
+bank-global-route: STAGE_SETTINGS = NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS=$(BANK_DONT_USE) HOLD_SLACK_MARGIN=-100
+bank-global-route: STAGE_RESULTS = $(BANK_STAGE_RESULTS)/5_1_* $(BANK_STAGE_RESULTS)/route.guide $(BANK_STAGE_LOGS)/5_1_*
+bank-global-route:
+	$(call stage,do-bank-global-route)
+
+do-bank-global-route:
+	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) HOLD_SLACK_MARGIN=-100 do-grt
+
+bank-route: STAGE_AFTER = bank-global-route
+bank-route: STAGE_INPUTS = $(BANK_STAGE_INPUTS) $(BANK_RESULTS_DIR)/5_1_grt.odb $(BANK_RESULTS_DIR)/5_1_grt.sdc
+bank-route: STAGE_SETTINGS = NUM_CORES=$(BANK_ROUTE_CORES) DONT_USE_CELLS=$(BANK_DONT_USE)
+bank-route: STAGE_RESULTS = $(BANK_STAGE_RESULTS)/5_2_* $(BANK_STAGE_RESULTS)/5_3_* $(BANK_STAGE_RESULTS)/5_route.* \
+  $(BANK_STAGE_LOGS)/5_2_* $(BANK_STAGE_LOGS)/5_3_*
 bank-route:
 	$(call stage,do-bank-route)
 
 do-bank-route:
-	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) HOLD_SLACK_MARGIN=-100 do-route
+	$(BANK_MAKE) NUM_CORES=$(BANK_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair slew, capacitance, setup and hold on the routed block, and route it again in detail from its guides.
 # It starts from the route stage's own database, 5_3_fillcell.odb, which stays as it is, and writes the 5_route.odb

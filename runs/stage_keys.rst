@@ -140,8 +140,8 @@ Stage times
    * - ``bank-cts``
      - 3 to 4 min
      - ``bank-route-3``, ``bank-route-6``
-   * - ``bank-route``
-     - 2 h to 2 h 30 min: global route 32 to 35 min, detailed route 1 h 23 min to 1 h 54 min on 8 threads
+   * - ``bank-global-route``, ``bank-route``
+     - 2 h to 2 h 30 min: global route 32 to 35 min, detailed route 1 h 23 min to 1 h 54 min on 8 threads (one stage until run ``bank-chain-3``)
      - Bank routing 2 to 4
    * - ``bank-final``, ``bank-vt-eco``, ``bank-views``
      - 3, 6 and 5 min

@@ -45,7 +45,14 @@ place_sram [lindex $quarters 1] $column_a [expr {$upper - $data_height}] MY
 # The logic in each pocket then leaves north into one open band that runs from column A to the ports.
 place_sram [lindex $quarters 2] $column_b $bottom MY
 place_sram [lindex $quarters 3] $column_c $bottom MY
-place_sram $mask_sram $column_d $bottom MY
+# Column D holds the tag SRAM over the narrower mask SRAM, with both pin edges on one line. A mask SRAM
+# flush with the column's west edge left a pocket under the tag SRAM's east part that is closed to the
+# north: cells there reached the band north of the tag SRAM around its east end, and their routed wires
+# ran three to four times their bounding box (run bank-chain-2).
+set tag_width [expr {[[$tag_sram getMaster] getWidth] / double($dbu)}]
+set mask_width [expr {[[$mask_sram getMaster] getWidth] / double($dbu)}]
+set mask_left [expr {$column_d + $tag_width - $mask_width}]
+place_sram $mask_sram $mask_left $bottom MY
 place_sram $tag_sram $column_d [expr {$bottom + $mask_height + $row}] MY
 
 # Keep ordinary logic out of the pockets behind the inner columns
@@ -57,3 +64,11 @@ foreach column [list $column_b $column_c $column_d] {
   $blockage setSoft
   puts [format "Soft blockage at %.2f to %.2f um, up to %.2f um" $pocket_left $column $pocket_top]
 }
+
+# Keep ordinary logic out of the corner west of the mask SRAM and under the tag SRAM, which has no pins and
+# is reached only through the pocket in front of column C. The blockage is soft, because the rows there keep
+# their end cells, which a hard blockage fails in the detailed placement's check.
+set mask_placed [[$mask_sram getBBox] xMin]
+set corner [odb::dbBlockage_create $block [expr {round($column_d * $dbu)}] [expr {round($bottom * $dbu)}] $mask_placed [expr {round(($bottom + $mask_height) * $dbu)}]]
+$corner setSoft
+puts [format "Soft blockage at %.2f to %.2f um, up to %.2f um" $column_d [expr {$mask_placed / double($dbu)}] [expr {$bottom + $mask_height}]]

@@ -104,7 +104,7 @@ You need the installed OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys, Ve
 | `make mutants` | Runs the mutant check at both levels |
 | `make model` | Runs both protocol models (about 3 minutes) |
 | `make bank-place` | Synthesizes, floorplans and places the bank into `build/wcc_bank/` |
-| `make bank-cts`, `bank-route`, `bank-final`, `bank-views` | Builds the bank's clock tree, routing, GDS and routed views, each from the stage before |
+| `make bank-cts`, `bank-global-route`, `bank-route`, `bank-final`, `bank-views` | Builds the bank's clock tree, global and detailed routing, GDS and routed views, each from the stage before |
 | `make bank-vt-eco`, `top-vt-eco` | Swaps cell flavours on the routed level for setup and hold, which moves no wire, and writes its final database and GDS again |
 | `make bank-repair` | Repairs the routed bank with sign-off's parasitics (`BANK_REPAIR_SPEF`) and routes the whole block again from its guides, ahead of `bank-final` and `bank-vt-eco` |
 | `make bank-views-placed` | Writes the bank's LEF and Liberty views from its placed database into `build/views/` |
