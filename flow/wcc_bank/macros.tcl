@@ -47,7 +47,7 @@ place_sram [lindex $quarters 2] $column_b $bottom MY
 place_sram [lindex $quarters 3] $column_c $bottom MY
 # Column D holds the tag SRAM over the narrower mask SRAM, with both pin edges on one line. A mask SRAM
 # flush with the column's west edge left a pocket under the tag SRAM's east part that is closed to the
-# north: cells there reached the band north of the tag SRAM around its east end, and their routed wires
+# north: cells there reached the band north of the tag SRAM around its east end, and their global routes
 # ran three to four times their bounding box (run bank-chain-2).
 set tag_width [expr {[[$tag_sram getMaster] getWidth] / double($dbu)}]
 set mask_width [expr {[[$mask_sram getMaster] getWidth] / double($dbu)}]
@@ -72,3 +72,4 @@ set mask_placed [[$mask_sram getBBox] xMin]
 set corner [odb::dbBlockage_create $block [expr {round($column_d * $dbu)}] [expr {round($bottom * $dbu)}] $mask_placed [expr {round(($bottom + $mask_height) * $dbu)}]]
 $corner setSoft
 puts [format "Soft blockage at %.2f to %.2f um, up to %.2f um" $column_d [expr {$mask_placed / double($dbu)}] [expr {$bottom + $mask_height}]]
+
