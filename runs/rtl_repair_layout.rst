@@ -1,7 +1,7 @@
 Layout of the repaired RTL
 ==========================
 
-The RTL changed after its freeze at commits d442770 and 25115ea (RTL freeze, Changes after the freeze), so both levels were laid out again from synthesis under their stage keys, on one machine and in one session: the bank's stages of ``make signoff`` in run ``bank-chain-2`` and the top up to its global route in run ``top-tall-10``, on views written from ``bank-chain-2``'s global route (``make bank-views-grt``). The flow scripts and settings are those of commit c22a515 at both levels, and the top's constraints take the SRAM and sensor check derate of commit d442770.
+The RTL changed after its freeze at commits d442770 and 25115ea (RTL freeze, Changes after the freeze), so both levels were laid out again from synthesis under their stage keys, on one machine and in one session: the bank's stages of ``make signoff`` in run ``bank-chain-2`` and the top up to its global route in run ``top-tall-10``, on views written from ``bank-chain-2``'s global route (``make bank-views-grt``). The flow scripts and settings are those of commit c22a515 at both levels, and the top's constraints take the SRAM and sensor check derate of commit d442770. A later session laid the bank out again from its floorplan in run ``bank-chain-3``, with the mask SRAM moved (flow of commits 0fdb107 and 1855442), and took the top to its global route again in run ``top-tall-11``, on views written from that run's global route.
 
 Bank, run ``bank-chain-2``
 --------------------------
@@ -38,6 +38,66 @@ Round 2's route changed 2,303 nets. Its first pass left 4,615 violations after 3
 
 Some violations name the supply nets, which the grid draws and the router never routes, so they have no guides. Commit de8e586 skips supply nets in the rip-up list and makes the clock move take the input net of the buffer that drives the pin (``ECO_CLOCK_MOVES="u_tag.u_macro/clk parent"``). Round 2 starts again under its new key in the next run of the chain; rounds 3 to 5, the views and the sign-off have not run on the repaired RTL.
 
+Bank, run ``bank-chain-3``
+--------------------------
+
+The pocket. On ``bank-chain-2``'s routed database (``5_route.odb``), 264 signal nets longer than 40 um ran more than twice their bounding box plus 10 um, and the worst of them lay in the corner east of the mask SRAM and under the tag SRAM's east part: the mask SRAM (x 86.72 to 103.44 um, y 0.58 to 42.58 um) stood flush with column D's west edge, under the wider tag SRAM (x 86.72 to 119.97 um, y 42.96 to 89.76 um), and the corner from x 103 to 120 um below y 44 um held 1,447 cells, closed to the north by the tag SRAM. Their nets to the band north of the tag SRAM ran around its east end; ``_14051_`` (``_35561_`` to ``_35562_``, the wire of the worst path above) was routed at 267.6 um against a bounding box of 70 um. The merge logic's two clusters are the two sides of that corner.
+
+The change (commit 0fdb107): the mask SRAM stands flush with the tag SRAM's east edge, so that both pin edges form one line and nothing lies under the tag SRAM's east part, and a soft placement blockage covers the corner west of the mask SRAM (x 86.70 to 103.25 um, y 0.54 to 42.54 um). A hard blockage there failed the detailed placement's check (DPL-0033, 149 cells) on the rows' end cells at x 101.088 um. The global route is now a keyed stage of its own (``bank-global-route``), and the global and detailed routes run on 11 threads.
+
+The stages from the floorplan ran under their keys (synthesis reused, 38,251 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - ``bank-floorplan``, ``bank-place``
+     - 85 and 663 s
+     - global placement 392 s; repair after placement ends at +2.8 ps, 0 endpoints
+   * - ``bank-cts``
+     - 306 s
+     - +1.1 ps after the tree's setup repair; 1,517 hold buffers on 2,147 endpoints
+   * - ``bank-global-route``
+     - 1,239 s, 11 threads
+     - setup -156.6 ps before the repair (994 endpoints) and -25.6 ps after it (95 endpoints); the flow's report after the antenna step -27.5 ps
+   * - ``bank-route``
+     - 63.5 min, 11 threads, 23.6 GB at peak
+     - 0 violations after 11 passes (21,403, 3,952, 2,697, 116, 14, 11, 11, 5, 5, 5, 0)
+   * - ``bank-final``, ``bank-vt-eco``
+     - 176 and 295 s
+     - threshold voltage ECO from -57.4 ps (462 endpoints) and hold -29.5 ps to -19.1 ps (72 endpoints), 878 cells faster and 3 slower, SLVT 7.77% of cells
+   * - ``bank-eco-round2``
+     - 2 h 0 min
+     - repair on the sign-off tool's extraction from -11.2 ps to -6.0 ps (20 endpoints), hold -35.1 ps to +3.0 ps at FF, 821 cells new, resized or moved, 1,618 nets; the route stopped at its 55 minute limit with 23 violations after three passes, and its resume, with the wires of the 22 nets in them taken up, reached 0 after nine passes in 34.9 minutes
+
+Against the earlier runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``bank-chain-1`` (RTL before the repair)
+     - ``bank-chain-2``
+     - ``bank-chain-3``
+   * - Global route, before and after its repair
+     - -314 and -32.7 ps
+     - -925.7 and -233.9 ps
+     - -156.6 and -25.6 ps
+   * - Detailed route's first pass and passes to 0
+     - 22,603, 19
+     - 23,021, 17
+     - 21,403, 11
+   * - After the threshold voltage ECO (flow's extraction)
+     - not recorded here
+     - -173.0 ps
+     - -19.1 ps
+   * - Round 2, on the sign-off tool's extraction, before and after its repair
+     - +12.8 and +11.6 ps
+     - -64.7 (after its slew repair) and -105.8 ps
+     - -11.2 and -6.0 ps
+
 Top, run ``top-tall-10``
 ------------------------
 
@@ -49,9 +109,41 @@ Synthesis, the floorplan and placement took 2 min, 8 min and 19 min (global plac
 
 These figures rest on the bank's views from ``bank-chain-2``'s global route, whose own timing misses by far more than the signed-off bank's, so they are estimates for the top's own paths only. The top's synthesized netlist passes ``check-apb-reset`` and every run of the sign-off tool's gate simulation (``gatesim_top14``). No detailed route of the top was started: its first pass needs about 31.6 GB beside the bank's route.
 
+Sign-off of round 2's database (run ``wcc_bank_c3_eco2``): the database, GDS and synthesized netlist of round 2 were copied to a folder of their own and signed off there, while round 3 ran on. Every class passes except two::
+
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.010253 ns (at least 0), u_tag.u_macro/rd_out[194] to u_tag.u_macro/wd_in[196]; 29 of 21635 endpoints miss, by 0.1354 ns in all
+         fail hold/func/FF: -0.007165 ns (at least 0), u_queue.g_entry[2].data[436]$_DFF_P_/QN to write_line[436]$_DFF_P_/D; 3 of 21635 endpoints miss, by 0.01813 ns in all
+   FAIL  electrical   6 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst _56306_/B 0.4304 ns (at most 0.32), _35918_/A1 0.424 ns (at most 0.32)
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 97.183 ps (at most 60), u_response.g_entry[2].stored[279]$_DFF_P_/CLK; 3 of 10246 pins over
+   SIGNOFF FAIL wcc_bank (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+DRC, LVS, routing, IR drop, the gate simulation, the equivalence and RTL checks, crossings, mutants and coverage pass on this database.
+
+The setup miss is the tag SRAM's read-modify-write path: its read data leaves at 632.3 ps (the clock at 392.5 ps and the view's 218 ps clock-to-output with the 10% derate), runs through 27 gates, every one of them SLVT, and reaches the same SRAM's write data at 1,488.7 ps, against 1,478.5 ps required (the view's 50 ps setup with the derate, 35 ps of uncertainty). The 856 ps between are gate delays; no wire on the path takes more than 7 ps. Launch and capture are the same clock pin, so no clock move helps, and the view's tables do not depend on the clock's slew. Round 3's repair priced swaps and sizing at -11.4 and -11.0 ps. A probe on round 2's database with the sign-off tool's extraction sized the two weakest stages up: ``_59997_`` to NAND2x2 read -10.4 ps and ``_47789_`` to OR3x4 -15.6 ps, since the larger inputs load the stages before them; ``repair_timing`` on that extraction stopped with a segmentation fault in the probe. The path is bound by the depth of the tag update's logic as synthesized, which the ECO rounds cannot change. Rounds 4 and 5 repair setup by threshold voltage swaps only, and the path's cells are already SLVT.
+
+Round 3 reads round 2's extraction: its repair took hold at FF from -6.7 to +8.0 ps with 681 endpoints repaired and 1,365 nets changed, left setup at -11.0 ps, and its route left 681 violations after its first pass and 209 after its second (29.1 minutes). Its third pass reached 0 violations after 31.7 minutes, and round 4 read round 3's database on the sign-off tool's extraction at setup -11.0 ps (TNS -200 ps) and hold +4.0 ps at FF. Round 4 was in its repair at the session's stop.
+
+The clock pin over the slew limit hangs on a branch net of the response queue entry's gated clock, ``clknet_2_3_0_u_response.g_entry[2].store_clk``: its BUFx24 driver at (143.3, 104.0) um drives ten leaf buffers up to 60 um away, a clock load cell and the flip-flop itself, whose pin reads 101 ps of slew at SS on the extraction, against 38 ps at the driver; the leaf buffers at the net's far end read up to 158 ps. The rounds' slew repair leaves clock nets alone, so the rounds do not mend it.
+
+Top, run ``top-tall-11``
+------------------------
+
+The top's stages from synthesis ran on views written from ``bank-chain-3``'s global route (``make bank-views-grt``, one corner a session), 4 threads, flow of commit 1855442. Synthesis, the floorplan and placement took 142 s, 590 s and 47 min (global placement 24 min); the repair after placement ends at +0.4 ps, the tree stage at +1.5 ps with 4,471 hold buffers, and the global route stage, with its two repair rounds, took 78 min with no overflow::
+
+   post-route repair before: setup -124.7 ps at SS, hold -75.7 ps at FF and -10.4 ps at SS, 93 setup and 174 hold endpoints miss, 615 slew and 0 capacitance misses
+   post-route repair after round 1: setup -130.5 ps at SS, hold -11.4 ps at FF and 1.3 ps at SS, 130 setup and 3 hold endpoints miss, 463 slew and 0 capacitance misses
+   post-route repair after round 2: setup -70.4 ps at SS, hold -3.3 ps at FF and -0.6 ps at SS, 87 setup and 2 hold endpoints miss, 324 slew and 0 capacitance misses
+
+Routed globally again in a session of its own (the probe of Top routing 8), the database reads the same figures (setup -70.4 ps, hold -3.3 ps at FF, 87 endpoints, TNS -3,282 ps). The worst path starts at ``u_bank1/rsp_valid``, whose clock-to-output in the slow view is 677.7 ps, and ends at the arbiter's skid register ``u_arbiter.skid_data[308]``: 808 ps from the bank's pin through the skid select's buffer tree (fanout 89 on each of its widest nets). The next ten endpoints (-61.3 to -54.7 ps) are on the same kind of path. ``top-tall-10`` read -32.0 ps on views of ``bank-chain-2``'s global route. The bank's view comes from a database before its detailed route and ECO rounds, so these figures are estimates; the top is to be placed again on ``make bank-views`` of the bank's last round.
+
 What is open
 ------------
 
-- The bank on the repaired RTL misses setup by about 100 ps on its own repair's estimate after ECO round 2, against +11.6 ps in ``bank-chain-1``. The causes found are placement ones, the merge logic split into two clusters and the array address tree's detour, and neither is for the ECO rounds, whose settings were made for a block that missed by a few picoseconds. The next step is the bank's placement of the merge and tag compare logic.
-- Round 2 ran with the clock move to a sibling branch and with a rip-up that failed on the supply nets. Both are mended in commit de8e586, which no round has run with yet.
+- The bank on the repaired RTL misses setup by 10.3 ps on 29 endpoints of the tag SRAM's read-modify-write path after ECO round 2 (sign-off run ``wcc_bank_c3_eco2``); the path is gate-bound, all SLVT, and neither the rounds' swaps and sizing nor the probe's sizing shortens it. The next step is the synthesis of the tag update's logic.
+- Hold at FF (-7.2 ps on 3 endpoints) and slew (6 pins) after round 2 are what rounds 3 to 5 repair; round 3 met hold (+4.0 ps at FF), round 4 was in its repair at the session's stop, and round 5, the views and the chain's own sign-off had not run.
+- Three clock pins of the response queue entry's gated clock miss the 60 ps clock slew limit (97.2 ps at TT) on a branch net that spans 60 um; the rounds' slew repair leaves clock nets alone.
+- The top reads -70.4 ps on its global route on views of the bank's global route (``top-tall-11``); it is to be placed again on ``make bank-views`` of the bank's last round, and its detailed route stays open (Top routing 8).
 - Neither level has been signed off on the repaired RTL.

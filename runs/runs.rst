@@ -754,6 +754,28 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - n/a
      - n/a
      - 908 x 227 die
+   * - ``bank-chain-3``
+     - 0fdb107 and 1855442 (flow): mask SRAM flush with the tag SRAM's east edge, soft blockage west of it, global route a stage of its own, 11 routing threads
+     - bank
+     - routed, final, threshold voltage ECO, ECO rounds 2 and 3 routed clean; round 4 in its repair at the session's stop
+     - -156.6 before and -25.6 after the repair on the global route, -19.1 after the threshold voltage ECO, -10.3 at sign-off after round 2 (29 endpoints, tag SRAM read-modify-write), -11.0 on round 3's extraction
+     - -135 at sign-off after round 2
+     - -7.2 at FF at sign-off after round 2 (3 endpoints), +4.0 on round 3's extraction
+     - 0
+     - 0 after the route's 11th pass (21,403 after the first); rounds 2 and 3 routed to 0; sign-off DRC and LVS pass in ``wcc_bank_c3_eco2``
+     - 38,251 at synthesis, 50,575 after round 2's repair
+     - 175.5 x 171.18 block
+   * - ``top-tall-11``
+     - 1855442 (flow); bank views from ``bank-chain-3``'s global route
+     - top
+     - global route and its two repair rounds
+     - +0.4 after placement, +1.5 after the tree, -124.7 before the repair on the global route, -130.5 after round 1 and -70.4 after round 2 (87 endpoints)
+     - -3,282 after round 2
+     - -3.3 at FF and -0.6 at SS after round 2
+     - 0
+     - n/a
+     - n/a
+     - 908 x 227 die
 
 Records
 -------
@@ -793,4 +815,4 @@ Records
 - ``top_route_8.rst``: the bank's stages from an empty build folder, the staging array centered with its row controls spread, the repair on the global route in two rounds, and the first detailed pass on them.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off run of each level. ``signoff run signoff/NAME.toml --record`` writes it, and the sign-off tool's record check compares later runs with it.
-- ``rtl_repair_layout.rst``: both levels laid out again on the repaired RTL, the bank's placement misses that the ECO rounds cannot take, and the resumed route's failure on the supply nets.
+- ``rtl_repair_layout.rst``: both levels laid out again on the repaired RTL, the bank's placement misses that the ECO rounds cannot take, the resumed route's failure on the supply nets, the mask SRAM moved under the tag SRAM's east part, and the tag SRAM's read-modify-write path that is left.
