@@ -448,7 +448,7 @@ Checking the floorplan
    * - Pin sides
      - in a bank every signal pin is on the east edge on M4. At the top the host pins, ``clk`` and ``rst_n`` are north and the media pins south, on M5 or M7, and the APB and scan pins west, on M4 or M6
    * - Macro orientation
-     - the pins of every bank and SRAM face the logic, that is the top region at the top and the core's center in a bank
+     - the pins of every bank face the top region; the pin edge of every SRAM faces the centroid of the standard cells on its signal nets (nets of up to 64 pins, so that the clock before its tree is left out), or the logic's centroid while none is placed
    * - Channels
      - every gap between two adjacent partitions with no macro in it is at most 12 um
    * - Sensor keep-out

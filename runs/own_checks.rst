@@ -157,6 +157,9 @@ Each check was run once on a bad input, made as a doctored copy of a database or
    * - ``check-floorplan-db``
      - A database path that does not exist
      - ``Error: check_floorplan.tcl, 34 ORD-0007``, then ``CHECK FAIL floorplan: see the lines above``
+   * - ``make check-floorplan-bank`` (SRAM orientation, on the cells of each SRAM's nets)
+     - The placed bank of run ``bank-chain-3`` with the mask SRAM turned from ``MY`` to ``R0`` at the same place, so that its pins face west
+     - ``FAIL 6 SRAMs have their pin edge toward the cells on their signal nets {u_mask.u_macro (R0, pins west, its logic at 124.3 32.3 um)}``
    * - ``check-slvt``
      - Every third LVT logic cell of the placed bank moved to its SLVT twin (18,502 cells)
      - ``CHECK FAIL slvt: wcc_bank has 35.60% SLVT cells, over 25%``

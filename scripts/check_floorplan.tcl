@@ -200,6 +200,37 @@ proc pin_side {inst} {
   return $best
 }
 
+# Return the count and centroid of the standard cells on an SRAM's signal nets, leaving out nets of more
+# than 64 pins (the clock before its tree), as {count x y}.
+proc sram_logic {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 64} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [[$cell getMaster] isBlock]} {
+        continue
+      }
+      set box [$cell getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return [list 0 0.0 0.0]
+  }
+  return [list $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 # Return whether a side of an instance faces a point.
 proc faces {inst side x y} {
   set box [$inst getBBox]
@@ -245,14 +276,20 @@ foreach inst $partitions {
   set side [pin_side $inst]
   result [faces $inst $side $logic_x $logic_y] "partition [$inst getName] in [$inst getOrient] has its pins on the $side edge, facing the top region"
 }
+# An SRAM faces the cells on its own signal nets; one with none placed yet faces the logic's centroid.
 set wrong_srams {}
 foreach inst $srams {
   set side [pin_side $inst]
-  if {![faces $inst $side $logic_x $logic_y]} {
-    lappend wrong_srams "[$inst getName] ([$inst getOrient], pins $side)"
+  lassign [sram_logic $inst] count own_x own_y
+  if {$count == 0} {
+    set own_x $logic_x
+    set own_y $logic_y
+  }
+  if {![faces $inst $side $own_x $own_y]} {
+    lappend wrong_srams "[$inst getName] ([$inst getOrient], pins $side, its logic at [format %.1f [um $own_x]] [format %.1f [um $own_y]] um)"
   }
 }
-result [expr {[llength $wrong_srams] == 0}] "[llength $srams] SRAMs have their pin edge toward the logic $wrong_srams"
+result [expr {[llength $wrong_srams] == 0}] "[llength $srams] SRAMs have their pin edge toward the cells on their signal nets $wrong_srams"
 
 # channels between partitions
 set sorted [lsort -integer -index 0 [lmap inst $partitions {list [[$inst getBBox] xMin] $inst}]]
