@@ -76,6 +76,7 @@ Open items, one line each; the figures and reasons are in `signoff/pending` and 
 - Sign-off's RTL comparison at the top: unmatched registers (runs/rtl_compare.rst).
 - Sign-off's gate simulation: every run passes on the synthesized netlist of the current RTL, the reset test in scan mode included (`gatesim_top14`); the final netlist waits for a routed top. The simulator's fault that the earlier `tool:` row named no longer reaches the reset test (runs/gatesim_scan_reset.rst), and `check-scan-reset` still reads that step on the netlists.
 - Top clock pin slew and port register skew, flat timing with its partition budgets, and `make signoff` end to end: not yet run on the 4:1 outline.
+- The bank's ECO rounds are keyed on `6_final.odb` and `6_final.gds`, which each round writes again, so every round reads stale once it has run, and a second `make signoff` in the same build folder would run round 2 again from the last round's database (runs/stage_keys.rst).
 - `make signoff` needs more than one session: every stage is keyed and resumes after a stop (runs/stage_keys.rst). The bank's stages ran from an empty build folder through ECO round 2's repair (`bank-chain-1`, runs/top_route_8.rst): its route differs from the signed-off run's from the first pass, round 2's route was stopped in its first resume to free memory for the top's first pass, and rounds 3 to 5, the views and the sign-off have not run on it. The bank's `SIGNOFF PASS` stands for the databases of run `wcc_bank_s12_eco5` (runs/signoff.csv), which are not on the machine of the latest runs; the chain's own result is to be signed off again.
 
 ## Layout
