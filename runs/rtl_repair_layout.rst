@@ -124,7 +124,14 @@ DRC, LVS, routing, IR drop, the gate simulation, the equivalence and RTL checks,
 
 The setup miss is the tag SRAM's read-modify-write path: its read data leaves at 632.3 ps (the clock at 392.5 ps and the view's 218 ps clock-to-output with the 10% derate), runs through 27 gates, every one of them SLVT, and reaches the same SRAM's write data at 1,488.7 ps, against 1,478.5 ps required (the view's 50 ps setup with the derate, 35 ps of uncertainty). The 856 ps between are gate delays; no wire on the path takes more than 7 ps. Launch and capture are the same clock pin, so no clock move helps, and the view's tables do not depend on the clock's slew. Round 3's repair priced swaps and sizing at -11.4 and -11.0 ps. A probe on round 2's database with the sign-off tool's extraction sized the two weakest stages up: ``_59997_`` to NAND2x2 read -10.4 ps and ``_47789_`` to OR3x4 -15.6 ps, since the larger inputs load the stages before them; ``repair_timing`` on that extraction stopped with a segmentation fault in the probe. The path is bound by the depth of the tag update's logic as synthesized, which the ECO rounds cannot change. Rounds 4 and 5 repair setup by threshold voltage swaps only, and the path's cells are already SLVT.
 
-Round 3 reads round 2's extraction: its repair took hold at FF from -6.7 to +8.0 ps with 681 endpoints repaired and 1,365 nets changed, left setup at -11.0 ps, and its route left 681 violations after its first pass and 209 after its second (29.1 minutes). Its third pass reached 0 violations after 31.7 minutes, and round 4 read round 3's database on the sign-off tool's extraction at setup -11.0 ps (TNS -200 ps) and hold +4.0 ps at FF. Round 4 was in its repair at the session's stop.
+Round 3 reads round 2's extraction: its repair took hold at FF from -6.7 to +8.0 ps with 681 endpoints repaired and 1,365 nets changed, left setup at -11.0 ps, and its route left 681 violations after its first pass and 209 after its second (29.1 minutes). Its third pass reached 0 violations after 31.7 minutes, and round 4 read round 3's database on the sign-off tool's extraction at setup -11.0 ps (TNS -200 ps) and hold +4.0 ps at FF. Rounds 4 and 5 changed no cell (their swaps found no gain) and routed clean; ``bank-views`` and the chain's own sign-off (``signoff-bank``) then ran::
+
+   OPEN  slack        fail setup/func/SS: -0.011026 ns (at least 0), u_tag.u_macro/rd_out[194] to u_tag.u_macro/wd_in[210]; 33 of 21635 endpoints miss, by 0.2036 ns in all
+   OPEN  clocks       fail slew/func/TT: 97.139 ps (at most 60), u_response.g_entry[2].stored[279]$_DFF_P_/CLK; 3 of 10246 pins over
+   OPEN  electrical   fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+   SIGNOFF OPEN wcc_bank (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hold (+4.0 ps) and slew are met. The port buffer miss is new after round 2, where that item passed; its cause has not been read. ``checks-bank`` passes.
 
 The clock pin over the slew limit hangs on a branch net of the response queue entry's gated clock, ``clknet_2_3_0_u_response.g_entry[2].store_clk``: its BUFx24 driver at (143.3, 104.0) um drives ten leaf buffers up to 60 um away, a clock load cell and the flip-flop itself, whose pin reads 101 ps of slew at SS on the extraction, against 38 ps at the driver; the leaf buffers at the net's far end read up to 158 ps. The rounds' slew repair leaves clock nets alone, so the rounds do not mend it.
 
@@ -143,7 +150,8 @@ What is open
 ------------
 
 - The bank on the repaired RTL misses setup by 10.3 ps on 29 endpoints of the tag SRAM's read-modify-write path after ECO round 2 (sign-off run ``wcc_bank_c3_eco2``); the path is gate-bound, all SLVT, and neither the rounds' swaps and sizing nor the probe's sizing shortens it. The next step is the synthesis of the tag update's logic.
-- Hold at FF (-7.2 ps on 3 endpoints) and slew (6 pins) after round 2 are what rounds 3 to 5 repair; round 3 met hold (+4.0 ps at FF), round 4 was in its repair at the session's stop, and round 5, the views and the chain's own sign-off had not run.
+- Hold at FF (-7.2 ps on 3 endpoints) and slew (6 pins) after round 2 are what rounds 3 to 5 repair; round 3 met both, and rounds 4 and 5 changed nothing.
+- After round 5 the ports ``scan_out[0]`` to ``scan_out[3]`` meet logic with no buffer, which passed after round 2; the cause has not been read.
 - Three clock pins of the response queue entry's gated clock miss the 60 ps clock slew limit (97.2 ps at TT) on a branch net that spans 60 um; the rounds' slew repair leaves clock nets alone.
 - The top reads -70.4 ps on its global route on views of the bank's global route (``top-tall-11``); it is to be placed again on ``make bank-views`` of the bank's last round, and its detailed route stays open (Top routing 8).
 - Neither level has been signed off on the repaired RTL.

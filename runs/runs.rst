@@ -757,10 +757,10 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - ``bank-chain-3``
      - 0fdb107 and 1855442 (flow): mask SRAM flush with the tag SRAM's east edge, soft blockage west of it, global route a stage of its own, 11 routing threads
      - bank
-     - routed, final, threshold voltage ECO, ECO rounds 2 and 3 routed clean; round 4 in its repair at the session's stop
-     - -156.6 before and -25.6 after the repair on the global route, -19.1 after the threshold voltage ECO, -10.3 at sign-off after round 2 (29 endpoints, tag SRAM read-modify-write), -11.0 on round 3's extraction
+     - routed, final, threshold voltage ECO, ECO rounds 2 to 5 routed clean, views, sign-off: SIGNOFF OPEN (slack, clocks, electrical)
+     - -156.6 before and -25.6 after the repair on the global route, -19.1 after the threshold voltage ECO, -10.3 at sign-off after round 2 (29 endpoints, tag SRAM read-modify-write), -11.0 on round 3's extraction and at sign-off after round 5 (33 endpoints)
      - -135 at sign-off after round 2
-     - -7.2 at FF at sign-off after round 2 (3 endpoints), +4.0 on round 3's extraction
+     - -7.2 at FF at sign-off after round 2 (3 endpoints), +4.0 on round 3's extraction and at sign-off after round 5
      - 0
      - 0 after the route's 11th pass (21,403 after the first); rounds 2 and 3 routed to 0; sign-off DRC and LVS pass in ``wcc_bank_c3_eco2``
      - 38,251 at synthesis, 50,575 after round 2's repair

@@ -32,15 +32,15 @@ Neither level is signed off on the current RTL. The RTL changed after its freeze
 | `wcc_top`, 908 x 227 um | first detailed pass on the tree of `top-tall-9` routed globally without the repair | not signed off: 34,990 violations, 4,095 at bank 1's pin edge with equal lanes; neither change lowered the count | `top-route-16` | c22a515 |
 | `wcc_bank`, repaired RTL | the bank's stages from synthesis: routed with 0 violations, threshold voltage ECO, ECO round 2's repair; round 2's route stopped at its time limit and its resumes failed on the supply nets | not signed off: -173.0 ps after the threshold voltage ECO, -105.8 ps on round 2's estimate; the merge logic is placed in two clusters and the array address tree detours (runs/rtl_repair_layout.rst) | `bank-chain-2` | c22a515, mended in de8e586 |
 | `wcc_top`, repaired RTL | placement, tree, global route and two repair rounds, on views of `bank-chain-2`'s global route | not signed off: +0.1 ps after placement, -32.0 ps (2 endpoints) and hold -4.6 ps at FF after the second round, on the global route's parasitics | `top-tall-10` | c22a515 |
-| `wcc_bank`, repaired RTL | mask SRAM flush with the tag SRAM's east edge: floorplan to ECO round 3 routed clean, round 4 started | not signed off: sign-off of round 2's database fails only slack (setup -10.3 ps on 29 endpoints, the tag SRAM's read-modify-write path; hold -7.2 ps at FF on 3), slew (6 pins) and clock pin slew (3 pins, 97.2 ps at TT); round 3 reads setup -11.0 ps and hold +4.0 ps at FF on the sign-off tool's extraction | `bank-chain-3`, sign-off `wcc_bank_c3_eco2` | 1855442 |
+| `wcc_bank`, repaired RTL | mask SRAM flush with the tag SRAM's east edge: floorplan to ECO round 5 routed clean, views, sign-off | SIGNOFF OPEN, not signed off: 26 classes pass (DRC, LVS, IR, gate simulation, equivalence among them); open: setup -11.0 ps on 33 endpoints of the tag SRAM's read-modify-write path (hold +4.0 ps), 3 clock pins at 97.1 ps against 60 ps, and the scan_out ports without a buffer; after round 2 (`wcc_bank_c3_eco2`) setup -10.3 ps, hold -7.2 ps at FF and 6 slew pins | `bank-chain-3`, its `signoff-bank` stage, `wcc_bank_c3_eco2` | 1855442 |
 | `wcc_top`, repaired RTL | placement, tree, global route and two repair rounds, on views of `bank-chain-3`'s global route | not signed off: +0.4 ps after placement, -70.4 ps (87 endpoints) and hold -3.3 ps at FF after the second round, on the global route's parasitics; the worst paths start at bank 1's `rsp_valid` | `top-tall-11` | 1855442 |
 | both | testbench, coverage, mutants, own checks | pass on the repaired RTL | CI, `cov-14`, `mut-14` | 25115ea |
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, bank | 1.176 ns, placed within 5% (-59 ps) | RTL before the repair: -4.5 ps after placement, +1.6 ps routed after five ECO rounds; repaired RTL: +2.8 ps after placement, -10.3 ps on 29 endpoints routed after ECO round 2 | `bank-route-6`, `wcc_bank_s12_eco5`; `bank-chain-3`, `wcc_bank_c3_eco2` | placement met; routed open on the repaired RTL |
+| Core clock at SS, bank | 1.176 ns, placed within 5% (-59 ps) | RTL before the repair: -4.5 ps after placement, +1.6 ps routed after five ECO rounds; repaired RTL: +2.8 ps after placement, -10.3 ps on 29 endpoints routed after ECO round 2 | `bank-route-6`, `wcc_bank_s12_eco5`; `bank-chain-3`, `wcc_bank_c3_eco2` | placement met; routed open on the repaired RTL (-11.0 ps after round 5) |
 | Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | with two repair rounds on the global route: -24.8 ps after placement, -21.9 ps after the tree, -21.4 ps on 40 endpoints after the second round (`top-tall-9`, on views of the bank's global route); with one round -206.7 ps (`top-tall-8`); on the repaired RTL +0.4 ps after placement and -70.4 ps on 87 endpoints after the second round (`top-tall-11`, on views of the global route of `bank-chain-3`) | `top-tall-9`, `top-tall-8`, `top-tall-11` | placement met; routed open |
-| Hold at SS and FF | met | bank +4.2 ps (worst corner) on the RTL before the repair, -7.2 ps at FF on 3 endpoints after ECO round 2 on the repaired RTL; top -3.3 ps at FF and -0.6 ps at SS after the second repair round on the global route's parasitics | `wcc_bank_s12_eco5`, `wcc_bank_c3_eco2`, `top-tall-11` | open on the repaired RTL |
+| Hold at SS and FF | met | bank +4.2 ps (worst corner) on the RTL before the repair, -7.2 ps at FF on 3 endpoints after ECO round 2 and +4.0 ps after round 5 on the repaired RTL; top -3.3 ps at FF and -0.6 ps at SS after the second repair round on the global route's parasitics | `wcc_bank_s12_eco5`, `wcc_bank_c3_eco2`, `top-tall-11` | open on the repaired RTL |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3, 10 for banks 1 and 2 | bench `+test=latency` | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle | bench `+test=workload` | met at RTL |
 | Bank cells | 39,000 planned, 78,000 allowed | 38,558 at synthesis, 51,601 routed (RTL before the repair); 38,251 at synthesis and 50,575 after ECO round 2 (repaired RTL), fill excluded | `bank-route-11`, `bank-chain-3` (the ECO's counts) | met |
@@ -65,7 +65,7 @@ Neither level is signed off on the current RTL. The RTL changed after its freeze
 
 Open items, one line each; the figures and reasons are in `signoff/pending` and the run records:
 
-- Both levels on the repaired RTL: neither is signed off. With the mask SRAM flush with the tag SRAM's east edge (run `bank-chain-3`), the bank's global route repairs to -25.6 ps (`bank-chain-2`: -233.9 ps) and routes clean in 11 passes. On the sign-off tool's run of ECO round 2's database (`wcc_bank_c3_eco2`) every class passes but slack, slew and clock pin slew: setup misses by 10.3 ps on 29 endpoints of the tag SRAM's read-modify-write path (its read data through 27 gates, all SLVT, back to its own write data, 856 ps of logic), which the rounds' swaps and sizing do not shorten; hold misses by 7.2 ps at FF on 3 endpoints, 6 pins miss the slew limit, and 3 clock pins of a response queue entry's gated clock miss the 60 ps limit (97.2 ps at TT), on a branch net that spans 60 um, which the rounds do not repair. Round 3 reads setup -11.0 ps and hold +4.0 ps at FF; rounds 4 and 5, the views and the sign-off of the chain's last round had not run to their end at the session's stop, and the stages resume under their keys. The top reads -70.4 ps on the global route of run `top-tall-11`, on views of the bank's global route (runs/rtl_repair_layout.rst).
+- Both levels on the repaired RTL: neither is signed off. With the mask SRAM flush with the tag SRAM's east edge (run `bank-chain-3`), the bank's global route repairs to -25.6 ps (`bank-chain-2`: -233.9 ps) and routes clean in 11 passes. On the sign-off tool's run of ECO round 2's database (`wcc_bank_c3_eco2`) every class passes but slack, slew and clock pin slew: setup misses by 10.3 ps on 29 endpoints of the tag SRAM's read-modify-write path (its read data through 27 gates, all SLVT, back to its own write data, 856 ps of logic), which the rounds' swaps and sizing do not shorten; hold misses by 7.2 ps at FF on 3 endpoints, 6 pins miss the slew limit, and 3 clock pins of a response queue entry's gated clock miss the 60 ps limit (97.2 ps at TT), on a branch net that spans 60 um, which the rounds do not repair. After rounds 3 to 5, the chain's own sign-off reads SIGNOFF OPEN: hold (+4.0 ps) and slew are met, setup stays at -11.0 ps on 33 endpoints, the clock pins still read 97.1 ps, and the ports `scan_out[0]` to `scan_out[3]` now meet logic with no buffer, whose cause has not been read. The top reads -70.4 ps on the global route of run `top-tall-11`, on views of the bank's global route (runs/rtl_repair_layout.rst).
 - Bank start utilization: 48% at floorplan and 49.2% after global placement against the required 53%, kept for routability; the floorplan check fails on it and names the open item `wcc_bank-utilization`.
 - Coverage: the refusal of a core-register access in state `WAIT_FREE` when the synchronized core reset rises is not simulated (doc/testbench.rst).
 - Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 33,479 at the end of the pass (`top-route-14`), still far above the few thousand at which a full route is worth starting. Half of them stand in the array, mostly M2 end-of-line and M2 and M3 pin access, 11% along bank 1's pin edge (30 along bank 2's; keeping M5 tracks clear of bank 1's blockage only moved them, `top-route-15`), and 6% in the array's middle column of clock gates and read selects (runs/top_route_7.rst). With the array centered so that both inner banks' lanes are 10.8 um wide, and its row controls over four columns, the pass reads 34,990, with 4,095 markers still at bank 1's pin edge and 77 at bank 2's (`top-route-16`, runs/top_route_8.rst): the lane's width is not the cause.
