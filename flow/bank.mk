@@ -71,14 +71,17 @@ bank-cts: STAGE_AFTER = bank-place
 bank-cts: STAGE_INPUTS = $(BANK_STAGE_INPUTS) $(BANK_RESULTS_DIR)/3_place.odb $(BANK_RESULTS_DIR)/3_place.sdc \
   $(BANK_TOP)/flow/scripts/cts_prepare.tcl $(BANK_TOP)/flow/scripts/cts_repair.tcl
 bank-cts: STAGE_RESULTS = $(BANK_STAGE_RESULTS)/4_* $(BANK_STAGE_LOGS)/4_*
-bank-cts: STAGE_SETTINGS = NUM_CORES=$(or $(NUM_CORES),4) DONT_USE_CELLS=$(BANK_DONT_USE) CTS_MACRO_KEEPOUT=$(BANK_CTS_MACRO_KEEPOUT)
+bank-cts: STAGE_SETTINGS = NUM_CORES=$(or $(NUM_CORES),4) DONT_USE_CELLS=$(BANK_DONT_USE) CTS_MACRO_KEEPOUT=$(BANK_CTS_MACRO_KEEPOUT) \
+  CTS_MACRO_EARLY=$(BANK_CTS_MACRO_EARLY)
 bank-cts:
 	$(call stage,do-bank-cts)
 
-# The trunk's buffers keep 10 um from the SRAMs (cts_repair.tcl).
+# The trunk's buffers keep 10 um from the SRAMs, and the tag SRAM is clocked about a buffer earlier than its
+# leaf's registers (cts_repair.tcl).
 BANK_CTS_MACRO_KEEPOUT = 10
+BANK_CTS_MACRO_EARLY = u_tag.u_macro
 do-bank-cts:
-	$(BANK_MAKE) CTS_MACRO_KEEPOUT=$(BANK_CTS_MACRO_KEEPOUT) do-cts
+	$(BANK_MAKE) CTS_MACRO_KEEPOUT=$(BANK_CTS_MACRO_KEEPOUT) CTS_MACRO_EARLY="$(BANK_CTS_MACRO_EARLY)" do-cts
 
 # Global routing repairs slew and setup only, because its hold repair legalizes after every few buffers
 # and placed 37 in ten minutes. Hold is repaired after the tree. The global route is a stage of its own, so
@@ -170,13 +173,14 @@ BANK_ECO_RUN = $(BANK_MAKE) run RUN_SCRIPT=$(BANK_TOP)/flow/scripts/routed_eco.t
 # Each round's repair settings
 # Round 1 repaired every net near the slew limit and every endpoint within 10 ps of hold, and its route of
 # 2,133 changed nets did not converge. From round 2 the slew repair touches only the nets that miss, the
-# margins are smaller, hold is also repaired at the typical corner, and the tag SRAM takes its clock from
-# the leaf's parent net, about 60 ps earlier, for the tag compare into the data and mask SRAM addresses.
+# margins are smaller and hold is also repaired at the typical corner. Round 2 also moved the tag SRAM's clock
+# pin to its leaf's parent net, about 60 ps earlier, for the tag compare into the data and mask SRAM addresses;
+# the tree stage now clocks the tag SRAM that early itself (BANK_CTS_MACRO_EARLY), so no round moves a clock pin.
 BANK_ECO_REPAIR_1 = ECO_SLEW_NETS=all ECO_SLEW_PASSES=1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=10 \
   ECO_SETUP_MARGIN=15 ECO_SETUP_SEQUENCES=sizeup,swap,buffer ECO_HOLD_MARGIN=10
 BANK_ECO_REPAIR_2 = ECO_SLEW_NETS=missing ECO_SLEW_PASSES=3 ECO_SLEW_WIRE_LENGTH=40 ECO_SLEW_MARGIN=10 \
   ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_SETUP_SEQUENCES="vt_swap sizeup,swap" ECO_HOLD_MARGIN=3 \
-  ECO_CLOCK_MOVES="u_tag.u_macro/clk parent" ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L \
+  ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L \
   CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 # Round 2's route gave the parent net of the moved tag SRAM clock pin 30 fF more and a longer wire, and the
 # 13 leaves under it arrive 12 to 38 ps later than the repair's estimate of that net, which left 48 hold
@@ -205,8 +209,9 @@ BANK_ECO_REPAIR_5 = $(subst ECO_SLEW_MARGIN=10,ECO_SLEW_MARGIN=20 ECO_SLEW_LENGT
 # in global route cells, its costs and whether it keeps to the guides, and the tile size of the repair passes
 BANK_ECO_ROUTE_1 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=600 ECO_ROUTE_FIRST_CLIP=28 ECO_ROUTE_FIRST_COSTS="8 0 8" \
   ECO_ROUTE_FIRST_GUIDES=1 ECO_ROUTE_CLIP=28
+# A resumed route also takes up the wires of the nets within 2 um of each violation left (routed_eco.tcl).
 BANK_ECO_ROUTE_2 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=55 ECO_ROUTE_FIRST_CLIP=28 ECO_ROUTE_FIRST_COSTS="32 0 32" \
-  ECO_ROUTE_FIRST_GUIDES=0 ECO_ROUTE_CLIP=14
+  ECO_ROUTE_FIRST_GUIDES=0 ECO_ROUTE_CLIP=14 ECO_ROUTE_RIPUP_WINDOW=2
 BANK_ECO_ROUTE_3 = $(BANK_ECO_ROUTE_2)
 
 # Nets that a round routes afresh, in its repair and its route session (routed_eco.tcl): clock nets whose wire

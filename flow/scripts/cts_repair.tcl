@@ -53,10 +53,17 @@ dict for {name net} $register_clock_nets {
 }
 puts "Clock tree: [llength $leaves] ungated leaf nets"
 
-# Hang each detached macro clock pin on the nearest ungated leaf
+# Give each detached macro clock pin a buffer of its own, beside the nearest ungated leaf
+# An SRAM's clock pin loads 25 fF, about as much as 45 registers. Hung on a leaf net of 21 registers, data SRAM 2's
+# pin put 6 registers of that leaf at up to 75.7 ps of clock slew at TT on the routed block, against a limit of
+# 60 ps (run bank-chain-6, clknet_leaf_3_clk_regs). Each pin now gets a copy of the nearest leaf's buffer, driven
+# from that leaf buffer's input net and placed beside the pin, so that it sits one buffer below the same branch
+# as the leaf's registers; the legalization below places it.
+set macro_clock_buffers 0
 foreach entry $::detached_macro_clocks {
   lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -72,10 +79,77 @@ foreach entry $::detached_macro_clocks {
   }
   if {$best eq ""} {
     set best [$block findNet $root_name]
+    $iterm connect $best
+    puts "Clock tree: $inst_name/$pin_name on [$best getName], no ungated leaf found"
+    continue
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  # The leaf's buffer and its input net
+  set leaf_buffer ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_buffer [$leaf_iterm getInst]
+    }
+  }
+  set parent ""
+  set buffer_in ""
+  set buffer_out ""
+  foreach leaf_iterm [$leaf_buffer getITerms] {
+    if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] ne "NULL"} {
+      set parent [$leaf_iterm getNet]
+      set buffer_in [[$leaf_iterm getMTerm] getName]
+    }
+    if {[$leaf_iterm isOutputSignal]} {
+      set buffer_out [[$leaf_iterm getMTerm] getName]
+    }
+  }
+  if {$parent eq ""} {
+    $iterm connect $best
+    puts "Clock tree: $inst_name/$pin_name on [$best getName], its buffer has no input net"
+    continue
+  }
+  # A macro named in CTS_MACRO_EARLY takes its buffer's input one level higher still, from the input net of the
+  # buffer that drives the leaf buffer's input net, and so is clocked about one buffer earlier than the leaf's
+  # registers. The tag SRAM's read data, through the tag compare and the way select, feeds the addresses of the
+  # data and mask SRAMs in the same cycle, and that path missed setup by 48.3 ps at SS on bank-chain-6's routed
+  # block with the tag SRAM clocked like its leaf (wcc_bank_c6_eco0).
+  if {[info exists ::env(CTS_MACRO_EARLY)] && $inst_name in $::env(CTS_MACRO_EARLY)} {
+    set upper ""
+    set parent_driver [$parent getFirstOutput]
+    if {$parent_driver ne "NULL"} {
+      foreach upper_iterm [[$parent_driver getInst] getITerms] {
+        if {[$upper_iterm isInputSignal] && [$upper_iterm getNet] ne "NULL"} {
+          set upper [$upper_iterm getNet]
+        }
+      }
+    }
+    if {$upper eq ""} {
+      error "Clock tree: $inst_name in CTS_MACRO_EARLY, but [$parent getName] has no buffer above it"
+    }
+    set parent $upper
+  }
+  set master [$leaf_buffer getMaster]
+  set name "clkbuf_macro_$macro_clock_buffers"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "clknet_macro_$macro_clock_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm $buffer_in] connect $parent
+  [$buffer findITerm $buffer_out] connect $net
+  $iterm connect $net
+  # Beside the pin, outside the SRAM on the side where the pin lies
+  set macro_box [$macro getBBox]
+  set gap [expr {round(3 * [$block getDbUnitsPerMicron])}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  incr macro_clock_buffers
+  puts [format "Clock tree: %s/%s on its own %s %s, fed from %s (leaf %s, %.1f um away)" $inst_name $pin_name \
+    [$master getName] $name [$parent getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+puts "Clock tree: $macro_clock_buffers macro clock buffers"
 
 # Keep the trunk's buffers off the SRAMs' sides
 # In run bank-chain-5 the tree's root buffer stood 2 um east of the tag SRAM's pin edge, and the global
@@ -173,7 +247,8 @@ proc clock_child_nets {net} {
     }
     set inst [$iterm getInst]
     set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    if {$cell eq "" || ![get_property $cell is_buffer]} {
+    # A macro clock pin's own buffer takes no register.
+    if {$cell eq "" || ![get_property $cell is_buffer] || [string match clkbuf_macro_* [$inst getName]]} {
       continue
     }
     foreach output [$inst getITerms] {

@@ -540,6 +540,55 @@ foreach net [$block getNets] {
   }
 }
 log_cmd read_guides $guides_file
+# Take up the wires of the nets beside each violation too, when resumed
+# Round 2 of run bank-chain-6 took up the wires of the nets in its violations on each resume and still
+# ended with one short at an SRAM's pin edge, each time between other nets than before: the nets beside the
+# violation kept their wires and left the ripped ones no other track. With ECO_ROUTE_RIPUP_WINDOW um, every
+# signal net whose guide comes within that distance of a violation's box is routed afresh as well.
+if {[info exists ::env(ECO_ROUTE_RIPUP)] && $::env(ECO_ROUTE_RIPUP) ne ""
+    && [env_var_exists_and_non_empty ECO_ROUTE_RIPUP_WINDOW]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($::env(ECO_ROUTE_RIPUP_WINDOW) * $dbu)}]
+  set report [open $::env(ECO_ROUTE_RIPUP)]
+  set windows {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} [read $report]] {
+    lappend windows [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+  }
+  close $report
+  if {![llength $windows]} {
+    error "routed ECO: no violation box in $::env(ECO_ROUTE_RIPUP)"
+  }
+  set beside 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $dirty [$net getName]]} {
+      continue
+    }
+    set hit 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set dirty [$net getName] $net
+      incr beside
+    }
+  }
+  puts "Routed ECO: wires of $beside more nets within $::env(ECO_ROUTE_RIPUP_WINDOW) um of [llength $windows] violations taken up"
+}
 set unguided {}
 foreach {name net} $dirty {
   if {[$net getTermCount] >= 2 && ![llength [$net getGuides]]} {
