@@ -544,11 +544,15 @@ log_cmd read_guides $guides_file
 # Round 2 of run bank-chain-6 took up the wires of the nets in its violations on each resume and still
 # ended with one short at an SRAM's pin edge, each time between other nets than before: the nets beside the
 # violation kept their wires and left the ripped ones no other track. With ECO_ROUTE_RIPUP_WINDOW um, every
-# signal net whose guide comes within that distance of a violation's box is routed afresh as well.
+# signal net whose guide comes within that distance of a violation's box is routed afresh as well, as long as
+# the route left at most ECO_ROUTE_RIPUP_WINDOW_LIMIT violations (100 by default); after a route that its time
+# limit stopped with thousands, the nets in the violations are enough work. The windows are binned on a grid
+# of 10 um, so that each guide is compared with the windows of its own bins only.
 if {[info exists ::env(ECO_ROUTE_RIPUP)] && $::env(ECO_ROUTE_RIPUP) ne ""
     && [env_var_exists_and_non_empty ECO_ROUTE_RIPUP_WINDOW]} {
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round($::env(ECO_ROUTE_RIPUP_WINDOW) * $dbu)}]
+  set window_limit [expr {[env_var_exists_and_non_empty ECO_ROUTE_RIPUP_WINDOW_LIMIT] ? $::env(ECO_ROUTE_RIPUP_WINDOW_LIMIT) : 100}]
   set report [open $::env(ECO_ROUTE_RIPUP)]
   set windows {}
   foreach {match x0 y0 x1 y1} [regexp -all -inline \
@@ -560,34 +564,59 @@ if {[info exists ::env(ECO_ROUTE_RIPUP)] && $::env(ECO_ROUTE_RIPUP) ne ""
   if {![llength $windows]} {
     error "routed ECO: no violation box in $::env(ECO_ROUTE_RIPUP)"
   }
-  set beside 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $dirty [$net getName]]} {
-      continue
+  if {[llength $windows] > $window_limit} {
+    puts "Routed ECO: [llength $windows] violations, more than $window_limit, so no net beside them is taken up"
+  } else {
+    set bin [expr {10 * $dbu}]
+    set bins {}
+    foreach window $windows {
+      lassign $window wx0 wy0 wx1 wy1
+      for {set bx [expr {$wx0 / $bin}]} {$bx <= $wx1 / $bin} {incr bx} {
+        for {set by [expr {$wy0 / $bin}]} {$by <= $wy1 / $bin} {incr by} {
+          dict lappend bins "$bx,$by" $window
+        }
+      }
     }
-    set hit 0
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      foreach window $windows {
-        lassign $window wx0 wy0 wx1 wy1
-        if {[$box xMax] >= $wx0 && [$box xMin] <= $wx1 && [$box yMax] >= $wy0 && [$box yMin] <= $wy1} {
-          set hit 1
+    set beside 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $dirty [$net getName]]} {
+        continue
+      }
+      set hit 0
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set gx0 [$box xMin]
+        set gy0 [$box yMin]
+        set gx1 [$box xMax]
+        set gy1 [$box yMax]
+        for {set bx [expr {$gx0 / $bin}]} {$bx <= $gx1 / $bin && !$hit} {incr bx} {
+          for {set by [expr {$gy0 / $bin}]} {$by <= $gy1 / $bin && !$hit} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+              continue
+            }
+            foreach window [dict get $bins "$bx,$by"] {
+              lassign $window wx0 wy0 wx1 wy1
+              if {$gx1 >= $wx0 && $gx0 <= $wx1 && $gy1 >= $wy0 && $gy0 <= $wy1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} {
           break
         }
       }
       if {$hit} {
-        break
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set dirty [$net getName] $net
+        incr beside
       }
     }
-    if {$hit} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set dirty [$net getName] $net
-      incr beside
-    }
+    puts "Routed ECO: wires of $beside more nets within $::env(ECO_ROUTE_RIPUP_WINDOW) um of [llength $windows] violations taken up"
   }
-  puts "Routed ECO: wires of $beside more nets within $::env(ECO_ROUTE_RIPUP_WINDOW) um of [llength $windows] violations taken up"
 }
 set unguided {}
 foreach {name net} $dirty {
