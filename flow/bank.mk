@@ -209,7 +209,8 @@ BANK_ECO_REPAIR_5 = $(subst ECO_SLEW_MARGIN=10,ECO_SLEW_MARGIN=20 ECO_SLEW_LENGT
 # in global route cells, its costs and whether it keeps to the guides, and the tile size of the repair passes
 BANK_ECO_ROUTE_1 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=600 ECO_ROUTE_FIRST_CLIP=28 ECO_ROUTE_FIRST_COSTS="8 0 8" \
   ECO_ROUTE_FIRST_GUIDES=1 ECO_ROUTE_CLIP=28
-# A resumed route also takes up the wires of the nets within 2 um of each violation left (routed_eco.tcl).
+# A resumed route also takes up the wires of the nets within 2 um of each violation left, when it left at most
+# 100 (routed_eco.tcl).
 BANK_ECO_ROUTE_2 = ECO_ROUTE_ITERATIONS=13 ECO_ROUTE_MINUTES=55 ECO_ROUTE_FIRST_CLIP=28 ECO_ROUTE_FIRST_COSTS="32 0 32" \
   ECO_ROUTE_FIRST_GUIDES=0 ECO_ROUTE_CLIP=14 ECO_ROUTE_RIPUP_WINDOW=2
 BANK_ECO_ROUTE_3 = $(BANK_ECO_ROUTE_2)

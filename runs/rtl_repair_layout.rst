@@ -192,11 +192,34 @@ The top's stages from synthesis ran on views written from ``bank-chain-6``'s glo
 
 ``top-tall-11`` read -70.4 ps on views of ``bank-chain-3``'s global route. Its worst paths have not been read in this run.
 
+Bank, run ``bank-chain-7``
+--------------------------
+
+The bank's stages from an empty build folder on a new machine, on the RTL of commit 3e596af and the flow of commit 91866f8, with the top's stages on 4 threads beside them from the global route on. Synthesis gives 38,831 cells.
+
+The tree stage now gives each SRAM clock pin a buffer of its own. An SRAM's clock pin loads 25 fF, as much as about 45 registers, and in ``bank-chain-6`` data SRAM 2's pin hung on the leaf net ``clknet_leaf_3_clk_regs`` with 21 flip-flops, 6 of which read 75.7 ps of clock slew at TT against 60 ps. Each pin now takes a copy of its nearest leaf's buffer (BUFx24), fed from that leaf buffer's input net and placed 3 um outside the SRAM beside the pin, so it sits one buffer below the same branch as the leaf's registers. The tag SRAM (``BANK_CTS_MACRO_EARLY``) takes its buffer's input one level higher, about a buffer earlier than its leaf's registers: the useful skew that ECO round 2 used to give it by moving its clock pin to the leaf's parent net, for the tag compare into the data and mask SRAMs' addresses. The tree's and the global route's repairs now see it, and round 2 moves no clock pin. The stage made 6 such buffers, moved 43 trunk buffers away from the SRAMs and 9 registers off branch nets, and its repair inserted 1,387 hold buffers and ended at setup 0.0 ps and hold -16.7 ps on the placement estimate (284 s).
+
+The global route's repair took setup from -334.2 ps (595 endpoints) to -58.4 ps on 4 endpoints at ``g_quarter[0].u_data.u_macro/addr_in[0]``, with no overflow (14.9 min). On the global route's parasitics after it, the flow's report reads -10.0 ps at ``u_slots.g_slot[1].g_byte[40].data[0]``: the net ``place8160`` drives that bit of all four slots from one BUFx6f, 55.5 fF, and its estimate gives 361.5 ps of wire delay and 1,083 ps of slew at the loads.
+
+The detailed route ended with 0 violations after 12 passes (22,849, 4,314, 3,073, 129, 18, 6, 6, 5, 5, 5, 4, 0) in 1 h 2 min on 11 threads. The threshold voltage ECO read setup -90.5 ps (444 endpoints) and hold -93.2 ps at FF (4,355 endpoints) before its swaps, and setup -8.8 ps on 1 endpoint after them (SLVT 5.53% of cells); hold stayed at -93.2 ps. The worst hold path runs from ``req_data[105]`` into ``u_queue.g_entry[0].data[105]`` (-85.8 ps at FF): its capture clock spends 90.1 ps in the stage into ``clkbuf_1_1_0_clk``. The tree's root net ``clknet_0_clk``, whose three pins lie within x 110.6 to 130.3 um and y 77.0 to 108.8 um, was routed out to x 151.1 um and y 148.3 um, 39.3 um outside its pins' box, as in ``bank-chain-5``, although its buffer stood at (130.3, 83.5) um, where the keep-out had put it in ``bank-chain-6`` as well. The global router's detour of the root net is not yet mended at its cause; the ECO rounds route such nets afresh.
+
+ECO round 2 read the sign-off tool's extraction at setup -50.1 ps (318 endpoints), hold -33.7 ps at FF, -15.1 ps at SS and -25.5 ps at TT (486 endpoints) and 200 slew misses, with the three stray clock nets ``clknet_0_clk`` (39.3 um), ``clknet_0_clk_regs`` (11.7 um) and ``clknet_3_4__leaf_clk_regs`` (15.6 um) on the global route's estimate. Its slew repair cleared the slew misses, the threshold voltage swaps took setup to +6.8 ps, and the hold repair (28 hold buffers) took hold to +3.0 ps at FF, +10.1 ps at SS and +6.3 ps at TT on its estimate; it buffered the four scan_out ports. It changed 981 cells and 1,991 nets (``bank-chain-6``'s round 2: 1,672 and 3,395). Its route left 5,605 violations after the first pass (30.0 min) and 2,117 after the second, when the round's 55 minute limit stopped it. The first pass took 30.0 min against 21.9 min in ``bank-chain-6``'s round 2, which changed more nets; an own clean-clone CI run shared the machine for its first nine minutes, and the cause of the rest is not known. The first resume, which also takes up the nets beside each violation, compared every guide of the block with every one of the 2,117 windows on one thread and was stopped after five minutes; commit af9220f bins the windows and takes up no net beside them after more than 100 violations, and the resume ran again by hand (the two resume steps of ``bank-eco-route-resumed``, then ``bank-eco-final``), so the stage ``bank-eco-round2`` stores no key for this database.
+
+The resumes as the chain runs them start from a route's database and take up every net in its violations, and each then begins with a first pass over the whole block, as long as the round's first: after a stop with thousands of violations that repeats the work that the time limit cut short. The route therefore went on by hand from the database with 2,117 violations, with no wire taken up, on 12 threads and with the time limit raised to 150 min (``make bank-eco-route BANK_ECO=2 BANK_ECO_ROUTE_INPUT=6_eco2_resumed.odb`` with ``BANK_ECO_ROUTE_2`` given on the command line): 1,802 violations after its first pass (5.2 min), 1,576 after its second (16.1 min), and 332 at 70% of its third when this record was written. Its final database, extraction and sign-off had not run then.
+
+Top, run ``top-tall-13``
+------------------------
+
+The top's stages from synthesis on views written from ``bank-chain-7``'s global route (``make bank-views-grt``), 4 threads, flow of commit 91866f8, beside the bank's detailed route. Synthesis, the floorplan, placement, the tree and the global route took 3, 9, 40, 24 and 58 min. Placement ends at 0.0 ps, the tree stage at -13.8 ps and hold -2.4 ps on the placement estimate, and the global route's two repair rounds at::
+
+   post-route repair after round 2: setup -107.3 ps at SS, hold -13.9 ps at FF and -4.3 ps at SS, 34 setup and 77 hold endpoints miss, 317 slew and 0 capacitance misses
+
+The worst endpoints on the global route's parasitics are ``u_bank0/rst_n`` (-107.3 ps: the core reset synchronizer's output, launched on the west channel's clock tap behind 13 delay buffers, across the die to bank 0), the output ``host_req_ready`` (-62.1 ps), ``u_arbiter.host_rsp_data`` registers (-31.5 ps and lower), ``u_bank1/rst_n`` (-30.2 ps) and ``u_flush.bank_done[0]`` (-25.4 ps).
+
 What is open
 ------------
 
-- No bank layout of the repaired RTL is signed off. ``bank-chain-6``'s threshold voltage ECO fails routing (one short) and record and leaves slack, slew, the scan_out port buffers and 6 clock pins open (``wcc_bank_c6_eco0``); its ECO round 2, which repairs all but the clock pins on its estimate and routes the short's net afresh, stopped with one short after its route and two resumes, so no round 2 database exists.
-- The clock pins at 75.7 ps hang on a leaf net; the ECO rounds leave clock nets alone unless one strays outside its pins' box.
-- The setup misses after the threshold voltage ECO are the tag SRAM's read data to the data SRAMs' address; round 2's swaps put them at +8.1 ps on its estimate.
-- The top reads -116.2 ps on its global route on views of the bank's global route (``top-tall-12``); it is to be placed again on ``make bank-views`` of the bank's last round, and its detailed route stays open (Top routing 8).
+- No bank layout of the repaired RTL is signed off. ``bank-chain-7``'s ECO round 2 was still routing when this record was written (332 violations in its third pass on the route continued by hand); its final database, extraction and sign-off, rounds 3 to 5 and the views have not run. The chain's resume, which takes up every net in the violations and starts over with a whole-block first pass, suits a route that a few violations stopped, not one that its time limit stopped with thousands.
+- The global router takes the tree's root net far outside its pins' box (``bank-chain-5`` and ``bank-chain-7``; in ``bank-chain-6`` a leaf net of the register tree); the ECO rounds route such nets afresh, but the detailed route and the threshold voltage ECO run on the stray net, and the hold repair of round 2 works from its global route estimate.
+- The top reads -107.3 ps on its global route on views of the bank's global route (``top-tall-13``), worst at the core reset synchronizer's output into bank 0's ``rst_n``; it is to be placed again on ``make bank-views`` of the bank's last round, and its detailed route stays open (Top routing 8).
 - Neither level has been signed off on the repaired RTL.
