@@ -205,7 +205,20 @@ The detailed route ended with 0 violations after 12 passes (22,849, 4,314, 3,073
 
 ECO round 2 read the sign-off tool's extraction at setup -50.1 ps (318 endpoints), hold -33.7 ps at FF, -15.1 ps at SS and -25.5 ps at TT (486 endpoints) and 200 slew misses, with the three stray clock nets ``clknet_0_clk`` (39.3 um), ``clknet_0_clk_regs`` (11.7 um) and ``clknet_3_4__leaf_clk_regs`` (15.6 um) on the global route's estimate. Its slew repair cleared the slew misses, the threshold voltage swaps took setup to +6.8 ps, and the hold repair (28 hold buffers) took hold to +3.0 ps at FF, +10.1 ps at SS and +6.3 ps at TT on its estimate; it buffered the four scan_out ports. It changed 981 cells and 1,991 nets (``bank-chain-6``'s round 2: 1,672 and 3,395). Its route left 5,605 violations after the first pass (30.0 min) and 2,117 after the second, when the round's 55 minute limit stopped it. The first pass took 30.0 min against 21.9 min in ``bank-chain-6``'s round 2, which changed more nets; an own clean-clone CI run shared the machine for its first nine minutes, and the cause of the rest is not known. The first resume, which also takes up the nets beside each violation, compared every guide of the block with every one of the 2,117 windows on one thread and was stopped after five minutes; commit af9220f bins the windows and takes up no net beside them after more than 100 violations, and the resume ran again by hand (the two resume steps of ``bank-eco-route-resumed``, then ``bank-eco-final``), so the stage ``bank-eco-round2`` stores no key for this database.
 
-The resumes as the chain runs them start from a route's database and take up every net in its violations, and each then begins with a first pass over the whole block, as long as the round's first: after a stop with thousands of violations that repeats the work that the time limit cut short. The route therefore went on by hand from the database with 2,117 violations, with no wire taken up, on 12 threads and with the time limit raised to 150 min (``make bank-eco-route BANK_ECO=2 BANK_ECO_ROUTE_INPUT=6_eco2_resumed.odb`` with ``BANK_ECO_ROUTE_2`` given on the command line): 1,802 violations after its first pass (5.2 min), 1,576 after its second (16.1 min), and 332 at 70% of its third when this record was written. Its final database, extraction and sign-off had not run then.
+The resumes as the chain runs them start from a route's database and take up every net in its violations, and each then begins with a first pass over the whole block, as long as the round's first: after a stop with thousands of violations that repeats the work that the time limit cut short. The route therefore went on by hand from the database with 2,117 violations, with no wire taken up, on 12 threads and with the time limit raised to 150 min (``make bank-eco-route BANK_ECO=2 BANK_ECO_ROUTE_INPUT=6_eco2_resumed.odb`` with ``BANK_ECO_ROUTE_2`` given on the command line). It read 1,802 violations after its first pass (5.2 min) and 1,576 after its second (16.1 min), and its third pass stopped with DRT-1231, a pin without an access point (``u_queue.g_entry[1].data[382]/D``, net ``net497``, which the ECO had not touched). The script retries that error only in its first pass, so nothing was saved. The same continuation with ``net497``'s wire taken up read 1,802, 1,560, 20, 2, 2 and 0 violations after six passes in 24.2 min, and ``bank-eco-final`` wrote the round's database, GDS and extraction. The stage ``bank-eco-round2`` stores no key for it, since its steps ran by hand.
+
+On the flow's extraction of that database (``6_eco2_check``) the block reads setup -46.0 ps on 8 endpoints, hold -38.6 ps at FF on 596 endpoints and -13.2 ps at SS, and 30 slew misses, against +6.8 ps and +3.0 ps on the repair's estimate. The root net now runs inside its pins' box (27.7 ps into ``clkbuf_1_1_0_clk`` at FF). The worst hold paths, ``u_queue.g_entry[2].data[503]`` into ``write_line[503]`` and the merge line registers, are captured behind ``clkbuf_leaf_12_clk_regs``, whose stage takes 95.2 ps at FF: its input net ``clknet_3_4__leaf_clk_regs`` (45.9 fF) runs from its driver at (130.3, 88.3) um, east of the tag SRAM, to leaf buffers on both sides of it, at x 120.6 to 122.1 um and at x 72.5 to 88.8 um. The tree builder had put that buffer and two others at x 122.1 um beside the SRAM's pin edge, and the keep-out moved them 8 um further east, away from the western leaves. One branch of the tree spans the tag SRAM, and the repair's estimate of it was about 60 ps short at FF.
+
+Sign-off of round 2's database (run ``wcc_bank_c7_eco2``, a copy of ``1_2_yosys.v`` and ``6_final.*`` in a folder of its own, 3 jobs) had not ended when this record was written, 48 minutes in, with the DRC deck running. The classes it had reported::
+
+   PASS  lock, placement, size, structure, grid, design, lvs, crossings, equiv, rtl, parasitics, corners, power, bench, coverage, macros, ir
+   OPEN  electrical   fail slew/func/SS: 31 pins over; worst u_slots.g_slot[0].g_byte[43].data[3]$_DFF_P_/D 0.4183 ns (at most 0.32); 4 pins at TT and FF
+   OPEN  slack        fail setup/func/SS: -0.047308 ns, merge_word[2]$_DFF_P_/QN to u_response.rsp_data[2]$_DFF_P_/D; 9 of 21635 endpoints miss
+                      fail hold/func/TT: -0.026 ns, write_line[466]$_DFF_P_/QN to merge_line[466]$_DFF_P_/D; 41 endpoints
+                      fail hold/func/FF: -0.041634 ns, u_queue.g_entry[2].data[503]$_DFF_P_/QN to write_line[503]$_DFF_P_/D; 311 endpoints
+   FAIL  routing      fail pending/*: nothing fails under the pending row wcc_bank:routing: remove the row
+
+The routing check itself passes: the layout has no router violation, and the only failing item is the pending row for the short of ``bank-chain-6``, which is now removed. The scan_out ports pass the port check (electrical passes every item but slew). The clock pin slew, DRC, gate simulation, mutants and record were not reported, so nothing is said of them here.
 
 Top, run ``top-tall-13``
 ------------------------
@@ -219,7 +232,8 @@ The worst endpoints on the global route's parasitics are ``u_bank0/rst_n`` (-107
 What is open
 ------------
 
-- No bank layout of the repaired RTL is signed off. ``bank-chain-7``'s ECO round 2 was still routing when this record was written (332 violations in its third pass on the route continued by hand); its final database, extraction and sign-off, rounds 3 to 5 and the views have not run. The chain's resume, which takes up every net in the violations and starts over with a whole-block first pass, suits a route that a few violations stopped, not one that its time limit stopped with thousands.
+- No bank layout of the repaired RTL is signed off. ``bank-chain-7``'s ECO round 2 routed clean (continued by hand) and reads setup -46.0 ps and hold -38.6 ps at FF on the flow's extraction; its sign-off (``wcc_bank_c7_eco2``) had not ended when this record was written, and of what it reported, slack (setup -47.3 ps, hold -41.6 ps at FF) and slew (31 pins) are open. Rounds 3 to 5 and the views have not run. The chain's resume, which takes up every net in the violations and starts over with a whole-block first pass, suits a route that a few violations stopped, not one that its time limit stopped with thousands, and a DRT-1231 in a later pass stops the route without saving it.
+- A branch of the register tree spans the tag SRAM (``clknet_3_4__leaf_clk_regs``, 45.9 fF), and the keep-out moves trunk buffers straight out from the SRAM, not toward their loads.
 - The global router takes the tree's root net far outside its pins' box (``bank-chain-5`` and ``bank-chain-7``; in ``bank-chain-6`` a leaf net of the register tree); the ECO rounds route such nets afresh, but the detailed route and the threshold voltage ECO run on the stray net, and the hold repair of round 2 works from its global route estimate.
 - The top reads -107.3 ps on its global route on views of the bank's global route (``top-tall-13``), worst at the core reset synchronizer's output into bank 0's ``rst_n``; it is to be placed again on ``make bank-views`` of the bank's last round, and its detailed route stays open (Top routing 8).
 - Neither level has been signed off on the repaired RTL.

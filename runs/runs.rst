@@ -823,12 +823,12 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
    * - ``bank-chain-7``
      - 3e596af (RTL), 91866f8 (flow), af9220f for ECO round 2's resume
      - bank
-     - routed (0 violations), final, threshold voltage ECO, ECO round 2's repair and route (stopped at its time limit, continued by hand, still routing when recorded)
-     - -334.2 before and -58.4 after the repair on the global route, -8.8 after the threshold voltage ECO (1 endpoint), -50.1 on the sign-off tool's extraction of it, +6.8 on round 2's repair estimate
-     - -5,493 on the sign-off tool's extraction before round 2, 0 on its repair estimate
-     - -93.2 at FF after the threshold voltage ECO (4,348 endpoints; the tree's root net routed 39.3 um outside its pins' box); +3.0 at FF, +10.1 at SS and +6.3 at TT on round 2's repair estimate
+     - routed (0 violations), final, threshold voltage ECO, ECO round 2 (route stopped at its time limit, continued by hand to 0 violations), final database; sign-off ``wcc_bank_c7_eco2`` not ended when recorded
+     - -334.2 before and -58.4 after the repair on the global route, -8.8 after the threshold voltage ECO (1 endpoint), -50.1 on the sign-off tool's extraction of it, +6.8 on round 2's repair estimate, -47.3 at sign-off after round 2 (9 endpoints)
+     - -5,493 on the sign-off tool's extraction before round 2, 0 on its repair estimate, -120 at sign-off after it
+     - -93.2 at FF after the threshold voltage ECO (4,348 endpoints; the tree's root net routed 39.3 um outside its pins' box); +3.0 at FF, +10.1 at SS and +6.3 at TT on round 2's repair estimate; at sign-off after round 2 -41.6 at FF (311 endpoints) and -26.0 at TT
      - 0
-     - 0 after the route's 12th pass; round 2's route 2,117 at its time limit, 1,576 after two more passes without a rip-up
+     - 0 after the route's 12th pass; round 2's route 2,117 at its time limit, 0 after six more passes without a rip-up; sign-off LVS passes, DRC deck not reported
      - 38,831 at synthesis, 49,312 at the threshold voltage ECO (fill excluded), 50,192 after round 2's repair
      - 175.5 x 171.18 block
    * - ``top-tall-13``

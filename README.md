@@ -38,15 +38,15 @@ Neither level is signed off on the current RTL. The RTL changed after its freeze
 | `wcc_bank`, RTL of 3e596af | registers off the tree's branch nets: routed (2 violations left), threshold voltage ECO | not signed off: hold -104.4 ps on 5,031 endpoints at FF, since the global route took the tree's root net, whose buffer stood 2 um from the tag SRAM's pin edge, 42 um outside its pins' box | `bank-chain-5` | 3e2e905 |
 | `wcc_bank`, RTL of 3e596af | tree's trunk buffers 10 um from the SRAMs: routed (1 violation left), threshold voltage ECO, ECO round 2 | SIGNOFF FAIL at the threshold voltage ECO (24 classes passed, DRC and LVS among them): routing (1 short) and record failed; open: setup -48.3 ps on 5 endpoints, hold -18.3 ps at TT, 330 slew pins, the scan_out ports without a buffer, 6 clock pins at 75.7 ps; round 2's repair reads +12.1 ps and hold +3.0 ps at FF on its estimate; its route and two resumes ended with 1 short (sram_mask[7]), so the round wrote no database | `bank-chain-6`, sign-off `wcc_bank_c6_eco0` | b4738b8; round 2 on 241ae92 |
 | `wcc_top`, RTL of 3e596af | placement, tree, global route and two repair rounds, on views of `bank-chain-6`'s global route | not signed off: +0.2 ps after placement, +0.3 ps after the tree (4,781 hold buffers), -116.2 ps (151 endpoints) and hold -16.6 ps at FF after the second round, on the global route's parasitics | `top-tall-12` | b4738b8 |
-| `wcc_bank`, RTL of 3e596af | each SRAM clock pin on a buffer of its own, the tag SRAM's a buffer early: routed (0 violations after 12 passes), threshold voltage ECO, ECO round 2 | not signed off: setup -8.8 ps (1 endpoint) and hold -93.2 ps at FF (4,348 endpoints, the tree's root net routed 39.3 um outside its pins' box) after the threshold voltage ECO; round 2's repair reads setup +6.8 ps and hold +3.0 ps at FF on its estimate, with the stray clock nets routed afresh; its route stopped at its 55 minute limit with 2,117 violations and, continued by hand without a rip-up, read 332 in its third pass at this commit | `bank-chain-7` | 91866f8; round 2's resume af9220f |
+| `wcc_bank`, RTL of 3e596af | each SRAM clock pin on a buffer of its own, the tag SRAM's a buffer early: routed (0 violations after 12 passes), threshold voltage ECO, ECO round 2 | not signed off: setup -8.8 ps (1 endpoint) and hold -93.2 ps at FF (4,348 endpoints, the tree's root net routed 39.3 um outside its pins' box) after the threshold voltage ECO; round 2's repair reads setup +6.8 ps and hold +3.0 ps at FF on its estimate, with the stray clock nets routed afresh; its route stopped at its 55 minute limit with 2,117 violations and, continued by hand without a rip-up, routed clean; sign-off of round 2 (`wcc_bank_c7_eco2`): no verdict: the run had not ended at this commit (drc, clocks, gate simulation, mutants and record not yet reported); of the classes reported, slack and electrical are open, routing fails only on its stale pending row, and 17 pass, LVS and equivalence among them | `bank-chain-7`, sign-off `wcc_bank_c7_eco2` | 91866f8; round 2's route continued on af9220f |
 | `wcc_top`, RTL of 3e596af | placement, tree, global route and two repair rounds, on views of `bank-chain-7`'s global route | not signed off: 0.0 ps after placement, -13.8 ps after the tree, -107.3 ps (34 endpoints, worst `u_bank0/rst_n` from the core reset synchronizer) and hold -13.9 ps at FF after the second round, on the global route's parasitics | `top-tall-13` | 91866f8 |
 | both | testbench, coverage, mutants, own checks | pass on the repaired RTL; benches and mutants pass on the RTL of 3e596af | CI, `cov-14`, `mut-14`, `wcc_bank_c6_eco0` | 25115ea, 3e596af |
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, bank | 1.176 ns, placed within 5% (-59 ps) | RTL before the repair: -4.5 ps after placement, +1.6 ps routed after five ECO rounds; repaired RTL: +2.8 ps after placement, -10.3 ps on 29 endpoints routed after ECO round 2; RTL of 3e596af: +0.8 ps after placement, -48.3 ps on 5 endpoints (tag SRAM to data SRAM address) routed after the threshold voltage ECO, and -8.8 ps on 1 endpoint there with the SRAMs' own clock buffers | `bank-route-6`, `wcc_bank_s12_eco5`; `bank-chain-3`, `wcc_bank_c3_eco2`; `bank-chain-6`, `wcc_bank_c6_eco0`; `bank-chain-7` | placement met; routed open on the repaired RTL |
+| Core clock at SS, bank | 1.176 ns, placed within 5% (-59 ps) | RTL before the repair: -4.5 ps after placement, +1.6 ps routed after five ECO rounds; repaired RTL: +2.8 ps after placement, -10.3 ps on 29 endpoints routed after ECO round 2; RTL of 3e596af: +0.8 ps after placement, -48.3 ps on 5 endpoints (tag SRAM to data SRAM address) routed after the threshold voltage ECO, and -8.8 ps on 1 endpoint there with the SRAMs' own clock buffers, -47.3 ps on 9 endpoints at sign-off after ECO round 2 (`wcc_bank_c7_eco2`) | `bank-route-6`, `wcc_bank_s12_eco5`; `bank-chain-3`, `wcc_bank_c3_eco2`; `bank-chain-6`, `wcc_bank_c6_eco0`; `bank-chain-7` | placement met; routed open on the repaired RTL |
 | Core clock at SS, top | 1.176 ns, placed within 5% (-59 ps) | with two repair rounds on the global route: -24.8 ps after placement, -21.9 ps after the tree, -21.4 ps on 40 endpoints after the second round (`top-tall-9`, on views of the bank's global route); with one round -206.7 ps (`top-tall-8`); on the repaired RTL +0.4 ps after placement and -70.4 ps on 87 endpoints after the second round (`top-tall-11`, on views of the global route of `bank-chain-3`), and with the RTL of 3e596af +0.2 ps after placement and -116.2 ps on 151 endpoints (`top-tall-12`, on views of the global route of `bank-chain-6`), 0.0 ps after placement and -107.3 ps on 34 endpoints (`top-tall-13`, on views of the global route of `bank-chain-7`; worst the core reset into bank 0) | `top-tall-9`, `top-tall-8`, `top-tall-11`, `top-tall-12`, `top-tall-13` | placement met; routed open |
-| Hold at SS and FF | met | bank +4.2 ps (worst corner) on the RTL before the repair, -7.2 ps at FF on 3 endpoints after ECO round 2 and +4.0 ps after round 5 on the repaired RTL, -4.0 ps at SS and -18.3 ps at TT after the threshold voltage ECO on the RTL of 3e596af (`bank-chain-6`), -93.2 ps at FF there in `bank-chain-7`, whose tree root net the global route took 39.3 um astray, and +3.0 ps at FF on its round 2's repair estimate; top -13.9 ps at FF after the second repair round on the global route's parasitics | `wcc_bank_s12_eco5`, `wcc_bank_c3_eco2`, `wcc_bank_c6_eco0`, `bank-chain-7`, `top-tall-13` | open on the repaired RTL |
+| Hold at SS and FF | met | bank +4.2 ps (worst corner) on the RTL before the repair, -7.2 ps at FF on 3 endpoints after ECO round 2 and +4.0 ps after round 5 on the repaired RTL, -4.0 ps at SS and -18.3 ps at TT after the threshold voltage ECO on the RTL of 3e596af (`bank-chain-6`), -93.2 ps at FF there in `bank-chain-7`, whose tree root net the global route took 39.3 um astray, and -41.6 ps at FF (311 endpoints) and -26.0 ps at TT at sign-off after its round 2 (`wcc_bank_c7_eco2`); top -13.9 ps at FF after the second repair round on the global route's parasitics | `wcc_bank_s12_eco5`, `wcc_bank_c3_eco2`, `wcc_bank_c6_eco0`, `wcc_bank_c7_eco2`, `top-tall-13` | open on the repaired RTL |
 | Write acknowledge, idle bank | at most 12 cycles | 12 cycles for banks 0 and 3, 10 for banks 1 and 2 | bench `+test=latency` | met at RTL, at the bound |
 | Sustained host accepts | at least 0.95 per cycle | 0.9597 per cycle | bench `+test=workload` | met at RTL |
 | Bank cells | 39,000 planned, 78,000 allowed | 38,558 at synthesis, 51,601 routed (RTL before the repair); 38,251 at synthesis and 50,575 after ECO round 2 (repaired RTL); 38,825 at synthesis and 50,325 after the threshold voltage ECO (RTL of 3e596af), fill excluded | `bank-route-11`, `bank-chain-3`, `bank-chain-6` (the ECO's counts) | met |
@@ -71,7 +71,7 @@ Neither level is signed off on the current RTL. The RTL changed after its freeze
 
 Open items, one line each; the figures and reasons are in `signoff/pending` and the run records:
 
-- Both levels on the repaired RTL: neither is signed off. Run `bank-chain-3` (RTL of 25115ea) ended at ECO round 5 with SIGNOFF OPEN: setup -11.0 ps on the tag SRAM's read-modify-write path, 3 clock pins at 97.1 ps on a branch net, and the scan_out ports without a buffer. Commit 3e596af shortened the victim choice on that path (+18 ps on the synthesized netlist), the tree stage moves registers off branch nets and keeps its trunk buffers 10 um from the SRAMs, and the ECO rounds route stray clock nets afresh and buffer output ports whose driver is not a buffer. On that RTL and flow, run `bank-chain-6` routed with one short left; its threshold voltage ECO's sign-off (`wcc_bank_c6_eco0`) passes 24 classes, among them DRC, LVS, IR, gate simulation, equivalence and mutants, fails routing (the short) and record (a new layout against the recorded one), and leaves open setup -48.3 ps on 5 endpoints (tag SRAM to data SRAM address), hold -18.3 ps at TT, 330 slew pins, the scan_out ports, and 6 clock pins at 75.7 ps on one leaf net. ECO round 2 of that run stopped with one short after its route and two resumes. Run `bank-chain-7` gives each SRAM clock pin a buffer of its own (the cause of the 6 clock pins) and clocks the tag SRAM a buffer early in the tree stage: it routed with 0 violations, and after its threshold voltage ECO reads setup -8.8 ps on 1 endpoint but hold -93.2 ps at FF on 4,348 endpoints, because the global route again took the tree's root net 39.3 um outside its pins' box (its cause in the global router is not mended; the ECO rounds route such nets afresh). Its round 2 repaired to setup +6.8 ps and hold +3.0 ps at FF on its estimate; its route stopped at its time limit with 2,117 violations and was still running, continued by hand, at this commit, so no database of the round and no sign-off of this run exist yet. The top reads -107.3 ps on its global route (`top-tall-13`), on views of the bank's global route, worst at the core reset into bank 0 (runs/rtl_repair_layout.rst).
+- Both levels on the repaired RTL: neither is signed off. Run `bank-chain-3` (RTL of 25115ea) ended at ECO round 5 with SIGNOFF OPEN: setup -11.0 ps on the tag SRAM's read-modify-write path, 3 clock pins at 97.1 ps on a branch net, and the scan_out ports without a buffer. Commit 3e596af shortened the victim choice on that path (+18 ps on the synthesized netlist), the tree stage moves registers off branch nets and keeps its trunk buffers 10 um from the SRAMs, and the ECO rounds route stray clock nets afresh and buffer output ports whose driver is not a buffer. On that RTL and flow, run `bank-chain-6` routed with one short left; its threshold voltage ECO's sign-off (`wcc_bank_c6_eco0`) passes 24 classes, among them DRC, LVS, IR, gate simulation, equivalence and mutants, fails routing (the short) and record (a new layout against the recorded one), and leaves open setup -48.3 ps on 5 endpoints (tag SRAM to data SRAM address), hold -18.3 ps at TT, 330 slew pins, the scan_out ports, and 6 clock pins at 75.7 ps on one leaf net. ECO round 2 of that run stopped with one short after its route and two resumes. Run `bank-chain-7` gives each SRAM clock pin a buffer of its own (the cause of the 6 clock pins) and clocks the tag SRAM a buffer early in the tree stage: it routed with 0 violations, and after its threshold voltage ECO reads setup -8.8 ps on 1 endpoint but hold -93.2 ps at FF on 4,348 endpoints, because the global route again took the tree's root net 39.3 um outside its pins' box (its cause in the global router is not mended; the ECO rounds route such nets afresh). Its round 2 repaired to setup +6.8 ps and hold +3.0 ps at FF on its estimate; its route stopped at its time limit with 2,117 violations and, continued by hand, routed clean. The round's sign-off (`wcc_bank_c7_eco2`) reads no verdict: the run had not ended at this commit (drc, clocks, gate simulation, mutants and record not yet reported); of the classes reported, slack and electrical are open, routing fails only on its stale pending row, and 17 pass, LVS and equivalence among them; the hold misses sit behind one branch of the register tree that spans the tag SRAM (45.9 fF), which the repair's estimate did not see. The top reads -107.3 ps on its global route (`top-tall-13`), on views of the bank's global route, worst at the core reset into bank 0 (runs/rtl_repair_layout.rst).
 - Bank start utilization: 48% at floorplan and 49.2% after global placement against the required 53%, kept for routability; the floorplan check fails on it and names the open item `wcc_bank-utilization`.
 - Coverage: the refusal of a core-register access in state `WAIT_FREE` when the synchronized core reset rises is not simulated (doc/testbench.rst).
 - Top detailed route on the 4:1 outline: every staging line's registers had spread over the whole region, and with them 128 gated clock trees and 64 read selects. The lines now stand as an array, which takes 27% of the global route's demand off M2 and 17% off M3. With larger M2 and M3 reserves, the array's first pass reads 9,729 violations at 30% of its tiles, against 12,185 before, and 33,479 at the end of the pass (`top-route-14`), still far above the few thousand at which a full route is worth starting. Half of them stand in the array, mostly M2 end-of-line and M2 and M3 pin access, 11% along bank 1's pin edge (30 along bank 2's; keeping M5 tracks clear of bank 1's blockage only moved them, `top-route-15`), and 6% in the array's middle column of clock gates and read selects (runs/top_route_7.rst). With the array centered so that both inner banks' lanes are 10.8 um wide, and its row controls over four columns, the pass reads 34,990, with 4,095 markers still at bank 1's pin edge and 77 at bank 2's (`top-route-16`, runs/top_route_8.rst): the lane's width is not the cause.
